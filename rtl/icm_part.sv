@@ -1,0 +1,162 @@
+module icm_part
+  import icm_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [REQUESTERS-1:0]           req_valid,
+  input  logic [REQUESTERS*REQ_WIDTH-1:0] req_data,
+  output logic [2*REQUESTERS-1:0]         req_credit,
+  input  logic [79:0]                     cfg_class_ticks,
+  input  logic                            cfg_tick,
+  input  logic [1:0]                      cfg_epoch,
+  input  logic [31:0]                     cfg_status,
+  input  logic                            mbist_hold,
+  output logic                            mbist_drained,
+  input  logic                            mbist_decided,
+  input  logic                            mbist_refused,
+  input  logic                            mbist_run,
+  input  logic [3:0]                      mbist_inject,
+  output logic                            mbist_done,
+  output logic [3:0]                      mbist_fail,
+  output logic                            rsp_valid,
+  output logic [RSP_WIDTH-1:0]            rsp_data,
+  input  logic                            rsp_ready,
+  input  logic [1:0]                      alloc_valid,
+  input  logic [15:0]                     alloc_index,
+  output logic [1:0]                      alloc_take,
+  output logic [1:0]                      rel_valid,
+  output logic [15:0]                     rel_index,
+  input  logic                            scan_en,
+  input  logic                            test_mode,
+  input  logic [PART_CHAINS-1:0]          scan_in,
+  output logic [PART_CHAINS-1:0]          scan_out
+);
+
+  localparam int D = QUEUE_DEPTH;
+  localparam int INIT_CREDITS = D / 2;
+  localparam int INIT_WIDTH = $clog2(INIT_CREDITS + 1);
+
+  logic [REQUESTERS-1:0]           head_valid [2];
+  logic [REQUESTERS*REQ_WIDTH-1:0] head_data [2];
+  logic [REQUESTERS-1:0]           pop [2];
+  logic [1:0]                      bank_rsp_valid;
+  logic [2*RSP_WIDTH-1:0]          bank_rsp_data;
+  logic [1:0]                      drained;
+  logic [1:0]                      bist_done;
+  logic [3:0]                      bist_fail;
+  logic [1:0]                      init_done;
+  logic                            rsp_allow;
+  logic                            window_phase;
+  logic                            credit_init;
+  logic [INIT_WIDTH-1:0]           init_credits;
+
+  // request queues
+  for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_queue
+    logic [1:0]             queue_head_valid;
+    logic [2*REQ_WIDTH-1:0] queue_head_data;
+
+    icm_req_queue u_queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .in_valid    (req_valid[requester]),
+      .in_data     (req_data[REQ_WIDTH*requester +: REQ_WIDTH]),
+      .credit_init (credit_init),
+      .pop         ({pop[1][requester], pop[0][requester]}),
+      .head_valid  (queue_head_valid),
+      .head_data   (queue_head_data),
+      .credit      (req_credit[2*requester +: 2])
+    );
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      assign head_valid[bank][requester] = queue_head_valid[bank];
+      assign head_data[bank][REQ_WIDTH*requester +: REQ_WIDTH] = queue_head_data[REQ_WIDTH*bank +: REQ_WIDTH];
+    end
+  end
+
+  // credits after reset
+  // The count stops at D/2 and only reset clears it, so the sweep after a
+  // BIST run returns no credits.
+  assign credit_init = init_done[0] && init_done[1] && init_credits != INIT_WIDTH'(INIT_CREDITS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      init_credits <= '0;
+    else if (credit_init)
+      init_credits <= init_credits + 1'b1;
+  end
+
+  // issue window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      window_phase <= 1'b1;
+    else
+      window_phase <= !window_phase;
+  end
+
+  // banks
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    icm_bank #(
+      .BANK (bank)
+    ) u_bank (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .window_phase    (bank == 0 ? window_phase : !window_phase),
+      .head_valid      (head_valid[bank]),
+      .head_data       (head_data[bank]),
+      .pop             (pop[bank]),
+      .cfg_class_ticks (cfg_class_ticks),
+      .cfg_tick        (cfg_tick),
+      .cfg_epoch       (cfg_epoch),
+      .cfg_status      (cfg_status),
+      .hold            (mbist_hold),
+      .drained         (drained[bank]),
+      .bist_run        (mbist_run),
+      .bist_inject     (mbist_inject[2*bank +: 2]),
+      .bist_done       (bist_done[bank]),
+      .bist_fail       (bist_fail[2*bank +: 2]),
+      .init_done       (init_done[bank]),
+      .alloc_valid     (alloc_valid[bank]),
+      .alloc_index     (alloc_index[8*bank +: 8]),
+      .alloc_take      (alloc_take[bank]),
+      .rel_valid       (rel_valid[bank]),
+      .rel_index       (rel_index[8*bank +: 8]),
+      .rsp_allow       (rsp_allow),
+      .rsp_valid       (bank_rsp_valid[bank]),
+      .rsp_data        (bank_rsp_data[RSP_WIDTH*bank +: RSP_WIDTH])
+    );
+  end
+
+  // responses
+  icm_rsp_merge u_merge (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .bank_valid (bank_rsp_valid),
+    .bank_data  (bank_rsp_data),
+    .rsp_allow  (rsp_allow),
+    .rsp_valid  (rsp_valid),
+    .rsp_data   (rsp_data),
+    .rsp_ready  (rsp_ready)
+  );
+
+  // bist status
+  // Drained is sampled only while hold is high, so that a flag taken before
+  // hold rose cannot hide an op issued at that edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_drained <= 1'b0;
+      mbist_done <= 1'b0;
+      mbist_fail <= 4'b0000;
+    end else begin
+      mbist_drained <= mbist_hold && drained[0] && drained[1];
+      mbist_done <= bist_done[0] && bist_done[1] && init_done[0] && init_done[1];
+      mbist_fail <= bist_fail;
+    end
+  end
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+endmodule
