@@ -97,7 +97,7 @@ module icm_part
   // banks
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     icm_bank #(
-      .BANK (bank)
+      .BANK (1'(bank))
     ) u_bank (
       .clk             (clk),
       .rst_n           (rst_n),

@@ -6,7 +6,10 @@ out=$root/build/unit-fabric
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
-liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+liberty="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+for macro in 256x16 256x32 256x64; do
+  liberty="$liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib"
+done
 status=0
 passed=0
 failed=0
@@ -91,7 +94,7 @@ egress() {
 
 # the whole top needs every unit
 units="icm_pkg icm_clock_gate icm_reset_sync icm_sram_256x16 icm_sram_256x32 icm_sram_256x64 icm_mbist_ctrl
-  icm_bank icm_config icm_tick icm_alloc_slice icm_alloc icm_mbist_seq icm_req_queue icm_rsp_merge icm_part icm_station icm_egress icm_top"
+  icm_arbiter icm_wheel icm_link_wq icm_bank icm_config icm_tick icm_alloc_slice icm_alloc icm_mbist_seq icm_req_queue icm_rsp_merge icm_part icm_station icm_egress icm_top"
 
 present() {
   local missing=""
@@ -122,19 +125,27 @@ top() {
   fi
 }
 
+# The partition and the top are linted whole with every unit's waivers,
+# and only warnings in the fabric's own files fail the step.
 lint() {
-  local standalone="icm_req_queue icm_rsp_merge icm_egress icm_station"
-  for module in $standalone icm_part icm_top; do
-    local files="$fabric"
+  local own="icm_req_queue|icm_rsp_merge|icm_egress|icm_station|icm_part|icm_top"
+  for module in icm_req_queue icm_rsp_merge icm_egress icm_station icm_part icm_top; do
+    local files="$fabric" waivers=tests/unit/icm_fabric_lint.vlt log=$out/lint_$module.log
     if [ "$module" = icm_part ] || [ "$module" = icm_top ]; then
       present "lint $module" || continue
       files=$(design_files)
+      waivers=$(ls tests/unit/*_lint.vlt)
     fi
-    if verilator --lint-only -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --top-module "$module" tests/unit/icm_fabric_lint.vlt \
-      $files $models > "$out/lint_$module.log" 2>&1; then
-      pass "lint $module"
+    verilator --lint-only -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --top-module "$module" $waivers $files $models > "$log" 2>&1
+    local own_warnings other_warnings
+    own_warnings=$(grep -cE "^%(Warning|Error)-[A-Z]+: rtl/($own)\.sv" "$log")
+    other_warnings=$(grep -E "^%(Warning|Error)-[A-Z]+: " "$log" | grep -cvE "rtl/($own)\.sv")
+    if grep -q "^%Error: " "$log" && ! grep -q "^%Error: Exiting due to" "$log"; then
+      fail "lint $module did not run (see $log)"
+    elif [ "$own_warnings" = 0 ]; then
+      pass "lint $module ($other_warnings warnings in other units' files)"
     else
-      fail "lint $module (see $out/lint_$module.log)"
+      fail "lint $module: $own_warnings warnings (see $log)"
     fi
   done
 }
@@ -149,7 +160,7 @@ elaborate() {
       files="$(design_files | sed 's| [^ ]*RM_IHPSG13[^ ]*||g')"
       options="--ignore-assertions"
     fi
-    if yosys -q -l "$out/slang_$module.log" -p "read_liberty -lib $liberty; read_slang $options --top $module $files" \
+    if yosys -q -l "$out/slang_$module.log" -p "read_liberty -lib $liberty; read_slang $options --top $module $files; hierarchy -check" \
       > /dev/null 2>&1; then
       pass "read_slang $module"
     else
@@ -161,9 +172,9 @@ elaborate() {
 # Each bench must reject a broken copy of its unit: the line is replaced in
 # a copy under build/ and the bench must report an error.
 mutant() {
-  local name=$1 file=$2 from=$3 to=$4 bench=$5
-  shift 5
-  local copy=$out/$name.rtl
+  local name=$1 file=$2 from=$3 to=$4 bench=$5 set=$6
+  shift 6
+  local copy=$out/$name.rtl files
   rm -rf "$copy"
   mkdir -p "$copy"
   cp rtl/*.sv "$copy/"
@@ -178,14 +189,20 @@ open(path, "w").write(text.replace(os.environ["FROM"], os.environ["TO"]))
     fail "$name: line not found in $file"
     return
   fi
-  local files=${fabric//rtl\//$copy/}
+  if [ "$set" = design ]; then
+    present "$name" || return
+    files=$(design_files)
+  else
+    files=$fabric
+  fi
+  files=${files//rtl\//$copy/}
   if ! build "$name" "$bench" "$@" $files $models tests/unit/$bench.sv; then
     fail "$name build (see $out/$name.build.log)"
     return
   fi
   if timeout 120 "$out/$name/sim" > "$out/$name.log" 2>&1; then
     fail "$name: bench passed a broken unit"
-  elif grep -q "ERROR\|timed out" "$out/$name.log"; then
+  elif grep -q "ERROR\\|timed out" "$out/$name.log"; then
     pass "$name rejected"
   else
     fail "$name stopped without a bench error (see $out/$name.log)"
@@ -194,13 +211,15 @@ open(path, "w").write(text.replace(os.environ["FROM"], os.environ["TO"]))
 
 mutants() {
   mutant mutant_queue_credit icm_req_queue.sv "credit[bank] <= pop[bank] || credit_init;" "credit[bank] <= pop[bank];" \
-    icm_fabric_queue_tb -GD=2
+    icm_fabric_queue_tb fabric -GD=2
   mutant mutant_queue_pointer icm_req_queue.sv "read_pointer <= read_pointer + 1'b1;" "read_pointer <= read_pointer;" \
-    icm_fabric_queue_tb -GD=4
+    icm_fabric_queue_tb fabric -GD=4
   mutant mutant_merge_pop icm_rsp_merge.sv "assign fifo_pop = output_free && !fifo_empty;" "assign fifo_pop = !fifo_empty;" \
-    icm_fabric_merge_tb
+    icm_fabric_merge_tb fabric
   mutant mutant_egress_take icm_egress.sv "assign take = part_valid[channel] && skid_empty;" "assign take = part_valid[channel];" \
-    icm_fabric_egress_tb
+    icm_fabric_egress_tb fabric
+  mutant mutant_top_credit icm_top.sv "= part_credit[part][2*requester +: 2];" "= part_credit[3 - part][2*requester +: 2];" \
+    icm_fabric_top_tb design -DFUNCTIONAL
 }
 
 case "${1:-all}" in

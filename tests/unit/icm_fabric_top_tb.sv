@@ -41,6 +41,7 @@ module icm_fabric_top_tb;
   response_t      responses [$];
   int             response_channel [$];
   int             response_cycle [$];
+  int             max_latency = 0;
   int             errors = 0;
 
   // monitors
@@ -65,15 +66,24 @@ module icm_fabric_top_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // The request is driven after one edge and sampled by the station at the
-  // next, which is returned as the reference for the latency.
+  // a falling edge at which the cycle count has this parity
+  task automatic wait_parity(input int parity);
+    @(negedge clk);
+    while (cycle % 2 != parity)
+      @(negedge clk);
+  endtask
+
+  // Inputs change on the falling edge, because Verilator lets the design
+  // see a nonblocking write made from this initial block at the same rising
+  // edge. The station samples at the next rising edge, whose count is the
+  // reference for the latency.
   task automatic send(input int requester, input request_t request, output int sampled);
-    @(posedge clk);
-    req_valid[requester] <= 1'b1;
-    req_data[REQ_WIDTH*requester +: REQ_WIDTH] <= request;
-    @(posedge clk);
-    sampled = cycle;
-    req_valid[requester] <= 1'b0;
+    @(negedge clk);
+    req_valid[requester] = 1'b1;
+    req_data[REQ_WIDTH*requester +: REQ_WIDTH] = request;
+    @(negedge clk);
+    sampled = cycle - 1;
+    req_valid[requester] = 1'b0;
   endtask
 
   task automatic expect_response(input int channel, input response_t want, input int sampled, input string name);
@@ -94,6 +104,8 @@ module icm_fabric_top_tb;
       got_channel = response_channel.pop_front();
       latency = response_cycle.pop_front() - sampled;
       $display("%s: latency %0d cycles from the station edge to the east sample", name, latency);
+      if (latency > max_latency)
+        max_latency = latency;
       if (got_channel != channel || got !== want) begin
         $display("ERROR %s: channel %0d response %h, expected channel %0d response %h", name, got_channel, got, channel, want);
         errors++;
@@ -130,7 +142,8 @@ module icm_fabric_top_tb;
 
     // reset and sweep
     wait_cycles(8);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     waited = 0;
     credits_back = 1'b0;
     while (!credits_back && waited < INIT_TIMEOUT) begin
@@ -153,45 +166,52 @@ module icm_fabric_top_tb;
       errors++;
     end
 
-    // NEW from requester 0 to bank 1 of partition 1 (global bank 5)
-    request = '0;
-    request.opcode = OP_NEW;
-    request.tag = 11'h005;
-    request.request_id = 4'ha;
-    request.timeout_class = 3'd0;
-    request.port = 3'd3;
-    request.device_handle = 16'hbeef;
-    request.remaining_length = 24'h001000;
-    request.sgl_index = 14'h0123;
-    send(0, request, sampled);
+    // NEW from requester 0 to bank 1 of partition 1 (global bank 5), then
+    // COMPLETE from requester 9, once with the station edge on each parity
+    // of the issue window
+    for (int parity = 0; parity < 2; parity++) begin
+      request = '0;
+      request.opcode = OP_NEW;
+      request.tag = 11'h005;
+      request.request_id = 4'ha;
+      request.timeout_class = 3'd0;
+      request.port = 3'd3;
+      request.device_handle = 16'hbeef;
+      request.remaining_length = 24'h001000;
+      request.sgl_index = 14'h0123;
+      wait_parity(parity);
+      send(0, request, sampled);
 
-    want = '0;
-    want.rsp_type = RSP_ALLOC;
-    want.requester = 4'd0;
-    want.request_id = 4'ha;
-    want.tag = 11'h005;
-    want.generation = 3'd1;
-    want.epoch = 2'd0;
-    want.data = active_context(request);
-    expect_response(1, want, sampled, "NEW");
+      want = '0;
+      want.rsp_type = RSP_ALLOC;
+      want.requester = 4'd0;
+      want.request_id = 4'ha;
+      want.tag = {8'(parity), 3'd5};
+      want.generation = 3'd1;
+      want.epoch = 2'd0;
+      want.data = active_context(request);
+      expect_response(1, want, sampled, $sformatf("NEW parity %0d", parity));
 
-    // COMPLETE from requester 9
-    request.opcode = OP_COMPLETE;
-    request.generation = 3'd1;
-    request.epoch = 2'd0;
-    request.request_id = 4'hb;
-    send(9, request, sampled);
+      request.opcode = OP_COMPLETE;
+      request.tag = want.tag;
+      request.generation = 3'd1;
+      request.epoch = 2'd0;
+      request.request_id = 4'hb;
+      wait_parity(parity);
+      send(9, request, sampled);
 
-    want.rsp_type = RSP_COMPLETED;
-    want.requester = 4'd9;
-    want.request_id = 4'hb;
-    expect_response(1, want, sampled, "COMPLETE");
+      want.rsp_type = RSP_COMPLETED;
+      want.requester = 4'd9;
+      want.request_id = 4'hb;
+      expect_response(1, want, sampled, $sformatf("COMPLETE parity %0d", parity));
+    end
+    $display("largest latency %0d cycles", max_latency);
 
     // one credit back for each request, nothing else
     wait_cycles(20);
     for (int bit_index = 0; bit_index < 8*REQUESTERS; bit_index++) begin
       int want_credits;
-      want_credits = CREDITS + int'(bit_index == 8*0 + 2*1 + 1 || bit_index == 8*9 + 2*1 + 1);
+      want_credits = CREDITS + 2 * int'(bit_index == 8*0 + 2*1 + 1 || bit_index == 8*9 + 2*1 + 1);
       if (credit_count[bit_index] != want_credits) begin
         $display("ERROR credit bit %0d: %0d credits, expected %0d", bit_index, credit_count[bit_index], want_credits);
         errors++;
