@@ -1,0 +1,128 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_ROOT)/tools/flow.mk
+
+FLOW_THREADS ?= 8
+CORNERS ?= slow fast
+SYNTH_CLOCK_GATING ?= 1
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT FLOW_HOME
+
+CELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SCRIPTS = $(FLOW_ROOT)/flow/scripts
+CONSTRAINTS = $(FLOW_ROOT)/flow/constraints
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_ROOT)/design.json)
+
+# The kit bars its clock gate from use, and the flow takes the list only from the command line.
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_ROOT)/build/$(2) NUM_CORES=$(FLOW_THREADS) CORNERS="$(CORNERS)" DONT_USE_CELLS="$(DONT_USE)"
+
+STDCELL_SLOW = $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Liberty of one corner: $(call corner_libs,corner,memories) and the partition's views for the top
+corner_stdcell = $(CELL_DIR)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
+corner_libs = $(call corner_stdcell,$(1)) $(foreach m,$(2),$(SRAM_DIR)/lib/$(m)_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib)
+corner_views = $(foreach b,$(2),$(PART_VIEWS)/$(b)_$(1).lib)
+TECH_LEFS = $(CELL_DIR)/lef/sg13g2_tech.lef $(CELL_DIR)/lef/sg13g2_stdcell.lef
+PART_MEMORIES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_MEMORIES = RM_IHPSG13_1P_256x16_c2_bm_bist
+
+.PHONY: part top
+part: part-place
+top: top-place
+
+# one level: $(call level,name,top module,build folder,memories,extra synthesis libraries,black boxes)
+define level
+$(1)_WORK = $(FLOW_ROOT)/build/$(3)
+$(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/base
+$(1)_FLOORPLAN = $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_ROOT)/flow/kit.mk $$(wildcard $(SCRIPTS)/floorplan*.tcl $(SCRIPTS)/macros_*.tcl \
+  $(SCRIPTS)/fences_*.tcl $(SCRIPTS)/pins_*.tcl $(SCRIPTS)/pdn_*.tcl) $(addprefix $(SCRIPTS)/,after_floorplan.tcl scan_swap.tcl tracks.tcl fastroute.tcl)
+$(1)_SDCS = $$(wildcard $(CONSTRAINTS)/$(2)_*.sdc)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
+$(1)-synth: $$($(1)_RESULTS)/1_2_yosys.v
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.def
+$(1)-place: $$($(1)_RESULTS)/3_place.def
+$(1)-cts: $$($(1)_RESULTS)/4_cts.def
+$(1)-route: $$($(1)_RESULTS)/5_route.def
+$(1)-final: $$($(1)_RESULTS)/6_final.def
+$(1)-views: $$($(1)_WORK)/views/$(2).lef
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $$($(1)_SDCS) $(5)
+	mkdir -p $$($(1)_WORK)/synth $$($(1)_RESULTS)
+	$$(call synthesize,$(2),$$($(1)_WORK)/synth,$(CONSTRAINTS)/$(2)_flow.sdc,$(STDCELL_SLOW) $(foreach m,$(4),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(5),$(TECH_LEFS) $(foreach m,$(4),$(SRAM_DIR)/lef/$(m).lef),$(RTL_FILES),$(6)) > $$($(1)_WORK)/synth/synth.log 2>&1
+	cp $$($(1)_WORK)/synth/$(2).v $$@
+	echo "source $(CONSTRAINTS)/$(2)_flow.sdc" > $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_FLOORPLAN)
+	$$(call orfs,$(2),$(3)) do-1_synth do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl
+	$$(call orfs,$(2),$(3)) do-place
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
+	$$(call orfs,$(2),$(3)) do-cts
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl
+	$$(call orfs,$(2),$(3)) do-route
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$(call orfs,$(2),$(3)) do-finish
+
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb $(SCRIPTS)/write_def.tcl
+	DEF_DB=$$< DEF_OUT=$$@ $$(call layout,$(SCRIPTS)/write_def.tcl)
+
+$$($(1)_WORK)/views/$(2).lef: $$($(1)_RESULTS)/$$(VIEW_STAGE).odb $(SCRIPTS)/views.tcl $$($(1)_SDCS)
+	mkdir -p $$($(1)_WORK)/views
+	$$(foreach corner,$(CORNERS),VIEW_DB=$$< VIEW_CORNER=$$(corner) VIEW_CORNERS="$(CORNERS)" VIEW_OUT=$$($(1)_WORK)/views VIEW_TOP=$(2) \
+	  VIEW_LIBS="$$(call corner_libs,$$(corner),$(4)) $$(call corner_views,$$(corner),$(6))" VIEW_SDC=$(CONSTRAINTS)/$(2)_flow.sdc \
+	  VIEW_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl VIEW_TREE_BUILT=$$(if $$(filter 2_% 3_%,$$(VIEW_STAGE)),0,1) \
+	  VIEW_RCX=$$(if $$(filter 5_% 6_%,$$(VIEW_STAGE)),$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules,) \
+	  $$(call layout,$(SCRIPTS)/views.tcl) > $$($(1)_WORK)/views/$$(corner).log 2>&1 &&) true
+endef
+
+VIEW_STAGE ?= 6_final
+PART_VIEWS = $(FLOW_ROOT)/build/flow-part/views
+$(eval $(call level,part,icm_part,flow-part,$(PART_MEMORIES),,))
+$(eval $(call level,top,icm_top,flow-top,$(TOP_MEMORIES),$(PART_VIEWS)/icm_part_slow.lib,icm_part))
+
+# floorplan and scan targets on the placed design, and once on a damaged copy that must fail
+CHECK_STAGE ?= 3_place
+check_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(CELL_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(PART_MEMORIES) $(TOP_MEMORIES),$(SRAM_DIR)/lef/$(m).lef) $(wildcard $(PART_VIEWS)/icm_part.lef)
+check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk CHECK_LEFS="$(check_lefs)" \
+  $(CHECK_EXE) -exit -no_init $(FLOW_ROOT)/checks/floorplan_check.tcl
+CHECK_EXE ?= openroad
+
+.PHONY: part-check top-check check-damaged
+part-check: $(part_RESULTS)/$(CHECK_STAGE).def
+	$(call check,icm_part,$<) > $(part_WORK)/floorplan_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  )|passed" $(part_WORK)/floorplan_check.log; exit $$status
+top-check: $(top_RESULTS)/$(CHECK_STAGE).def
+	$(call check,icm_top,$<) > $(top_WORK)/floorplan_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  )|passed" $(top_WORK)/floorplan_check.log; exit $$status
+check-damaged: $(part_RESULTS)/$(CHECK_STAGE).def
+	CHECK_DEF=$< CHECK_BAD_DEF=$(part_WORK)/damaged.def CHECK_LEFS="$(check_lefs)" $(CHECK_EXE) -exit -no_init $(FLOW_ROOT)/checks/floorplan_bad.tcl > $(part_WORK)/damaged.log 2>&1
+	if $(call check,icm_part,$(part_WORK)/damaged.def) > $(part_WORK)/floorplan_damaged.log 2>&1; then \
+	  echo "floorplan check passed a damaged design"; exit 1; fi
+	grep -E "^FAIL|passed" $(part_WORK)/floorplan_damaged.log
+
+$(PART_VIEWS)/icm_part_slow.lib $(PART_VIEWS)/icm_part_fast.lib: $(PART_VIEWS)/icm_part.lef
+
+# timing of every mode on a saved stage, one session a mode
+REPORT_STAGE ?= 3_place
+MODES = func bist shift
+report = $(foreach mode,$(MODES),REPORT_DB=$(3)/$(REPORT_STAGE).odb REPORT_MODE=$(mode) REPORT_OUT=$(4) \
+  REPORT_SDC=$(CONSTRAINTS)/$(1)_$(mode).sdc REPORT_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  REPORT_TREE_BUILT=$(if $(filter 2_% 3_%,$(REPORT_STAGE)),0,1) \
+  REPORT_LIBS_SLOW="$(call corner_libs,slow,$(2)) $(call corner_views,slow,$(5))" \
+  REPORT_LIBS_FAST="$(call corner_libs,fast,$(2)) $(call corner_views,fast,$(5))" \
+  $(call layout,$(SCRIPTS)/report_mode.tcl) > $(4)/$(mode).log 2>&1 &&) cat $(foreach mode,$(MODES),$(4)/$(mode).rpt)
+
+.PHONY: part-report top-report
+part-report: $(part_RESULTS)/$(REPORT_STAGE).odb
+	mkdir -p $(part_WORK)/modes
+	$(call report,icm_part,$(PART_MEMORIES),$(part_RESULTS),$(part_WORK)/modes,)
+top-report: $(top_RESULTS)/$(REPORT_STAGE).odb
+	mkdir -p $(top_WORK)/modes
+	$(call report,icm_top,$(TOP_MEMORIES),$(top_RESULTS),$(top_WORK)/modes,icm_part)

@@ -1,0 +1,63 @@
+export DESIGN_NAME = icm_part
+export DESIGN_NICKNAME = icm_part
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/kit.mk
+MEMORIES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# netlist and constraints
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(FLOW_DIR)/constraints/icm_part_flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# memories and corners
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export FLOORPLAN_UTILIZATION = 0.62
+export FLOORPLAN_HEIGHT = 440
+export FLOORPLAN_MARGIN = 0
+export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/after_floorplan.tcl
+export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_part.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins_part.tcl
+export MACRO_GAP = 20
+export MACRO_HALO_PIN = 2
+export MACRO_HALO_SIDE = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO_PIN) $(MACRO_HALO_PIN)
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_part.tcl
+
+# placement and scan
+export PLACE_DENSITY = 0.70
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_END_SIDE = east
+export SCAN_MAX_LENGTH = 800
+export SCAN_NO_TAIL = *first_stage*
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export MEMORY_CLOCK_EARLY = 0.4 0.8
+
+# routing and fill
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_edges.tcl
+export ANTENNA_EDGES = ports
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

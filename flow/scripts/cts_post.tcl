@@ -1,0 +1,88 @@
+# early SRAM branch
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
+set buffer_master [$db findMaster sg13g2_buf_8]
+set delay_master [$db findMaster sg13g2_dlygate4sd1_1]
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Each SRAM gets one buffer at its clock pins, driven from the root net of the port.
+set root [$block findNet [lindex $::memory_clock_pins 2]]
+set taps {}
+foreach {inst pin net_name} $::memory_clock_pins {
+  set name [$inst getName]
+  if {![dict exists $taps $name]} {
+    set buffer [odb::dbInst_create $block $buffer_master "memory_clock_[dict size $taps]"]
+    set net [odb::dbNet_create $block "memory_clock_[dict size $taps]_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    lassign [pin_center [$inst findITerm A_CLK]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set taps $name [list $buffer $net $inst]
+  }
+  [$inst findITerm $pin] connect [lindex [dict get $taps $name] 1]
+}
+detailed_placement
+
+# constraints again, now against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock arrival at an SRAM's A_CLK, midway between early and late
+proc memory_arrival {inst corner} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == A_CLK"]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    utl::error FLW 921 "no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# A branch that comes too early takes a delay cell ahead of its buffer, up to four times.
+set report [open $::env(REPORTS_DIR)/4_cts_memory_clock.rpt w]
+for {set round 0} {$round < 4} {incr round} {
+  set registers [mean_clock_arrival clk slow]
+  set late 0
+  dict for {name tap} $taps {
+    lassign $tap buffer net inst
+    set early [expr {$registers - [memory_arrival $inst slow]}]
+    if {$early > $most_early} {
+      set delay [odb::dbInst_create $block $delay_master "[$buffer getName]_delay_$round"]
+      set net [odb::dbNet_create $block "[$buffer getName]_delay_${round}_net"]
+      $net setSigType CLOCK
+      set input [[$buffer findITerm A] getNet]
+      [$buffer findITerm A] disconnect
+      [$delay findITerm A] connect $input
+      [$delay findITerm X] connect $net
+      [$buffer findITerm A] connect $net
+      $delay setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+      $delay setPlacementStatus PLACED
+      incr late
+    }
+  }
+  if {$late == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set registers [mean_clock_arrival clk slow]
+puts $report [format "register mean latency %.3f ns (slow)" $registers]
+dict for {name tap} $taps {
+  lassign $tap buffer net inst
+  set early [expr {$registers - [memory_arrival $inst slow]}]
+  set verdict [expr {$early >= $least_early && $early <= $most_early ? "within" : "outside"}]
+  puts $report [format "%s early by %.3f ns, %s %.1f to %.1f" $name $early $verdict $least_early $most_early]
+}
+close $report
+
+# repair against the built tree
+repair_timing_helper
+detailed_placement

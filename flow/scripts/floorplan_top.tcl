@@ -1,0 +1,88 @@
+# top outline from the partitions, the request corridor and the free-list SRAMs
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set partitions {}
+set memory_width 0.0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {$name eq "icm_part"} {
+    lappend partitions $inst
+    set partition_width [expr {double([$master getWidth]) / $dbu}]
+    set partition_height [expr {double([$master getHeight]) / $dbu}]
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isBlock]} {
+    set memory_width [expr {max($memory_width, double([$master getWidth]) / $dbu)}]
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    if {[regexp {^sg13g2_dfrbp(q?)_([12])$} $name -> q size]} {
+      set twin [$db findMaster "sg13g2_sdfrbp${q}_${size}"]
+      set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $partitions] != 4} {
+  utl::error FLW 911 "expected 4 partitions, found [llength $partitions]"
+}
+
+# The west strip is set by the vertical wires of the request corridor: every net that reaches a partition's west side.
+set master [[lindex $partitions 0] getMaster]
+set west_terms {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMax] < [$master getWidth] / 2} {
+        lappend west_terms [$mterm getName]
+      }
+    }
+  }
+}
+set west_terms [lsort -unique $west_terms]
+set corridor {}
+foreach inst $partitions {
+  foreach term $west_terms {
+    set net [[$inst findITerm $term] getNet]
+    if {$net ne "NULL"} {
+      lappend corridor [$net getName]
+    }
+  }
+}
+set corridor [llength [lsort -unique $corridor]]
+set layers [llength $::env(FLOORPLAN_CORRIDOR_LAYERS)]
+set pitch 0.48
+set west [expr {$corridor * $pitch / $layers / $::env(FLOORPLAN_TRACK_USE)}]
+set west [expr {ceil($west / $site_width) * $site_width}]
+
+# The east strip holds a free-list SRAM's width, its halos and the egress registers at the pins.
+set east [expr {$memory_width + 2 * $::env(MACRO_HALO_SIDE) + $::env(FLOORPLAN_EGRESS_WIDTH)}]
+set east [expr {ceil($east / $site_width) * $site_width}]
+
+set channel [expr {round($::env(PARTITION_CHANNEL) / $row_height) * $row_height}]
+set core_width [expr {$west + $partition_width + $east}]
+set core_height [expr {4 * $partition_height + 3 * $channel}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $core_width $core_height]
+set ::env(CORE_AREA) [format "0 0 %.3f %.3f" $core_width $core_height]
+set ::env(WEST_STRIP) $west
+set ::env(PARTITION_CHANNEL) $channel
+
+set die_area [expr {$core_width * $core_height / 1e6}]
+set strip_area [expr {$core_width * $core_height - 4 * $partition_width * $partition_height}]
+utl::report [format "floorplan: corridor of %d nets on %d layers, west strip %.2f um, east strip %.2f um, channels %.2f um" $corridor $layers $west $east $channel]
+set strip_memories [expr {$macro_area - 4 * $partition_width * $partition_height}]
+utl::report [format "floorplan: die %.2f x %.2f um, %.3f mm2, %.1f%% utilization; strips %.1f%% (top cells %.0f um2 with scan flip-flops, free-list SRAMs %.0f um2)" $core_width $core_height $die_area [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] [expr {100.0 * ($cell_area + $strip_memories) / $strip_area}] $cell_area $strip_memories]
+if {$die_area > $::env(FLOORPLAN_MAX_AREA)} {
+  utl::error FLW 912 [format "die of %.3f mm2 is over %.1f mm2" $die_area $::env(FLOORPLAN_MAX_AREA)]
+}

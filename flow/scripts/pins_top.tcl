@@ -1,0 +1,73 @@
+# die pins: requests and credits west, responses east, clock, reset, BIST and scan south
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc bits {name first count} {
+  set names {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Pins are spread evenly between two points of a side, on the track grid, taking the layers in turn.
+proc place_span {names side low high layers} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set grid [expr {$side in {west east} ? 420 : 480}]
+  set step [expr {double($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set along [expr {($low + int(($index + 0.5) * $step)) / $grid * $grid}]
+    switch $side {
+      west { set location [list [$die xMin] $along] }
+      east { set location [list [$die xMax] $along] }
+      south { set location [list $along [$die yMin]] }
+    }
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set size [expr {$side eq "south" ? {0.2 0.8} : {0.8 0.2}}]
+    place_pin -pin_name $name -layer $layer -location [lmap value $location { expr {double($value) / $dbu} }] -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# west: each requester's request and its eight credits together
+set west {}
+for {set r 0} {$r < 10} {incr r} {
+  lappend west "req_valid\[$r\]" {*}[bits req_data [expr {84 * $r}] 84] {*}[bits req_credit [expr {8 * $r}] 8]
+}
+set margin [expr {5 * $dbu}]
+place_span $west west [expr {[$die yMin] + $margin}] [expr {[$die yMax] - $margin}] {Metal3}
+
+# east: each channel beside its own partition
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "icm_part"} continue
+  regexp {([0-9]+)$} [$inst getName] -> channel
+  set box [$inst getBBox]
+  set names [list "rsp_ready\[$channel\]" "rsp_valid\[$channel\]" {*}[bits rsp_data [expr {96 * $channel}] 96]]
+  place_span $names east [expr {[$box yMin] + $margin}] [expr {[$box yMax] - $margin}] {Metal3}
+}
+
+# south: clock, reset and BIST under the west strip, scan under the east strip
+set west_strip [expr {round($::env(WEST_STRIP) * $dbu)}]
+set south_west [list rst_n mbist_start clk mbist_done {*}[bits mbist_fail 0 24]]
+place_span $south_west south [expr {[$die xMin] + $margin}] [expr {[$die xMin] + $west_strip - $margin}] {Metal2}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "icm_part"} {
+    set east_strip_left [[$inst getBBox] xMax]
+    break
+  }
+}
+set south_east [list test_mode scan_en {*}[bits scan_in 0 46] {*}[bits scan_out 0 46]]
+place_span $south_east south [expr {$east_strip_left + $margin}] [expr {[$die xMax] - $margin}] {Metal2}
+
+# every port must have been named above
+set placed [concat $west $south_west $south_east]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || [string match rsp_* $name]} continue
+  if {$name ni $placed} {
+    utl::error FLW 915 "port $name has no place in the pin order"
+  }
+}
