@@ -38,7 +38,7 @@ define level
 $(1)_WORK = $(FLOW_ROOT)/build/$(3)
 $(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/base
 $(1)_FLOORPLAN = $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_ROOT)/flow/kit.mk $$(wildcard $(SCRIPTS)/floorplan*.tcl $(SCRIPTS)/macros_*.tcl \
-  $(SCRIPTS)/fences_*.tcl $(SCRIPTS)/pins_*.tcl $(SCRIPTS)/pdn_*.tcl) $(addprefix $(SCRIPTS)/,after_floorplan.tcl scan_swap.tcl tracks.tcl fastroute.tcl)
+  $(SCRIPTS)/fences_*.tcl $(SCRIPTS)/pins_*.tcl $(SCRIPTS)/pdn_*.tcl) $(addprefix $(SCRIPTS)/,after_floorplan.tcl scan_swap.tcl capture.tcl tracks.tcl fastroute.tcl)
 $(1)_SDCS = $$(wildcard $(CONSTRAINTS)/$(2)_*.sdc)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
@@ -119,10 +119,20 @@ report = $(foreach mode,$(MODES),REPORT_DB=$(3)/$(REPORT_STAGE).odb REPORT_MODE=
   REPORT_LIBS_FAST="$(call corner_libs,fast,$(2)) $(call corner_views,fast,$(5))" \
   $(call layout,$(SCRIPTS)/report_mode.tcl) > $(4)/$(mode).log 2>&1 &&) cat $(foreach mode,$(MODES),$(4)/$(mode).rpt)
 
-.PHONY: part-report top-report
+.PHONY: part-report top-report top-budgets
 part-report: $(part_RESULTS)/$(REPORT_STAGE).odb
 	mkdir -p $(part_WORK)/modes
 	$(call report,icm_part,$(PART_MEMORIES),$(part_RESULTS),$(part_WORK)/modes,)
 top-report: $(top_RESULTS)/$(REPORT_STAGE).odb
 	mkdir -p $(top_WORK)/modes
 	$(call report,icm_top,$(TOP_MEMORIES),$(top_RESULTS),$(top_WORK)/modes,icm_part)
+
+# the top's view of the partition pins, from which the partition budgets are set
+top-budgets: $(top_RESULTS)/$(REPORT_STAGE).odb
+	mkdir -p $(top_WORK)/modes
+	REPORT_DB=$< REPORT_OUT=$(top_WORK)/modes REPORT_SDC=$(CONSTRAINTS)/icm_top_func.sdc REPORT_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  REPORT_TREE_BUILT=$(if $(filter 2_% 3_%,$(REPORT_STAGE)),0,1) \
+	  REPORT_LIBS_SLOW="$(call corner_libs,slow,$(TOP_MEMORIES)) $(call corner_views,slow,icm_part)" \
+	  REPORT_LIBS_FAST="$(call corner_libs,fast,$(TOP_MEMORIES)) $(call corner_views,fast,icm_part)" \
+	  $(call layout,$(SCRIPTS)/budgets.tcl) > $(top_WORK)/modes/budgets.log 2>&1
+	cat $(top_WORK)/modes/budgets.rpt

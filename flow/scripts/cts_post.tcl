@@ -4,7 +4,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
 set buffer_master [$db findMaster sg13g2_buf_8]
-set delay_master [$db findMaster sg13g2_dlygate4sd1_1]
+set target_early [expr {($least_early + $most_early) / 2}]
 
 proc pin_center {iterm} {
   set box [$iterm getBBox]
@@ -47,16 +47,18 @@ proc memory_arrival {inst corner} {
   expr {($early + $late) / 2}
 }
 
-# A branch that comes too early takes a delay cell ahead of its buffer, up to four times.
+# A branch that comes too early takes one more delay cell ahead of its buffer in each round, up to eight, sized by how far it is off the middle of the window (about 1.0, 0.5 and 0.25 ns a cell at the slow corner).
 set report [open $::env(REPORTS_DIR)/4_cts_memory_clock.rpt w]
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set registers [mean_clock_arrival clk slow]
   set late 0
   dict for {name tap} $taps {
     lassign $tap buffer net inst
     set early [expr {$registers - [memory_arrival $inst slow]}]
     if {$early > $most_early} {
-      set delay [odb::dbInst_create $block $delay_master "[$buffer getName]_delay_$round"]
+      set excess [expr {$early - $target_early}]
+      set size [expr {$excess > 0.9 ? 3 : ($excess > 0.45 ? 2 : 1)}]
+      set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] "[$buffer getName]_delay_$round"]
       set net [odb::dbNet_create $block "[$buffer getName]_delay_${round}_net"]
       $net setSigType CLOCK
       set input [[$buffer findITerm A] getNet]

@@ -11,6 +11,9 @@ foreach inst [$block getInsts] {
   set twin [$db findMaster "sg13g2_sdfrbp${q}_${size}"]
   set inst_name [$inst getName]
   set group [$inst getGroup]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -21,6 +24,11 @@ foreach inst [$block getInsts] {
   set scan [odb::dbInst_create $block $twin $inst_name]
   if {$group ne "NULL"} {
     $group addInst $scan
+  }
+  if {$status ni {NONE UNPLACED}} {
+    $scan setOrient $orient
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
   }
   foreach {pin net} $nets {
     [$scan findITerm $pin] connect $net
