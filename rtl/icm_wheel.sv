@@ -1,0 +1,233 @@
+module icm_wheel (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic       clear,
+  input  logic       cfg_tick,
+
+  input  logic [7:0] key_index,
+  output logic       key_head,
+  output logic       key_successor,
+  output logic [5:0] key_slot,
+  output logic       key_next_valid,
+  output logic [7:0] key_next_index,
+
+  input  logic [9:0] place_ticks,
+  output logic [5:0] place_slot,
+  output logic [4:0] place_residual,
+
+  output logic       tick_waiting,
+  output logic       walk_cascade,
+  output logic       walk_timeout,
+  output logic [5:0] walk_slot,
+  output logic       walk_head_valid,
+  output logic [7:0] walk_head_index,
+  output logic       walk_next_valid,
+  output logic [7:0] walk_next_index,
+  output logic [4:0] walk_residual,
+  input  logic       tick_take,
+  input  logic       tick_apply,
+  input  logic       steps_in_flight,
+
+  input  logic [5:0] read_slot,
+  output logic       read_head_valid,
+  output logic [7:0] read_head_index,
+  output logic       read_next_valid,
+  output logic [7:0] read_next_index,
+  output logic [4:0] read_residual,
+  input  logic [4:0] read_target,
+  output logic       target_head_valid,
+  output logic [7:0] target_head_index,
+  output logic       target_next_valid,
+  output logic [7:0] target_next_index,
+
+  input  logic       write_enable,
+  input  logic [5:0] write_slot,
+  input  logic       write_head_valid,
+  input  logic [7:0] write_head_index,
+  input  logic       write_next_valid,
+  input  logic [7:0] write_next_index,
+  input  logic [4:0] write_residual,
+  input  logic       write_target_enable,
+  input  logic [4:0] write_target,
+  input  logic [7:0] write_target_head_index,
+  input  logic       write_target_next_valid,
+  input  logic [7:0] write_target_next_index
+);
+
+  localparam int SLOTS = 64;
+
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_CASCADE,
+    WALK_TIMEOUT
+  } walk_t;
+
+  logic       head_valid [SLOTS];
+  logic [7:0] head_index [SLOTS];
+  logic       next_valid [SLOTS];
+  logic [7:0] next_index [SLOTS];
+  logic [4:0] residual [SLOTS/2];
+
+  logic [SLOTS-1:0] head_match;
+  logic [SLOTS-1:0] next_match;
+  logic [SLOTS-1:0] slot_enable;
+  logic [SLOTS-1:0] slot_clk;
+
+  walk_t      walk_state;
+  logic [9:0] tick_count;
+  logic [1:0] tick_pending;
+  logic [9:0] expiry;
+
+  // lookup of one tag against every head and successor
+  always_comb begin
+    key_head = 1'b0;
+    key_successor = 1'b0;
+    key_slot = 6'd0;
+    key_next_valid = 1'b0;
+    key_next_index = 8'd0;
+    for (int s = 0; s < SLOTS; s++) begin
+      head_match[s] = head_valid[s] && head_index[s] == key_index;
+      next_match[s] = next_valid[s] && next_index[s] == key_index;
+      key_head = key_head | head_match[s];
+      key_successor = key_successor | next_match[s];
+      if (head_match[s] || next_match[s])
+        key_slot = key_slot | 6'(s);
+      if (head_match[s]) begin
+        key_next_valid = key_next_valid | next_valid[s];
+        key_next_index = key_next_index | next_index[s];
+      end
+    end
+  end
+
+  // placement of a new tag
+  always_comb begin
+    expiry = tick_count + place_ticks;
+    if (place_ticks <= 10'd32) begin
+      place_slot = {1'b0, expiry[4:0]};
+      place_residual = 5'd0;
+    end else begin
+      place_slot = {1'b1, expiry[9:5]};
+      place_residual = expiry[4:0];
+    end
+  end
+
+  // walk sequencing
+  assign tick_waiting = tick_pending != 2'd0;
+  assign walk_cascade = walk_state == WALK_CASCADE;
+  assign walk_timeout = walk_state == WALK_TIMEOUT;
+  assign walk_slot = walk_cascade ? {1'b1, tick_count[9:5]} : {1'b0, tick_count[4:0]};
+  assign walk_head_valid = head_valid[walk_slot];
+  assign walk_head_index = head_index[walk_slot];
+  assign walk_next_valid = next_valid[walk_slot];
+  assign walk_next_index = next_index[walk_slot];
+  assign walk_residual = residual[tick_count[9:5]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+      tick_count <= 10'd0;
+      tick_pending <= 2'd0;
+    end else if (clear) begin
+      walk_state <= WALK_IDLE;
+      tick_count <= 10'd0;
+      tick_pending <= 2'd0;
+    end else begin
+      // a tick that finds the counter full is lost, which needs a walk longer than three tick periods
+      if (cfg_tick && !tick_take && tick_pending != 2'd3)
+        tick_pending <= tick_pending + 2'd1;
+      else if (tick_take && !cfg_tick)
+        tick_pending <= tick_pending - 2'd1;
+
+      if (tick_apply) begin
+        tick_count <= tick_count + 10'd1;
+        if (tick_count[4:0] == 5'd31)
+          walk_state <= WALK_CASCADE;
+        else
+          walk_state <= WALK_TIMEOUT;
+      end else if (walk_state == WALK_CASCADE && !walk_head_valid && !steps_in_flight) begin
+        walk_state <= WALK_TIMEOUT;
+      end else if (walk_state == WALK_TIMEOUT && !walk_head_valid && !steps_in_flight) begin
+        walk_state <= WALK_IDLE;
+      end
+    end
+  end
+
+  // slot reads for the forming cycle
+  assign read_head_valid = head_valid[read_slot];
+  assign read_head_index = head_index[read_slot];
+  assign read_next_valid = next_valid[read_slot];
+  assign read_next_index = next_index[read_slot];
+  assign read_residual = read_slot[5] ? residual[read_slot[4:0]] : 5'd0;
+  assign target_head_valid = head_valid[{1'b0, read_target}];
+  assign target_head_index = head_index[{1'b0, read_target}];
+  assign target_next_valid = next_valid[{1'b0, read_target}];
+  assign target_next_index = next_index[{1'b0, read_target}];
+
+  // slot registers, each behind its own clock gate
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic       target_hit;
+    logic       stored_head_valid;
+    logic [7:0] stored_head_index;
+    logic       stored_next_valid;
+    logic [7:0] stored_next_index;
+
+    assign target_hit = s < SLOTS/2 && write_target_enable && write_target == 5'(s);
+    assign slot_enable[s] = clear || target_hit || (write_enable && write_slot == 6'(s));
+
+    icm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_enable[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_head_valid <= 1'b0;
+        stored_next_valid <= 1'b0;
+      end else if (clear) begin
+        stored_head_valid <= 1'b0;
+        stored_next_valid <= 1'b0;
+      end else if (target_hit) begin
+        stored_head_valid <= 1'b1;
+        stored_next_valid <= write_target_next_valid;
+      end else begin
+        stored_head_valid <= write_head_valid;
+        stored_next_valid <= write_next_valid;
+      end
+    end
+
+    always_ff @(posedge slot_clk[s]) begin
+      if (target_hit) begin
+        stored_head_index <= write_target_head_index;
+        stored_next_index <= write_target_next_index;
+      end else begin
+        stored_head_index <= write_head_index;
+        stored_next_index <= write_next_index;
+      end
+    end
+
+    assign head_valid[s] = stored_head_valid;
+    assign head_index[s] = stored_head_index;
+    assign next_valid[s] = stored_next_valid;
+    assign next_index[s] = stored_next_index;
+
+    if (s >= SLOTS/2) begin : g_residual
+      logic [4:0] stored_residual;
+
+      always_ff @(posedge slot_clk[s]) begin
+        stored_residual <= write_residual;
+      end
+
+      assign residual[s - SLOTS/2] = stored_residual;
+    end
+  end
+
+  // both write ports never name one slot
+  write_ports_apart : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(write_enable && write_target_enable) || write_slot != {1'b0, write_target}
+  );
+
+endmodule
