@@ -28,42 +28,45 @@ proc worst {values side} {
 }
 
 # Input budgets are the latest and earliest arrivals at the pins; output budgets are what the top's paths beyond the pins take.
-set report [open $::env(REPORT_OUT)/budgets.rpt w]
-puts $report [format "%-8s %-6s %-7s %10s %10s" partition side kind max_ns min_ns]
-foreach inst [lsort [lmap i [$block getInsts] { expr {[[$i getMaster] getName] eq "icm_part" ? [$i getName] : [continue]} }]] {
-  set odb_inst [$block findInst $inst]
-  set middle [expr {([[$odb_inst getBBox] xMin] + [[$odb_inst getBBox] xMax]) / 2}]
-  foreach side {west east} {
-    foreach kind {input output} {
-      set late {}
-      set early {}
-      foreach iterm [$odb_inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[string tolower [[$iterm getMTerm] getIoType]] ne $kind} continue
-        set x [lindex [$iterm getAvgXY] 1]
-        if {($side eq "west") != ($x < $middle)} continue
-        set name [[$iterm getMTerm] getName]
-        if {$name eq "clk"} continue
-        set pin [get_pins "$inst/$name"]
-        if {$kind eq "input"} {
-          lappend late [worst [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] max]
-          lappend early [worst [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] min]
-        } else {
-          set required [worst [list [get_property $pin required_max_rise] [get_property $pin required_max_fall]] min]
-          if {$required ne ""} {
-            lappend late [expr {$period - $setup_uncertainty - $required}]
-          }
-          set held [worst [list [get_property $pin required_min_rise] [get_property $pin required_min_fall]] max]
-          if {$held ne ""} {
-            lappend early [expr {$held - $hold_uncertainty}]
-          }
-        }
-      }
-      set max [worst $late max]
-      set min [worst $early min]
-      puts $report [format "%-8s %-6s %-7s %10s %10s" $inst $side $kind [expr {$max eq "" ? "-" : [format %.3f $max]}] [expr {$min eq "" ? "-" : [format %.3f $min]}]]
+set late [dict create]
+set early [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "icm_part"} continue
+  set name [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set port [[$iterm getMTerm] getName]
+    if {$port eq "clk"} continue
+    set bus [regsub {\[[0-9]+\]$} $port ""]
+    set kind [string tolower [[$iterm getMTerm] getIoType]]
+    set pin [get_pins "$name/$port"]
+    if {$kind eq "input"} {
+      set max [worst [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] max]
+      set min [worst [list [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]] min]
+    } else {
+      set required [worst [list [get_property $pin required_max_rise] [get_property $pin required_max_fall]] min]
+      set max [expr {$required eq "" ? "" : $period - $setup_uncertainty - $required}]
+      set held [worst [list [get_property $pin required_min_rise] [get_property $pin required_min_fall]] max]
+      set min [expr {$held eq "" ? "" : $held - $hold_uncertainty}]
+    }
+    if {$max ne ""} {
+      dict lappend late "$bus $kind" [list $max $name]
+    }
+    if {$min ne ""} {
+      dict lappend early "$bus $kind" [list $min $name]
     }
   }
+}
+
+# one line a bus: the latest over the four positions, and the earliest
+set report [open $::env(REPORT_OUT)/budgets.rpt w]
+puts $report [format "%-16s %-7s %9s %-8s %9s %-8s" port kind max_ns from min_ns from]
+foreach key [lsort [lsort -unique [concat [dict keys $late] [dict keys $early]]]] {
+  lassign $key bus kind
+  set high [expr {[dict exists $late $key] ? [lindex [lsort -real -decreasing -index 0 [dict get $late $key]] 0] : {- -}}]
+  set low [expr {[dict exists $early $key] ? [lindex [lsort -real -index 0 [dict get $early $key]] 0] : {- -}}]
+  set show [lmap value [list [lindex $high 0] [lindex $low 0]] { expr {$value eq "-" ? "-" : [format %.3f $value]} }]
+  puts $report [format "%-16s %-7s %9s %-8s %9s %-8s" $bus $kind [lindex $show 0] [lindex $high 1] [lindex $show 1] [lindex $low 1]]
 }
 close $report

@@ -7,6 +7,13 @@ set row_height [[$row getSite] getHeight]
 set core [$block getCoreArea]
 set halo [expr {round($::env(MACRO_HALO_PIN) * $dbu)}]
 
+proc input_pins {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  lmap pin [$net getITerms] { expr {[[$pin getMTerm] getIoType] eq "INPUT" ? $pin : [continue]} }
+}
+
 set placed 0
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -32,20 +39,36 @@ foreach inst [$block getInsts] {
   set index 0
   foreach entry [lsort -integer -index 0 $outputs] {
     lassign $entry x iterm
-    set loads [lmap load [[$iterm getNet] getITerms] { expr {[[$load getMTerm] getIoType] eq "INPUT" ? $load : [continue]} }]
+    set loads [input_pins [$iterm getNet]]
+
+    # Without a clock gate the register's hold multiplexer stands between, and it is fixed beside the flip-flop.
+    set mux ""
+    if {[llength $loads] == 1 && [string match sg13g2_mux2_* [[[$loads getInst] getMaster] getName]]} {
+      set mux [$loads getInst]
+      set loads [input_pins [[$mux findITerm X] getNet]]
+    }
     if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D"} {
       utl::warn FLW 931 "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one flip-flop"
       continue
     }
-    set flop [$loads getInst]
-    set width [[$flop getMaster] getWidth]
+    set cells [list [$loads getInst]]
+    if {$mux ne ""} {
+      lappend cells $mux
+    }
+    set width 0
+    foreach cell $cells {
+      incr width [[$cell getMaster] getWidth]
+    }
     set left [expr {(($x - $width / 2 - [$core xMin]) / $site_width) * $site_width + [$core xMin]}]
     set y [expr {$first + ($index % 2) * $step}]
-    $flop setOrient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
-    $flop setLocation $left $y
-    $flop setPlacementStatus FIRM
-    if {[$flop getGroup] ne "NULL"} {
-      [$flop getGroup] removeInst $flop
+    foreach cell $cells {
+      $cell setOrient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+      $cell setLocation $left $y
+      $cell setPlacementStatus FIRM
+      if {[$cell getGroup] ne "NULL"} {
+        [$cell getGroup] removeInst $cell
+      }
+      incr left [[$cell getMaster] getWidth]
     }
     incr index
     incr placed
