@@ -1,0 +1,41 @@
+include = "signoff/icm_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow-top/results/ihp-sg13g2/icm_top/base/1_2_yosys.v"
+def = "build/flow-top/results/ihp-sg13g2/icm_top/base/6_final.def"
+gds = "build/flow-top/results/ihp-sg13g2/icm_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "icm_part"
+lef = "build/flow-part/views/icm_part.lef"
+gds = "build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds"
+lib = { slow = "build/flow-part/views/icm_part_slow.lib", fast = "build/flow-part/views/icm_part_fast.lib", typical = "build/flow-part/views/icm_part_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/icm_top_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/icm_top_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/icm_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
