@@ -370,8 +370,9 @@ and the banks take requests again. From the start decision to ``mbist_done``
 takes fewer than 4,000 cycles. Requests waiting in the queues during a run are
 served after it, so requests of the old epoch are dropped with code EPOCH.
 
-The BIST start packet waits in its queue during the barrier and the run, and
-is answered once its bank takes requests again, with a STATUS response whose
+The BIST start packet waits in its queue during the barrier and the run (its
+partition stops taking requests from the cycle the packet enters its queue),
+and is answered once its bank takes requests again, with a STATUS response whose
 status word shows the outcome (bit [26] for a refusal, bits [24] and [23:0]
 for a run).
 
@@ -409,8 +410,6 @@ cfg_epoch        2      in    west  current epoch
 cfg_status       32     in    west  status word
 mbist_hold       1      in    west  stop taking requests and drain
 mbist_drained    1      out   west  pipelines and link write queues empty
-mbist_decided    1      in    west  start decided, one cycle
-mbist_refused    1      in    west  with mbist_decided: the start was refused
 mbist_run        1      in    west  start the four BIST controllers, one cycle
 mbist_inject     4      in    west  fail injection per macro
 mbist_done       1      out   west  controllers and sweep done
@@ -424,7 +423,6 @@ alloc_take       2      out   east  bank b took the offered index (registered)
 rel_valid        2      out   east  bank b releases an index (registered)
 rel_index        16     out   east  released index of bank b at [8b+7:8b]
 scan_en          1      in    east  scan shift enable
-test_mode        1      in    east  test mode
 scan_in          10     in    east  scan chain inputs
 scan_out         10     out   east  scan chain outputs
 ===============  =====  ====  ====  =================================================

@@ -12,8 +12,6 @@ module icm_part
   input  logic [31:0]                     cfg_status,
   input  logic                            mbist_hold,
   output logic                            mbist_drained,
-  input  logic                            mbist_decided,
-  input  logic                            mbist_refused,
   input  logic                            mbist_run,
   input  logic [3:0]                      mbist_inject,
   output logic                            mbist_done,
@@ -27,7 +25,6 @@ module icm_part
   output logic [1:0]                      rel_valid,
   output logic [15:0]                     rel_index,
   input  logic                            scan_en,
-  input  logic                            test_mode,
   input  logic [PART_CHAINS-1:0]          scan_in,
   output logic [PART_CHAINS-1:0]          scan_out
 );
@@ -49,6 +46,10 @@ module icm_part
   logic                            window_phase;
   logic                            credit_init;
   logic [INIT_WIDTH-1:0]           init_credits;
+  logic                            start_packet;
+  logic                            packet_hold;
+  logic                            hold_seen;
+  logic                            bank_hold;
 
   // request queues
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_queue
@@ -110,7 +111,7 @@ module icm_part
       .cfg_tick        (cfg_tick),
       .cfg_epoch       (cfg_epoch),
       .cfg_status      (cfg_status),
-      .hold            (mbist_hold),
+      .hold            (bank_hold),
       .drained         (drained[bank]),
       .bist_run        (mbist_run),
       .bist_inject     (mbist_inject[2*bank +: 2]),
@@ -140,6 +141,33 @@ module icm_part
     .rsp_data   (rsp_data),
     .rsp_ready  (rsp_ready)
   );
+
+  // bist start packet
+  // The top raises mbist_hold two edges after its station sees a BIST start,
+  // and a bank could take the packet in between. The target partition holds
+  // its banks from the queue write of the packet until the top's hold has
+  // risen and fallen again, so the packet is answered after the run.
+  assign start_packet = req_valid[8]
+                        && req_data[8*REQ_WIDTH+80 +: 4] == OP_CONFIG
+                        && req_data[8*REQ_WIDTH+52 +: 8] == ADDR_BIST_CTRL
+                        && req_data[8*REQ_WIDTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_hold <= 1'b0;
+      hold_seen <= 1'b0;
+    end else if (start_packet) begin
+      packet_hold <= 1'b1;
+      hold_seen <= mbist_hold;
+    end else if (packet_hold && mbist_hold) begin
+      hold_seen <= 1'b1;
+    end else if (hold_seen) begin
+      packet_hold <= 1'b0;
+      hold_seen <= 1'b0;
+    end
+  end
+
+  assign bank_hold = mbist_hold || packet_hold;
 
   // bist status
   // Drained is sampled only while hold is high, so that a flag taken before

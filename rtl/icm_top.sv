@@ -142,8 +142,6 @@ module icm_top
     .part_fail       (part_fail),
     .alloc_fail      (alloc_fail),
     .mbist_hold      (mbist_hold),
-    .mbist_decided   (mbist_decided),
-    .mbist_refused   (mbist_refused),
     .mbist_run       (mbist_run),
     .part_inject     (part_inject),
     .alloc_inject    (alloc_inject),
@@ -169,8 +167,6 @@ module icm_top
     .cfg_status      (status),
     .mbist_hold      (mbist_hold),
     .mbist_drained   (part_drained[0]),
-    .mbist_decided   (mbist_decided),
-    .mbist_refused   (mbist_refused),
     .mbist_run       (mbist_run),
     .mbist_inject    (part_inject[3:0]),
     .mbist_done      (part_done[0]),
@@ -184,7 +180,6 @@ module icm_top
     .rel_valid       ({rel_valid[4], rel_valid[0]}),
     .rel_index       ({rel_index[39:32], rel_index[7:0]}),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[9:0]),
     .scan_out        (scan_out[9:0])
   );
@@ -201,8 +196,6 @@ module icm_top
     .cfg_status      (status),
     .mbist_hold      (mbist_hold),
     .mbist_drained   (part_drained[1]),
-    .mbist_decided   (mbist_decided),
-    .mbist_refused   (mbist_refused),
     .mbist_run       (mbist_run),
     .mbist_inject    (part_inject[7:4]),
     .mbist_done      (part_done[1]),
@@ -216,7 +209,6 @@ module icm_top
     .rel_valid       ({rel_valid[5], rel_valid[1]}),
     .rel_index       ({rel_index[47:40], rel_index[15:8]}),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[19:10]),
     .scan_out        (scan_out[19:10])
   );
@@ -233,8 +225,6 @@ module icm_top
     .cfg_status      (status),
     .mbist_hold      (mbist_hold),
     .mbist_drained   (part_drained[2]),
-    .mbist_decided   (mbist_decided),
-    .mbist_refused   (mbist_refused),
     .mbist_run       (mbist_run),
     .mbist_inject    (part_inject[11:8]),
     .mbist_done      (part_done[2]),
@@ -248,7 +238,6 @@ module icm_top
     .rel_valid       ({rel_valid[6], rel_valid[2]}),
     .rel_index       ({rel_index[55:48], rel_index[23:16]}),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[29:20]),
     .scan_out        (scan_out[29:20])
   );
@@ -265,8 +254,6 @@ module icm_top
     .cfg_status      (status),
     .mbist_hold      (mbist_hold),
     .mbist_drained   (part_drained[3]),
-    .mbist_decided   (mbist_decided),
-    .mbist_refused   (mbist_refused),
     .mbist_run       (mbist_run),
     .mbist_inject    (part_inject[15:12]),
     .mbist_done      (part_done[3]),
@@ -280,7 +267,6 @@ module icm_top
     .rel_valid       ({rel_valid[7], rel_valid[3]}),
     .rel_index       ({rel_index[63:56], rel_index[31:24]}),
     .scan_en         (scan_en),
-    .test_mode       (test_mode),
     .scan_in         (scan_in[39:30]),
     .scan_out        (scan_out[39:30])
   );

@@ -6,7 +6,6 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # BIST mode
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 # The banks hold the functional A_MEN low from one cycle before a run to one cycle after it, so the SRAMs' functional-port checks are off in this mode.
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "lib_pin_name == A_MEN"]

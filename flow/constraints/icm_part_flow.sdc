@@ -5,7 +5,5 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# test_mode is static outside the tester, so the flow holds it at its functional value.
-set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] icm_part_ports.sdc]

@@ -6,7 +6,6 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # functional mode
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 # The BIST controllers hold A_BIST_MEN low outside a run, so the SRAMs' BIST-port checks are off in this mode.
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "lib_pin_name == A_BIST_MEN"]

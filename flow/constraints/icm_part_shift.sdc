@@ -6,6 +6,5 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # scan shift mode
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] icm_part_ports.sdc]

@@ -45,14 +45,14 @@ for {set r 0} {$r < 5} {incr r} {
 }
 lappend west {*}[bits cfg_class_ticks 80] cfg_tick {*}[bits cfg_epoch 2] {*}[bits cfg_status 32]
 lappend west rst_n clk
-lappend west mbist_hold mbist_drained mbist_decided mbist_refused mbist_run {*}[bits mbist_inject 4] mbist_done {*}[bits mbist_fail 4]
+lappend west mbist_hold mbist_drained mbist_run {*}[bits mbist_inject 4] mbist_done {*}[bits mbist_fail 4]
 for {set r 5} {$r < 10} {incr r} {
   lappend west {*}[requester $r]
 }
 place_side $west west {Metal3 Metal5}
 
 set east {}
-lappend east {*}[bits scan_in 10] {*}[bits scan_out 10] scan_en test_mode
+lappend east {*}[bits scan_in 10] {*}[bits scan_out 10] scan_en
 lappend east {*}[bits alloc_valid 2] {*}[bits alloc_index 16] {*}[bits alloc_take 2] {*}[bits rel_valid 2] {*}[bits rel_index 16]
 lappend east rsp_ready rsp_valid {*}[bits rsp_data 96]
 place_side $east east {Metal3}
