@@ -8,12 +8,15 @@ include flow/flow.mk
 SIGNOFF ?= signoff
 LEVELS = icm_part icm_top
 
-.PHONY: check bench early signoff clean
+.PHONY: check bench early ci signoff clean
 
 # the landing test: lock, design and bench checks at both levels
 check:
 	$(SIGNOFF) run signoff/icm_part.toml --only lock,design,bench --out build/signoff/check-icm_part
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench --out build/signoff/check-icm_top
+
+# what CI runs on every landing
+ci: check part-place top-place part-check top-check check-damaged early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
