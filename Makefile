@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include model/model.mk
+include tools/sim.mk
 
 SIGNOFF ?= signoff
 LEVELS = icm_part icm_top
@@ -16,7 +17,7 @@ check:
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check part-place top-place part-check top-check check-damaged early
+ci: check xcheck part-place top-place part-check top-check check-damaged early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
