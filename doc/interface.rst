@@ -367,7 +367,7 @@ When a run starts, the epoch advances, the 24 controllers run March C-, then
 every bank sweeps its contexts and link words and the allocator returns to its
 counters. ``mbist_done`` then rises, ``mbist_fail`` shows which macros failed,
 and the banks take requests again. From the start decision to ``mbist_done``
-takes fewer than 4,000 cycles. Requests waiting in the queues during a run are
+takes fewer than 4,000 cycles (2,828 in the bench run ``bist``). Requests waiting in the queues during a run are
 served after it, so requests of the old epoch are dropped with code EPOCH.
 
 The BIST start packet waits in its queue during the barrier and the run (its
@@ -377,8 +377,8 @@ status word shows the outcome (bit [26] for a refusal, bits [24] and [23:0]
 for a run).
 
 Fail injection (BIST_CTRL[15] with a macro number in [12:8], numbered as the
-bits of ``mbist_fail``) makes that macro's controller write one wrong bit, so
-its fail bit must rise. It serves to test the fail path.
+bits of ``mbist_fail``) makes that macro's controller invert bit 0 of every
+word it writes in the second March element, so its fail bit must rise. It serves to test the fail path.
 
 Order is free, and the result is stated, where a BIST start meets traffic:
 

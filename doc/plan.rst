@@ -72,9 +72,11 @@ Without contention a request sampled at edge 0 by the station is written into
 its queue at edge 1 and issued at edge 2, or at edge 3 when the bank's issue
 cycle is the other one. Its response register loads three edges after issue,
 the merge FIFO register one edge later, and the egress register one edge
-after that. The response is therefore valid at the east pins 7 or 8 cycles
-after the request was sampled, against the 11 cycles that the dispatch engine
-allows.
+after that. A NEW is therefore valid at the east pins 7 or 8 cycles after it
+was sampled. The arbiter chooses an unlinking operation (COMPLETE, ABORT) one
+cycle ahead of its issue, so such a request that reaches the head of its queue
+in the bank's issue cycle waits one window, and its response takes 9 or 10
+cycles. The dispatch engine allows 11.
 
 Credit loop
 ~~~~~~~~~~~
@@ -197,3 +199,42 @@ and stitched by location after global placement, with at most 800 flip-flops
 in a chain. A partition has ten chains, inside it and the same in all four
 instances, and the top has six. Clock gates are sg13g2_slgcp_1 with the test
 enable on ``scan_en``.
+
+Floorplan
+---------
+
+The first synthesis (gatesyn run recorded in ``runs/``) gave 16,405 cells and
+6,221 flip-flops for the partition and 8,928 cells and 2,843 flip-flops for
+the top, well below the planned 27,000 and 24,000, because the queues at
+D = 2 hold 1,680 bits and the timer wheel's slot flops are 64 x 17 bits a
+bank. The planned sizes are corrected to these figures. D = 4 would add about
+1,700 flip-flops a partition and widen each partition by about 270 um, which
+would take the die past 7 mm2, so D stays at 2.
+
+===========================  ==========================  =========================
+item                         partition                   top
+===========================  ==========================  =========================
+outline                      2,925 x 438 um, 1.28 mm2    3,595 x 1,811 um, 6.51 mm2
+SRAMs                        4, 0.285 mm2                8 own, 0.225 mm2, and four partitions
+starting utilization         62%                         set by the strips
+channels between partitions  \-                          30 um at most
+===========================  ==========================  =========================
+
+In a partition, bank 0's two SRAMs sit along the north edge with their pins
+facing south (R0) and bank 1's along the south edge facing north (MX), so each
+bank's logic lies in the band between its SRAMs' pin edges. The queues and
+arbiters are in the west part, near the request pins, and the response merge
+and allocator ports in the east part. In the top the four partitions are
+stacked in one orientation between a west strip, which holds the station at
+the west pins and is sized by the request wires, and an east strip, which
+holds two free-list SRAMs beside each partition with their pins facing a
+shared allocator band, and the egress at the east pins.
+
+Power grid
+----------
+
+The partition has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4
+supply pins, and TopMetal1 stripes, with its supply pins on TopMetal1. The
+top's grid is on TopMetal1 and TopMetal2, joined to the partitions' TopMetal1
+pins from TopMetal2. The static IR-drop limit of 3% per rail is shared as 1.5%
+in the partition and 1.5% in the top.
