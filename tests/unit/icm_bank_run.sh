@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/unit-bank
+out=${BANK_BENCH_OUT:-build/unit-bank}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 config=tests/unit/icm_bank_lint.vlt
 tests=(basic r3 r4 r5 r12 interlock parity throughput burst random bist)
