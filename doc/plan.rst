@@ -209,8 +209,7 @@ the top, well below the planned 27,000 and 24,000, because the queues at
 D = 2 hold 1,680 bits and the timer wheel's slot flops are 64 x 17 bits a
 bank. The planned sizes are corrected to these figures. D = 4 would add about
 1,680 flip-flops a partition (0.17 mm2 at 62%) and widen the partition
-by about 390 um, to a die of about 7.2 mm2, which
-would take the die past 7 mm2, so D stays at 2.
+by about 390 um, to a die of about 7.2 mm2, past the 7 mm2 outline, so D stays at 2.
 
 ===========================  ==========================  =========================
 item                         partition                   top
