@@ -17,7 +17,7 @@ check:
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check xcheck part-place top-place part-check top-check check-damaged early
+ci: check xcheck part-place scan-check top-place part-check top-check check-damaged early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
