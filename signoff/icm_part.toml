@@ -13,6 +13,31 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# one set of budgets for all four positions: maximum delays from the farthest
+# partition, minimum delays from the nearest
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 3.5]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp_*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "alloc_take*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "rel_*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.5]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/icm_part_func.sdc"]

@@ -4,7 +4,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# BIST mode
+# scan shift is off while BIST runs
 set_case_analysis 0 [get_ports scan_en]
 
 # The banks hold the functional A_MEN low from one cycle before a run to one cycle after it, so the SRAMs' functional-port checks are off in this mode.

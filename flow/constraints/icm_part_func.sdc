@@ -4,7 +4,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# functional mode
+# scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 # The BIST controllers hold A_BIST_MEN low outside a run, so the SRAMs' BIST-port checks are off in this mode.

@@ -4,8 +4,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# scan shift mode
+# scan enable is held high in shift mode
 set_case_analysis 1 [get_ports scan_en]
+
+# test mode bypasses the reset synchronizer while shifting
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] icm_top_ports.sdc]
