@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the top control units: configuration, tick, allocator and
-# BIST sequencer. Run from anywhere; output goes to build/unit-control.
+# output goes to build/unit-control
 set -u
 cd "$(dirname "$0")/../.."
 
