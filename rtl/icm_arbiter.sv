@@ -70,7 +70,9 @@ module icm_arbiter #(
     assign urgent[r] = head_valid[r] && age[r] == AGE_WIDTH'(AGE_LIMIT);
   end
 
-  // one unlinking head is nominated a cycle ahead, so its wheel lookup has a cycle of its own
+  // one unlinking head is nominated a cycle ahead, so its wheel lookup has a cycle of its own.
+  // the turn moves on only when the nominee is popped, because a nominee passed over while the
+  // write queue is high would otherwise wait a full round and age into an empty window
   always_comb begin
     unlink_wanted = head_valid & head_unlink & ~head_same_tag;
     if ((unlink_wanted & urgent) != '0)
@@ -85,8 +87,8 @@ module icm_arbiter #(
       last_nominee <= '0;
     end else if (!window_phase) begin
       nominee <= nominee_next;
-      if (nominee_next != '0)
-        last_nominee <= nominee_next;
+    end else if ((pop & nominee) != '0) begin
+      last_nominee <= nominee;
     end
   end
 

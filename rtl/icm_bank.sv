@@ -4,7 +4,7 @@ module icm_bank
   parameter logic BANK = 1'b0,
   parameter int   WRITE_QUEUE_DEPTH = 6,
   parameter int   FILL_THRESHOLD = 5,
-  parameter int   RELEASE_DEPTH = 4
+  parameter int   RELEASE_DEPTH = 6
 ) (
   input  logic                            clk,
   input  logic                            rst_n,

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 out=${BANK_BENCH_OUT:-build/unit-bank}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 config=tests/unit/icm_bank_lint.vlt
-tests=(basic r3 r4 r5 r12 interlock parity throughput burst random bist)
+tests=(basic r3 r4 r5 r12 interlock parity throughput burst mixed random bist)
 passed=0
 failed=0
 mkdir -p "$out"
@@ -86,7 +86,7 @@ for name in "${tests[@]}"; do
   fi
   record "run $name" $status "$log"
 done
-grep -h "^bank updates" "$out/throughput.log" 2>/dev/null
+grep -h "^bank updates" "$out/throughput.log" "$out/mixed.log" 2>/dev/null
 
 echo "unit-bank: $passed passed, $failed failed"
 [ $failed = 0 ]

@@ -115,6 +115,8 @@ module icm_bank_tb;
   bit     auto_new [10];
   bit     auto_complete [10];
   bit     auto_random = 1'b0;
+  bit     auto_mixed = 1'b0;
+  int     mixed_pool = 40;
 
   always_comb begin
     for (int k = 0; k < 8; k++)
@@ -587,10 +589,33 @@ module icm_bank_tb;
     return candidates[$urandom_range(candidates.size() - 1)];
   endfunction
 
+  function automatic int active_count();
+    int count;
+
+    count = 0;
+    for (int k = 0; k < 256; k++) begin
+      if (tags[k].state == STATE_ACTIVE && tags[k].listed && !targeted[k])
+        count++;
+    end
+    return count;
+  endfunction
+
   function automatic void generate_request(int requester);
     int       index;
     int       choice;
     request_t q;
+
+    // every requester sends NEW or COMPLETE at random around a steady pool
+    if (auto_mixed) begin
+      index = pick_active();
+      if (index >= 0 && (active_count() >= mixed_pool || $urandom_range(1) == 0)) begin
+        targeted[index] = 1'b1;
+        send(requester, make_tagged(OP_COMPLETE, index));
+      end else begin
+        send(requester, make_new(0));
+      end
+      return;
+    end
 
     if (!auto_random) begin
       if (auto_new[requester]) begin
@@ -1141,6 +1166,33 @@ module icm_bank_tb;
     check_state("burst");
   endtask
 
+  // NEW and COMPLETE in random order on one long list, so most completions need a read and two writes
+  task automatic test_mixed();
+    longint start;
+    int     start_updates;
+    int     start_held;
+    int     rate;
+
+    class_ticks = '{300, 300, 300, 300, 300, 300, 300, 300};
+    auto_mixed = 1'b1;
+    auto_traffic = 1'b1;
+    step(2000);
+    start = cycle;
+    start_updates = updates;
+    start_held = held_windows;
+    step(20000);
+    rate = int'((longint'(updates - start_updates) * 1000) / (cycle - start));
+    $display("bank updates per 1000 cycles with NEW and COMPLETE mixed: %0d (windows without issue %0d, write queue peak %0d, release queue peak %0d)",
+             rate, held_windows - start_held, max_queue, max_release);
+    if (rate < 495)
+      fail($sformatf("mixed throughput %0d per 1000 cycles, below 495", rate));
+    auto_traffic = 1'b0;
+    auto_mixed = 1'b0;
+    waiting.delete();
+    settle();
+    check_state("mixed");
+  endtask
+
   // random mix with ticks and response back-pressure
   task automatic test_random();
     class_ticks = '{1, 2, 5, 31, 32, 33, 40, 70};
@@ -1229,6 +1281,7 @@ module icm_bank_tb;
       "parity":     test_parity();
       "throughput": test_throughput();
       "burst":      test_burst();
+      "mixed":      test_mixed();
       "random":     test_random();
       "bist":       test_bist();
       default:      fail($sformatf("unknown test %s", test));
