@@ -38,3 +38,29 @@ arbiter does not yet choose between heads by write-queue fill, which the
 second design review asks for. The miss is listed in ``signoff/pending``, and
 coverage and mutants cannot be judged until it passes, because both need every
 run to pass without a mutant.
+
+Throughput fix
+--------------
+
+At commit ``1c7b35b`` ``newcomplete`` passes at 3,994 updates per 1,000 cycles
+(mean over seeds 1 to 8, least 3,991), and all nine runs pass. The arbiter
+already chose between heads by write-queue fill. Counting the empty windows of
+a bank showed two causes: the release queue (a freed tag waits there until its
+unlink writes land) was full in about 3.8% of windows at four entries, and the
+unlink nominee moved on every window, so a passed-over COMPLETE aged to the
+limit and then waited for write-queue room. The nominee now stays with its head
+until it is popped, and the release queue has six entries.
+
+==============================  ===========  =====================
+write queue / release queue     newcomplete  note
+==============================  ===========  =====================
+6 / 4, moving nominee           3,810        before
+6 / 4, sticky nominee           3,833
+4 / 8, sticky nominee           3,345
+5 / 8, sticky nominee           3,990
+6 / 6, sticky nominee           3,994        committed
+8 / 8, sticky nominee           3,998
+==============================  ===========  =====================
+
+The completion burst reports 2,692, above the two updates in three windows
+(2,667) that the specification allows for it.
