@@ -156,7 +156,8 @@ Second review
        updates per 1,000 cycles in random order.
      - serious
      - Each bank arbiter chooses between heads by link write queue fill, with
-       an age limit.
+       an age limit, and keeps its unlink nominee until that head is taken.
+       The link write queue has six entries and the release queue six.
      - ``newcomplete`` (rate checked)
    * - 4
      - One queue per requester for two banks blocks at its head, which limits
