@@ -41,20 +41,20 @@ foreach inst [$block getInsts] {
     lassign $entry x iterm
     set loads [input_pins [$iterm getNet]]
 
-    # Without a clock gate the register's hold multiplexer stands between, and it is fixed beside the flip-flop.
-    set mux ""
-    if {[llength $loads] == 1 && [string match sg13g2_mux2_* [[[$loads getInst] getMaster] getName]]} {
-      set mux [$loads getInst]
-      set loads [input_pins [[$mux findITerm X] getNet]]
+    # Without a clock gate the register's hold logic (a multiplexer or an and-or gate) stands between, and it is fixed beside the flip-flop.
+    set between {}
+    while {[llength $loads] == 1 && [[$loads getMTerm] getName] ne "D" && [llength $between] < 2} {
+      set gate [$loads getInst]
+      set outputs_of_gate [lmap pin [$gate getITerms] { expr {[[$pin getMTerm] getIoType] eq "OUTPUT" ? $pin : [continue]} }]
+      if {[llength $outputs_of_gate] != 1} break
+      lappend between $gate
+      set loads [input_pins [$outputs_of_gate getNet]]
     }
     if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D"} {
-      utl::warn FLW 931 "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one flip-flop"
+      utl::warn FLW 931 "[$inst getName]/[[$iterm getMTerm] getName] reaches [llength $loads] pins, not one flip-flop"
       continue
     }
-    set cells [list [$loads getInst]]
-    if {$mux ne ""} {
-      lappend cells $mux
-    }
+    set cells [list [$loads getInst] {*}$between]
     set width 0
     foreach cell $cells {
       incr width [[$cell getMaster] getWidth]

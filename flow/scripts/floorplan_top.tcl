@@ -83,6 +83,7 @@ set strip_area [expr {$core_width * $core_height - 4 * $partition_width * $parti
 utl::report [format "floorplan: corridor of %d nets on %d layers, west strip %.2f um, east strip %.2f um, channels %.2f um" $corridor $layers $west $east $channel]
 set strip_memories [expr {$macro_area - 4 * $partition_width * $partition_height}]
 utl::report [format "floorplan: die %.2f x %.2f um, %.3f mm2, %.1f%% utilization; strips %.1f%% (top cells %.0f um2 with scan flip-flops, free-list SRAMs %.0f um2)" $core_width $core_height $die_area [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] [expr {100.0 * ($cell_area + $strip_memories) / $strip_area}] $cell_area $strip_memories]
+# An outline over the limit still goes on through the flow, so that its timing can be read; the floorplan check fails it.
 if {$die_area > $::env(FLOORPLAN_MAX_AREA)} {
-  utl::error FLW 912 [format "die of %.3f mm2 is over %.1f mm2" $die_area $::env(FLOORPLAN_MAX_AREA)]
+  utl::warn FLW 912 [format "die of %.3f mm2 is over %.1f mm2" $die_area $::env(FLOORPLAN_MAX_AREA)]
 }
