@@ -2,6 +2,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
+# CI stops the partition at placement and builds the top from its placed views;
+# make signoff VIEW_STAGE=6_final takes the routed ones
+VIEW_STAGE ?= 3_place
+
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
@@ -9,7 +13,14 @@ include tools/sim.mk
 SIGNOFF ?= signoff
 LEVELS = icm_part icm_top
 
-.PHONY: check bench early ci signoff clean
+.PHONY: check bench early ci floorplan-checks signoff clean
+
+# a failing item passes only while signoff/pending lists it
+floorplan-checks:
+	-$(MAKE) --no-print-directory part-check
+	checks/open_items.sh $(part_WORK)/floorplan_check.log floorplan_icm_part
+	-$(MAKE) --no-print-directory top-check
+	checks/open_items.sh $(top_WORK)/floorplan_check.log floorplan_icm_top
 
 # the landing test: lock, design and bench checks at both levels
 check:
@@ -17,7 +28,7 @@ check:
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check xcheck part-place scan-check top-place part-check top-check check-damaged early
+ci: check xcheck part-place scan-check top-place floorplan-checks check-damaged early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
