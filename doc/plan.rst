@@ -203,18 +203,21 @@ enable on ``scan_en``.
 Floorplan
 ---------
 
-The first synthesis (gatesyn run recorded in ``runs/``) gave 16,405 cells and
-6,221 flip-flops for the partition and 8,928 cells and 2,843 flip-flops for
-the top, well below the planned 27,000 and 24,000, because the queues at
-D = 2 hold 1,680 bits and the timer wheel's slot flops are 64 x 17 bits a
-bank. The planned sizes are corrected to these figures. D = 4 would add about
-1,680 flip-flops a partition (0.17 mm2 at 62%) and widen the partition
-by about 390 um, to a die of about 7.2 mm2, past the 7 mm2 outline, so D stays at 2.
+The first synthesis of the committed RTL gave 36,784 cells and 7,719
+flip-flops for the partition and 8,924 cells and 2,841 flip-flops for the top
+(the run is recorded in ``runs/``). The partition is therefore 36% above its
+planned 27,000 cells and the top well below its planned 24,000. The planned
+sizes are corrected to these figures. D = 2 is the smallest queue that keeps a
+queue for each requester and bank (second review, case 4), and with it the
+placed top measures 8.33 mm2, above the 7 mm2 outline. D = 4 would add 1,680
+flip-flops a partition (0.17 mm2 at 62%), so D stays at 2. The outline miss is
+open: the partition's area must come down (placed timing misses by 3.8 ns, and
+repair adds about 13,000 buffers), which is the next work.
 
 ===========================  ==========================  =========================
 item                         partition                   top
 ===========================  ==========================  =========================
-outline                      2,925 x 438 um, 1.28 mm2    3,595 x 1,811 um, 6.51 mm2
+outline                      3,959 x 438 um, 1.74 mm2    4,628 x 1,799 um, 8.33 mm2
 SRAMs                        4, 0.285 mm2                8 own, 0.225 mm2, and four partitions
 starting utilization         62%                         set by the strips
 channels between partitions  \-                          30 um at most
