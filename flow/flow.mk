@@ -22,8 +22,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 STDCELL_SLOW = $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Liberty of one corner: $(call corner_libs,corner,memories) and the partition's views for the top
-corner_stdcell = $(CELL_DIR)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
-corner_libs = $(call corner_stdcell,$(1)) $(foreach m,$(2),$(SRAM_DIR)/lib/$(m)_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib)
+corner_stdcell = $(CELL_DIR)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C)).lib
+corner_libs = $(call corner_stdcell,$(1)) $(foreach m,$(2),$(SRAM_DIR)/lib/$(m)_$(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m55C)).lib)
 corner_views = $(foreach b,$(2),$(PART_VIEWS)/$(b)_$(1).lib)
 TECH_LEFS = $(CELL_DIR)/lef/sg13g2_tech.lef $(CELL_DIR)/lef/sg13g2_stdcell.lef
 PART_MEMORIES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -76,7 +76,7 @@ $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb $(SCRIPTS)/write_def.tcl
 
 $$($(1)_WORK)/views/$(2).lef: $$($(1)_RESULTS)/$$(VIEW_STAGE).odb $(SCRIPTS)/views.tcl $$($(1)_SDCS)
 	mkdir -p $$($(1)_WORK)/views
-	$$(foreach corner,$(CORNERS),VIEW_DB=$$< VIEW_CORNER=$$(corner) VIEW_CORNERS="$(CORNERS)" VIEW_OUT=$$($(1)_WORK)/views VIEW_TOP=$(2) \
+	$$(foreach corner,$(VIEW_CORNERS),VIEW_DB=$$< VIEW_CORNER=$$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_OUT=$$($(1)_WORK)/views VIEW_TOP=$(2) \
 	  VIEW_LIBS="$$(call corner_libs,$$(corner),$(4)) $$(call corner_views,$$(corner),$(6))" VIEW_SDC=$(CONSTRAINTS)/$(2)_flow.sdc \
 	  VIEW_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl VIEW_TREE_BUILT=$$(if $$(filter 2_% 3_%,$$(VIEW_STAGE)),0,1) \
 	  VIEW_RCX=$$(if $$(filter 5_% 6_%,$$(VIEW_STAGE)),$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules,) \
@@ -84,6 +84,8 @@ $$($(1)_WORK)/views/$(2).lef: $$($(1)_RESULTS)/$$(VIEW_STAGE).odb $(SCRIPTS)/vie
 endef
 
 VIEW_STAGE ?= 6_final
+# sign-off reads a typical view beside the two corners that the flow repairs
+VIEW_CORNERS = $(CORNERS) typ
 PART_VIEWS = $(FLOW_ROOT)/build/flow-part/views
 $(eval $(call level,part,icm_part,flow-part,$(PART_MEMORIES),,))
 $(eval $(call level,top,icm_top,flow-top,$(TOP_MEMORIES),$(PART_VIEWS)/icm_part_slow.lib,icm_part))
@@ -107,7 +109,7 @@ check-damaged: $(part_RESULTS)/$(CHECK_STAGE).def
 	  echo "floorplan check passed a damaged design"; exit 1; fi
 	grep -E "^FAIL|passed" $(part_WORK)/floorplan_damaged.log
 
-$(PART_VIEWS)/icm_part_slow.lib $(PART_VIEWS)/icm_part_fast.lib: $(PART_VIEWS)/icm_part.lef
+$(PART_VIEWS)/icm_part_slow.lib $(PART_VIEWS)/icm_part_fast.lib $(PART_VIEWS)/icm_part_typ.lib: $(PART_VIEWS)/icm_part.lef
 
 # timing of every mode on a saved stage, one session a mode
 REPORT_STAGE ?= 3_place
