@@ -7,7 +7,7 @@ const
   LEVEL0_SLOTS: 2;
   SLOTS: 3;
   LEVEL1_SLOT: 2;
-  QUEUE: 4;
+  QUEUE: (SCENARIO = 8) ? 2 : 4;
   SCRIPT_STEPS: 12;
   REFERENCES: 6;
 
@@ -289,13 +289,23 @@ begin
   queue_count := queue_count + 1;
 end;
 
--- a release waits behind every write queued before it
+-- a release waits for the last queued write of the tag's own removal
 procedure release(t: tag_t);
+var
+  last: 0..QUEUE;
 begin
-  if queue_count = 0 then
+  last := QUEUE;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].owner = t then
+        last := i;
+      end;
+    end;
+  end;
+  if last = QUEUE then
     push_free(t);
   else
-    queue[queue_count - 1].releases[t] := true;
+    queue[last].releases[t] := true;
   end;
 end;
 
@@ -877,7 +887,7 @@ begin
       k.reference := 2;
     end;
   case 8:
-    -- a burst of completions longer than the write queue (list f e d c b a)
+    -- a burst of completions longer than a two-entry write queue (list f e d c b a)
     if n < 6 then
       k.kind := STEP_NEW;
       k.reference := n + 1;
@@ -1082,8 +1092,9 @@ ruleset cascade: boolean; s: level0_t do
   end;
 end;
 
+-- the scripted tick waits for the set-up ops to leave the pipeline
 rule "scripted tick"
-  SCENARIO != 0 & even & !tick_pending & next_kind() = STEP_TICK
+  SCENARIO != 0 & even & !tick_pending & next_kind() = STEP_TICK & !issued.valid & !forming.valid
 ==>
 var
   k: step_t;
