@@ -22,6 +22,14 @@ lef = "build/flow-part/views/icm_part.lef"
 gds = "build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds"
 lib = { slow = "build/flow-part/views/icm_part_slow.lib", fast = "build/flow-part/views/icm_part_fast.lib", typical = "build/flow-part/views/icm_part_typ.lib" }
 
+# south test pins, and every port in shift mode, take the west edge's budget
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 2.7]
+output_ns = [0.0, 2.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/icm_top_func.sdc"]
