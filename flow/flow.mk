@@ -111,6 +111,19 @@ check-damaged: $(part_RESULTS)/$(CHECK_STAGE).def
 
 $(PART_VIEWS)/icm_part_slow.lib $(PART_VIEWS)/icm_part_fast.lib $(PART_VIEWS)/icm_part_typ.lib: $(PART_VIEWS)/icm_part.lef
 
+# layout pictures of a saved stage, drawn by OpenROAD from the DEF
+PICTURE_STAGE ?= 3_place
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(check_lefs)" PICTURE_DEF=$(2) PICTURE_WIDTH=1600 PICTURE_OUT=$(1) \
+  $(CHECK_EXE) -exit -no_init $(SCRIPTS)/picture.tcl
+
+.PHONY: part-picture top-picture
+part-picture: $(part_RESULTS)/$(PICTURE_STAGE).def $(SCRIPTS)/picture.tcl
+	mkdir -p $(part_WORK)/pictures
+	$(call picture,$(part_WORK)/pictures/icm_part_$(PICTURE_STAGE).png,$<) > $(part_WORK)/pictures/picture.log 2>&1
+top-picture: $(top_RESULTS)/$(PICTURE_STAGE).def $(SCRIPTS)/picture.tcl
+	mkdir -p $(top_WORK)/pictures
+	$(call picture,$(top_WORK)/pictures/icm_top_$(PICTURE_STAGE).png,$<) > $(top_WORK)/pictures/picture.log 2>&1
+
 # timing of every mode on a saved stage, one session a mode
 REPORT_STAGE ?= 3_place
 MODES = func bist shift

@@ -37,9 +37,11 @@ foreach entry [lsort -integer -index 0 $partitions] {
   set part_box($index) [$inst getBBox]
   utl::report [format "partition %s at (%.2f, %.2f)" [$inst getName] [expr {double($partition_left) / $dbu}] [expr {double($y) / $dbu}]]
 
-  # The channel above stays plain. A soft blockage let repair remap logic into it, so the blockage is hard and the channel holds wires only.
+  # The channel above stays plain: placement keeps logic out, and only repair buffers of the nets that cross the die may stand in it.
+  # A hard blockage sent those buffers up to 2 mm away to the strips, so it stays soft and place_repair.tcl clears logic out of it.
   if {$index < 3} {
-    odb::dbBlockage_create $block $partition_left [expr {$y + $height}] [expr {$partition_left + [[$inst getMaster] getWidth]}] [expr {$y + $height + $channel}]
+    set blockage [odb::dbBlockage_create $block $partition_left [expr {$y + $height}] [expr {$partition_left + [[$inst getMaster] getWidth]}] [expr {$y + $height + $channel}]]
+    $blockage setSoft
   }
 }
 

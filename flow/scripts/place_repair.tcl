@@ -2,7 +2,33 @@
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0 -verbose
+
+# logic out of the channels
+# Repair may rebuild a gate inside a soft blockage, which is kept for buffers alone. Such a gate moves just past
+# the west end of the blockage, on its own net's way across the die, and the nets are repaired again. The east
+# ends of the top's channels meet the free-list SRAM keep-outs, where legalizing would put the gate back.
+set block [ord::get_db_block]
+set clearance [expr {10 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|dlygate|antenna|fill|decap|tie)} [$master getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+    $inst setLocation [expr {[$area xMin] - [$master getWidth] - $clearance}] [$box yMin]
+    incr moved
+  }
+}
+utl::report "place: $moved logic cells moved out of the channels"
 detailed_placement
+if {$moved > 0} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 
