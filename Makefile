@@ -25,7 +25,7 @@ floorplan-checks:
 # the landing test: lock, design and bench checks at both levels
 check:
 	$(SIGNOFF) run signoff/icm_part.toml --only lock,design,bench --out build/signoff/check-icm_part
-	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench --out build/signoff/check-icm_top
+	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/check-icm_top
 
 # what CI runs on every landing
 ci: check xcheck part-place scan-check top-place floorplan-checks check-damaged early
