@@ -1,14 +1,21 @@
 Murphi models of the tag messages and the bank pipeline
 =======================================================
 
-``make model`` at commit ``a9fcce7`` checks both models with four threads.
+``make model`` at commit ``eaa6600`` checks every variant with four threads,
+one after another, in about five minutes. Runs with every rule on:
 
-=============  ===========  ==================  ===========
-model          result       states              time
-=============  ===========  ==================  ===========
-icm_tag        no error     30,810              1 s
-icm_bank       no error     697,868             78 s
-=============  ===========  ==================  ===========
+============================================  ===========  =========  ======
+run                                           result       states     time
+============================================  ===========  =========  ======
+tag messages (2 tags, 3 commands)             no error     30,810     1 s
+bank, free order, write queue of 4            no error     697,868    101 s
+bank, free order, write queue of 2            no error     569,202    75 s
+bank, directed sequences 1 to 8               no error     30 to 117  < 1 s
+============================================  ===========  =========  ======
+
+Most of the free-order bank run is the single-threaded proof that the
+pipeline always drains. A write queue of two is the only size at which the
+queue fills with four tags, so the issue stall is exercised there alone.
 
 The bank model runs the pipeline cycle by cycle with four tags, two level-0
 slots and one level-1 slot, a link write queue of four entries, the context
@@ -30,8 +37,17 @@ slots at forming           a tag is on the wheel exactly while it is active
 unlink only on ACTIVE      tag unlinked through a stale link word
 =========================  ==================================================
 
-Each of these sequences is driven from the ports by the testbench run
-``wheel``. The models leave out the context fields other than the state, the
+The target also runs each rule switched off and requires the checker to find
+its counterexample. Each of these sequences is driven from the ports by the
+testbench run ``wheel``.
+
+Two decisions of the tag model differ from the interface specification and
+are open. The model drops READ on FREE and ABORTED tags (the specification and
+the RTL answer CONTEXT), because a READ after ABORT otherwise returns the
+context of an aborted command, and a READ with an old generation after COMPLETE
+returns a freed tag's context. The generation and the epoch protect against a
+late event only within 7 later allocations of the tag and 3 later BIST runs,
+which the specification does not yet state. The models leave out the context fields other than the state, the
 generation width (the tag model uses a small counter), parity, BIST other than
 as a clearing event with a new epoch, the response FIFO and its back-pressure,
 and the arbiter's choice by write-queue fill. The throughput of the pipeline is
