@@ -29,6 +29,10 @@ dropped and reported. A late event for a finished command therefore never
 acts on the tag's next owner, also across a BIST run, which clears all
 contexts.
 
+The protection has bounds. A late event is recognized only while its tag
+has been allocated fewer than eight times since, and fewer than four BIST
+runs have started since. Requesters must not hold events longer.
+
 A tag is in one of four states:
 
 ========  =====  ============================================================
