@@ -21,8 +21,10 @@ module icm_arbiter #(
   input  logic                  nominee_ok,
   input  logic                  queue_filling,
 
+  output logic [REQUESTERS-1:0] nominee_next,
   output logic [REQUESTERS-1:0] nominee,
   output logic [REQUESTERS-1:0] pop,
+  output logic                  nominee_grant,
   output logic                  step_grant
 );
 
@@ -34,16 +36,15 @@ module icm_arbiter #(
   logic [REQUESTERS-1:0] urgent;
 
   logic [REQUESTERS-1:0] unlink_wanted;
-  logic [REQUESTERS-1:0] nominee_next;
   logic [REQUESTERS-1:0] eligible_new;
   logic [REQUESTERS-1:0] eligible_unlink;
   logic [REQUESTERS-1:0] eligible_other;
-  logic [REQUESTERS-1:0] eligible;
-  logic [REQUESTERS-1:0] first_choice;
-  logic [REQUESTERS-1:0] second_choice;
-  logic [REQUESTERS-1:0] third_choice;
+  logic [REQUESTERS-1:0] pick_new;
+  logic [REQUESTERS-1:0] pick_other;
+  logic [REQUESTERS-1:0] pick_urgent;
   logic [REQUESTERS-1:0] choice;
   logic                  issue_window;
+  logic                  unlink_first;
 
   // first set bit at or after the one past the last grant, wrapping
   function automatic logic [REQUESTERS-1:0] rotate_pick(
@@ -58,11 +59,11 @@ module icm_arbiter #(
     for (int i = 1; i < REQUESTERS; i++)
       above[i] = above[i-1] | last[i-1];
     upper = request & above;
+    if (upper == '0)
+      upper = request;
     pick = '0;
-    if (upper != '0)
-      pick = upper & (~upper + 1'b1);
-    else
-      pick = request & (~request + 1'b1);
+    for (int i = 0; i < REQUESTERS; i++)
+      pick[i] = upper[i] && (upper & ((REQUESTERS'(1) << i) - 1'b1)) == '0;
     return pick;
   endfunction
 
@@ -92,37 +93,51 @@ module icm_arbiter #(
     end
   end
 
-  // candidates in the issue cycle
+  // candidates in the issue cycle; the nominee's check arrives last, so the other
+  // groups are picked without it and it joins only in the final choice
   always_comb begin
     eligible_new = head_valid & head_new & {REQUESTERS{new_allowed && write_space_one && release_space}};
     eligible_unlink = head_valid & nominee & {REQUESTERS{nominee_ok && release_space}};
     eligible_other = head_valid & ~head_new & ~head_unlink & ~(head_tagged & head_same_tag)
                      & ~(head_release & {REQUESTERS{!release_space}});
-    eligible = eligible_new | eligible_unlink | eligible_other;
+    pick_new = rotate_pick(eligible_new, last_grant);
+    pick_other = rotate_pick(eligible_other, last_grant);
+    pick_urgent = rotate_pick((eligible_new | eligible_other) & urgent, last_grant);
     issue_window = window_phase && issue_allowed;
 
-    if (queue_filling) begin
-      first_choice = eligible_other;
-      second_choice = eligible_new;
-      third_choice = eligible_unlink;
-    end else begin
-      first_choice = eligible_unlink;
-      second_choice = eligible_new;
-      third_choice = eligible_other;
-    end
+    // the group order alone decides whether an eligible nominee is taken
+    if ((head_valid & urgent) != '0)
+      unlink_first = (nominee & urgent) != '0;
+    else if (queue_filling)
+      unlink_first = eligible_other == '0 && eligible_new == '0;
+    else
+      unlink_first = 1'b1;
 
     // an urgent head takes the window alone, and the window stays empty while it is blocked
-    if ((head_valid & urgent) != '0)
-      choice = rotate_pick(eligible & urgent, last_grant);
-    else if (first_choice != '0)
-      choice = rotate_pick(first_choice, last_grant);
-    else if (second_choice != '0)
-      choice = rotate_pick(second_choice, last_grant);
-    else
-      choice = rotate_pick(third_choice, last_grant);
+    if ((head_valid & urgent) != '0) begin
+      if ((eligible_unlink & urgent) != '0)
+        choice = eligible_unlink;
+      else
+        choice = pick_urgent;
+    end else if (queue_filling) begin
+      if (eligible_other != '0)
+        choice = pick_other;
+      else if (eligible_new != '0)
+        choice = pick_new;
+      else
+        choice = eligible_unlink;
+    end else begin
+      if (eligible_unlink != '0)
+        choice = eligible_unlink;
+      else if (eligible_new != '0)
+        choice = pick_new;
+      else
+        choice = pick_other;
+    end
 
     step_grant = issue_window && step_request;
     pop = (issue_window && !step_request) ? choice : '0;
+    nominee_grant = issue_window && !step_request && unlink_first && eligible_unlink != '0;
   end
 
   // grant history and head ages, counted in windows
@@ -146,6 +161,11 @@ module icm_arbiter #(
   pop_one_hot : assert property (
     @(posedge clk) disable iff (!rst_n)
     (pop & (pop - 1'b1)) == '0
+  );
+
+  nominee_grant_popped : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    nominee_grant == ((pop & nominee) != '0)
   );
 
   pop_only_valid : assert property (

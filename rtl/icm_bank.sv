@@ -2,7 +2,7 @@ module icm_bank
   import icm_pkg::*;
 #(
   parameter logic BANK = 1'b0,
-  parameter int   WRITE_QUEUE_DEPTH = 6,
+  parameter int   WRITE_QUEUE_DEPTH = 8,
   parameter int   FILL_THRESHOLD = 5,
   parameter int   RELEASE_DEPTH = 6
 ) (
@@ -80,7 +80,10 @@ module icm_bank
   localparam logic [2:0] GROUPS_PREVIOUS = 3'b010;
   localparam logic [2:0] GROUPS_ALL = 3'b111;
 
-  localparam int COUNT_WIDTH = $clog2(WRITE_QUEUE_DEPTH + 1);
+  localparam int COUNT_WIDTH = $clog2(WRITE_QUEUE_DEPTH) + 1;
+
+  // two stored entries are still in flight to the SRAM
+  localparam int WRITE_SPACE = WRITE_QUEUE_DEPTH - 2;
   localparam int RELEASE_WIDTH = $clog2(RELEASE_DEPTH + 1);
 
   function automatic logic [30:0] link_word(
@@ -142,7 +145,6 @@ module icm_bank
   logic [7:0] target_next_index;
 
   // wheel
-  logic [7:0] key_index;
   logic       key_head;
   logic       key_successor;
   logic [5:0] key_slot;
@@ -176,9 +178,37 @@ module icm_bank
   logic       tick_in_flight;
 
   // arbitration
+  logic [REQUESTERS-1:0] nominee_next;
   logic [REQUESTERS-1:0] nominee;
+  logic [7:0]            lookup_index;
+  logic [7:0]            nominee_key;
+  logic                  nominee_head;
+  logic                  nominee_successor;
+  logic [5:0]            nominee_slot;
+  logic                  nominee_next_valid;
+  logic [7:0]            nominee_next_index;
+  logic                  kept;
+  logic                  written_head_hit;
+  logic                  written_next_hit;
+  logic                  target_head_hit;
+  logic                  target_next_hit;
+  logic                  current_head;
+  logic                  current_successor;
+  logic [5:0]            current_slot;
+  logic                  current_next_valid;
+  logic [7:0]            current_next_index;
+  logic                  written;
+  logic [5:0]            written_slot;
+  logic                  written_head_valid;
+  logic [7:0]            written_head_index;
+  logic                  written_next_valid;
+  logic [7:0]            written_next_index;
+  logic                  written_target;
+  logic [4:0]            written_target_slot;
+  logic [7:0]            written_target_head_index;
+  logic                  written_target_next_valid;
+  logic [7:0]            written_target_next_index;
   logic [REQUESTERS-1:0] nominee_valid;
-  logic [7:0]            nominee_index;
   logic                  nominee_affected;
   logic [1:0]            nominee_writes;
   logic                  nominee_ok;
@@ -192,6 +222,11 @@ module icm_bank
   logic                  queue_filling;
   logic [COUNT_WIDTH+1:0] write_load;
   logic                  issuing;
+  logic                  nominee_link_read;
+  logic [7:0]            nominee_link_index;
+  logic [7:0]            read_index;
+  logic                  link_read_now;
+  logic                  nominee_grant;
   stage_t                issue;
   logic [REQ_WIDTH-1:0]  issue_request;
   logic [3:0]            picked_opcode;
@@ -211,7 +246,7 @@ module icm_bank
   logic [2:0]  queue_head_groups;
   logic [30:0] queue_head_word;
   logic        queue_pop;
-  logic [COUNT_WIDTH-1:0] queue_count;
+  logic [COUNT_WIDTH-1:0] queue_pending;
   logic        queue_empty;
   logic [4:0]  push_sequence;
   logic [4:0]  land_sequence;
@@ -297,43 +332,94 @@ module icm_bank
     assign head_same_tag[r] = last_valid && head_index[r] == last_index;
   end
 
-  // nominee lookup against the slot registers as they stand at issue
+  // the nominee is looked up in the cycle before issue and corrected in the issue
+  // cycle by the slot writes of the edge between
   always_comb begin
-    key_index = 8'd0;
+    lookup_index = 8'd0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      if (nominee[r])
-        key_index = key_index | head_index[r];
+      if (nominee_next[r])
+        lookup_index = lookup_index | head_index[r];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!window_phase) begin
+      nominee_key <= lookup_index;
+      nominee_head <= key_head;
+      nominee_successor <= key_successor;
+      nominee_slot <= key_slot;
+      nominee_next_valid <= key_next_valid;
+      nominee_next_index <= key_next_index;
+    end
+    written <= wheel_write;
+    written_slot <= wheel_write_slot;
+    written_head_valid <= wheel_head_valid;
+    written_head_index <= wheel_head_index;
+    written_next_valid <= wheel_next_valid;
+    written_next_index <= wheel_next_index;
+    written_target <= wheel_target_write;
+    written_target_slot <= form.target;
+    written_target_head_index <= form.index;
+    written_target_next_valid <= target_head_valid;
+    written_target_next_index <= target_head_index;
+  end
+
+  always_comb begin
+    kept = !(written && written_slot == nominee_slot)
+           && !(written_target && {1'b0, written_target_slot} == nominee_slot);
+    written_head_hit = written && written_head_valid && written_head_index == nominee_key;
+    written_next_hit = written && written_next_valid && written_next_index == nominee_key;
+    target_head_hit = written_target && written_target_head_index == nominee_key;
+    target_next_hit = written_target && written_target_next_valid && written_target_next_index == nominee_key;
+    current_head = written_head_hit || target_head_hit || (kept && nominee_head);
+    current_successor = written_next_hit || target_next_hit || (kept && nominee_successor);
+
+    if (written_head_hit || written_next_hit)
+      current_slot = written_slot;
+    else if (target_head_hit || target_next_hit)
+      current_slot = {1'b0, written_target_slot};
+    else
+      current_slot = nominee_slot;
+
+    if (written_head_hit) begin
+      current_next_valid = written_next_valid;
+      current_next_index = written_next_index;
+    end else if (target_head_hit) begin
+      current_next_valid = written_target_next_valid;
+      current_next_index = written_target_next_index;
+    end else begin
+      current_next_valid = nominee_next_valid;
+      current_next_index = nominee_next_index;
     end
   end
 
   assign nominee_valid = nominee & head_valid;
-  assign nominee_index = key_index;
 
   // the op one window ahead may change the slots it names, so a head or
   // successor of those slots waits a window
-  assign nominee_affected = (key_head || key_successor)
-                            && ((affect_valid && key_slot == affect_slot)
-                                || (affect_target_valid && key_slot == {1'b0, affect_target}));
+  assign nominee_affected = (current_head || current_successor)
+                            && ((affect_valid && current_slot == affect_slot)
+                                || (affect_target_valid && current_slot == {1'b0, affect_target}));
   assign walk_affected = (affect_valid && walk_slot == affect_slot)
                          || (affect_target_valid && walk_slot == {1'b0, affect_target});
 
   always_comb begin
-    if (key_head)
+    if (current_head)
       nominee_writes = 2'd0;
-    else if (key_successor)
+    else if (current_successor)
       nominee_writes = 2'd1;
     else
       nominee_writes = 2'd2;
   end
 
   // queue space, counting the writes of the op one window ahead
-  assign write_load = (COUNT_WIDTH+2)'(queue_count) + (COUNT_WIDTH+2)'(second.writes);
-  assign write_space_one = write_load + 1 <= (COUNT_WIDTH+2)'(WRITE_QUEUE_DEPTH);
+  assign write_load = (COUNT_WIDTH+2)'(queue_pending) + (COUNT_WIDTH+2)'(second.writes);
+  assign write_space_one = write_load + 1 <= (COUNT_WIDTH+2)'(WRITE_SPACE);
   assign queue_filling = write_load >= (COUNT_WIDTH+2)'(FILL_THRESHOLD);
   assign release_space = (RELEASE_WIDTH+1)'(release_count) + (RELEASE_WIDTH+1)'(second.releases)
                          < (RELEASE_WIDTH+1)'(RELEASE_DEPTH);
   assign nominee_ok = nominee_valid != '0 && !nominee_affected
-                      && write_load + (COUNT_WIDTH+2)'(nominee_writes) <= (COUNT_WIDTH+2)'(WRITE_QUEUE_DEPTH);
+                      && write_load + (COUNT_WIDTH+2)'(nominee_writes) <= (COUNT_WIDTH+2)'(WRITE_SPACE);
 
   // walk steps and ticks
   assign tick_in_flight = (first.valid && first.kind == KIND_TICK)
@@ -377,12 +463,22 @@ module icm_bank
     .write_space_one (write_space_one),
     .nominee_ok      (nominee_ok),
     .queue_filling   (queue_filling),
+    .nominee_next    (nominee_next),
     .nominee         (nominee),
     .pop             (pop),
+    .nominee_grant   (nominee_grant),
     .step_grant      (step_grant)
   );
 
   assign issuing = step_grant || pop != '0;
+
+  // link read of the op being issued, kept apart from the issue mux because it
+  // decides between the read and a queued write in the same cycle
+  assign nominee_link_read = current_head ? current_next_valid : 1'b1;
+  assign nominee_link_index = current_head ? current_next_index : nominee_key;
+  assign read_index = step_request ? walk_next_index : nominee_link_index;
+  assign link_read_now = step_grant ? (walk_cascade || walk_timeout) && walk_next_valid
+                                    : nominee_grant && nominee_link_read;
   assign tick_take = step_grant && !walk_cascade && !walk_timeout;
 
   // issue
@@ -444,11 +540,11 @@ module icm_bank
         OP_COMPLETE,
         OP_ABORT: begin
           issue.context_read = 1'b1;
-          issue.head = key_head;
-          issue.successor = key_successor;
-          issue.slot = key_slot;
-          issue.link_read = key_head ? key_next_valid : 1'b1;
-          issue.link_index = key_head ? key_next_index : picked_index;
+          issue.head = current_head;
+          issue.successor = current_successor;
+          issue.slot = current_slot;
+          issue.link_read = nominee_link_read;
+          issue.link_index = nominee_link_index;
           issue.writes = nominee_writes;
           issue.releases = picked_opcode == OP_COMPLETE;
         end
@@ -832,7 +928,7 @@ module icm_bank
     .scan_en                  (scan_en),
     .clear                    (wheel_clear),
     .cfg_tick                 (cfg_tick),
-    .key_index                (nominee_index),
+    .key_index                (lookup_index),
     .key_head                 (key_head),
     .key_successor            (key_successor),
     .key_slot                 (key_slot),
@@ -898,7 +994,7 @@ module icm_bank
     .head_groups         (queue_head_groups),
     .head_word           (queue_head_word),
     .pop                 (queue_pop),
-    .count               (queue_count),
+    .pending             (queue_pending),
     .empty               (queue_empty),
     .push_sequence       (push_sequence),
     .land_sequence       (land_sequence),
@@ -908,7 +1004,7 @@ module icm_bank
   );
 
   // memory ports: reads at issue, context writes after forming, queued link writes in every other cycle
-  assign queue_pop = !sweeping && queue_head_valid && !(issuing && issue.link_read);
+  assign queue_pop = !sweeping && queue_head_valid && !link_read_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -929,9 +1025,9 @@ module icm_bank
       context_men <= (issuing && issue.context_read) || form_context_write;
       context_wen <= form_context_write;
       context_ren <= issuing && issue.context_read;
-      link_men <= (issuing && issue.link_read) || queue_pop;
+      link_men <= link_read_now || queue_pop;
       link_wen <= queue_pop;
-      link_ren <= issuing && issue.link_read;
+      link_ren <= link_read_now;
     end
   end
 
@@ -945,7 +1041,7 @@ module icm_bank
     end else begin
       context_address <= form_context_write ? form.index : issue.index;
       context_din <= form_context;
-      link_address <= queue_pop ? queue_head_address : issue.link_index;
+      link_address <= link_read_now ? read_index : queue_head_address;
       link_din <= {1'b0, queue_head_word};
       link_bmask <= {{13{queue_head_groups[2]}}, {9{queue_head_groups[1]}}, {10{queue_head_groups[0]}}};
     end
@@ -1128,6 +1224,12 @@ module icm_bank
   context_port_single : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(issuing && issue.context_read && form_context_write)
+  );
+
+  link_read_consistent : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    link_read_now == (issuing && issue.link_read)
+    && (!link_read_now || read_index == issue.link_index)
   );
 
   issue_in_window : assert property (

@@ -20,7 +20,7 @@ module icm_link_wq #(
   output logic [30:0] head_word,
   input  logic        pop,
 
-  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic [$clog2(DEPTH):0] pending,
   output logic        empty,
   output logic [4:0]  push_sequence,
   output logic [4:0]  land_sequence,
@@ -30,7 +30,7 @@ module icm_link_wq #(
   output logic [30:0] merged_word
 );
 
-  localparam int COUNT_WIDTH = $clog2(DEPTH+1);
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   // field groups of a link word: [0] next, [1] previous, [2] the rest
   localparam logic [30:0] GROUP_NEXT = 31'h0000_03ff;
@@ -40,49 +40,51 @@ module icm_link_wq #(
   logic [7:0]  entry_address [DEPTH];
   logic [2:0]  entry_groups [DEPTH];
   logic [30:0] entry_word [DEPTH];
-  logic [COUNT_WIDTH-1:0] stored;
 
-  logic        flight_valid;
-  logic [7:0]  flight_address;
-  logic [2:0]  flight_groups;
-  logic [30:0] flight_word;
-  logic [2:0]  landed_groups;
-  logic [30:0] landed_word;
+  // an entry stays stored for two edges after it leaves for the SRAM, so a read
+  // made before it landed still finds it
+  logic [POINTER_WIDTH:0] write_pointer;
+  logic [POINTER_WIDTH:0] read_pointer;
+  logic [POINTER_WIDTH:0] flight_pointer;
+  logic [POINTER_WIDTH:0] free_pointer;
+  logic                   flight_valid;
+  logic [POINTER_WIDTH:0] occupied;
 
-  logic [DEPTH-1:0] entry_match;
-  logic             flight_match;
-  logic             landed_match;
-  logic [DEPTH-1:0] entry_match_next;
+  logic [DEPTH-1:0] stored;
+  logic [DEPTH-1:0] age_order [DEPTH];
+  logic [DEPTH-1:0] select [3];
+  logic [DEPTH-1:0] select_next [3];
 
-  logic [COUNT_WIDTH-1:0] base;
-  logic [COUNT_WIDTH-1:0] stored_next;
-
-  assign head_valid = stored != '0;
-  assign head_address = entry_address[0];
-  assign head_groups = entry_groups[0];
-  assign head_word = entry_word[0];
-  assign count = stored;
-  assign empty = stored == '0 && !flight_valid;
-
-  // shift on pop, append up to two at the tail
-  always_comb begin
-    base = stored - COUNT_WIDTH'(pop);
-    stored_next = base + COUNT_WIDTH'(push_first) + COUNT_WIDTH'(push_second);
-  end
+  assign pending = write_pointer - read_pointer;
+  assign occupied = write_pointer - free_pointer;
+  assign head_valid = pending != '0;
+  assign head_address = entry_address[read_pointer[POINTER_WIDTH-1:0]];
+  assign head_groups = entry_groups[read_pointer[POINTER_WIDTH-1:0]];
+  assign head_word = entry_word[read_pointer[POINTER_WIDTH-1:0]];
+  assign empty = !head_valid && !flight_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stored <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      flight_pointer <= '0;
+      free_pointer <= '0;
       flight_valid <= 1'b0;
       push_sequence <= 5'd0;
       land_sequence <= 5'd0;
     end else if (clear) begin
-      stored <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      flight_pointer <= '0;
+      free_pointer <= '0;
       flight_valid <= 1'b0;
       push_sequence <= 5'd0;
       land_sequence <= 5'd0;
     end else begin
-      stored <= stored_next;
+      write_pointer <= write_pointer + (POINTER_WIDTH+1)'(push_first) + (POINTER_WIDTH+1)'(push_second);
+      read_pointer <= read_pointer + (POINTER_WIDTH+1)'(pop);
+      flight_pointer <= read_pointer;
+      free_pointer <= flight_pointer;
       flight_valid <= pop;
       push_sequence <= push_sequence + 5'(push_first) + 5'(push_second);
       land_sequence <= land_sequence + 5'(flight_valid);
@@ -90,88 +92,73 @@ module icm_link_wq #(
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push_first && COUNT_WIDTH'(i) == base) begin
-        entry_address[i] <= push_first_address;
-        entry_groups[i] <= push_first_groups;
-        entry_word[i] <= push_first_word;
-      end else if (push_second && COUNT_WIDTH'(i) == base + COUNT_WIDTH'(push_first)) begin
-        entry_address[i] <= push_second_address;
-        entry_groups[i] <= push_second_groups;
-        entry_word[i] <= push_second_word;
-      end else if (pop && i < DEPTH - 1) begin
-        entry_address[i] <= entry_address[i+1];
-        entry_groups[i] <= entry_groups[i+1];
-        entry_word[i] <= entry_word[i+1];
-      end
+    if (push_first) begin
+      entry_address[write_pointer[POINTER_WIDTH-1:0]] <= push_first_address;
+      entry_groups[write_pointer[POINTER_WIDTH-1:0]] <= push_first_groups;
+      entry_word[write_pointer[POINTER_WIDTH-1:0]] <= push_first_word;
     end
-    if (pop) begin
-      flight_address <= entry_address[0];
-      flight_groups <= entry_groups[0];
-      flight_word <= entry_word[0];
+    if (push_second) begin
+      entry_address[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_address;
+      entry_groups[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_groups;
+      entry_word[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_word;
     end
-    landed_groups <= flight_groups;
-    landed_word <= flight_word;
   end
 
-  // address matches against the read in its second cycle, registered for the forming cycle
+  // newest stored write per field group, chosen in the read's second cycle;
+  // no push falls on the edge that ends that cycle, so the choice still holds in the forming cycle
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (pop && i < DEPTH - 1)
-        entry_match_next[i] = COUNT_WIDTH'(i + 1) < stored && entry_address[i+1] == lookup_address;
-      else if (pop)
-        entry_match_next[i] = 1'b0;
-      else
-        entry_match_next[i] = COUNT_WIDTH'(i) < stored && entry_address[i] == lookup_address;
+      stored[i] = POINTER_WIDTH'(i - int'(free_pointer[POINTER_WIDTH-1:0])) < occupied[POINTER_WIDTH-1:0]
+                  || occupied[POINTER_WIDTH];
+      for (int j = 0; j < DEPTH; j++)
+        age_order[i][j] = POINTER_WIDTH'(i - int'(free_pointer[POINTER_WIDTH-1:0]))
+                          > POINTER_WIDTH'(j - int'(free_pointer[POINTER_WIDTH-1:0]));
+    end
+    for (int g = 0; g < 3; g++) begin
+      logic [DEPTH-1:0] match;
+
+      for (int i = 0; i < DEPTH; i++)
+        match[i] = stored[i] && entry_groups[i][g] && entry_address[i] == lookup_address;
+      for (int i = 0; i < DEPTH; i++)
+        select_next[g][i] = match[i] && (match & age_order[i]) == (match & ~(DEPTH'(1) << i));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_match <= '0;
-      flight_match <= 1'b0;
-      landed_match <= 1'b0;
+      for (int g = 0; g < 3; g++)
+        select[g] <= '0;
     end else begin
-      entry_match <= entry_match_next;
-      flight_match <= pop && entry_address[0] == lookup_address;
-      landed_match <= flight_valid && flight_address == lookup_address;
+      for (int g = 0; g < 3; g++)
+        select[g] <= select_next[g];
     end
   end
 
-  // newest write first, per field group
   always_comb begin
     logic [30:0] group_mask;
-    logic [30:0] taken;
+    logic [30:0] queued;
 
     merged_word = sram_word;
-    taken = '0;
     for (int g = 0; g < 3; g++) begin
       group_mask = g == 0 ? GROUP_NEXT : g == 1 ? GROUP_PREVIOUS : GROUP_REST;
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (entry_match[i] && entry_groups[i][g] && (taken & group_mask) == '0) begin
-          merged_word = (merged_word & ~group_mask) | (entry_word[i] & group_mask);
-          taken = taken | group_mask;
-        end
+      queued = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (select[g][i])
+          queued = queued | entry_word[i];
       end
-      if (flight_match && flight_groups[g] && (taken & group_mask) == '0) begin
-        merged_word = (merged_word & ~group_mask) | (flight_word & group_mask);
-        taken = taken | group_mask;
-      end
-      if (landed_match && landed_groups[g] && (taken & group_mask) == '0) begin
-        merged_word = (merged_word & ~group_mask) | (landed_word & group_mask);
-        taken = taken | group_mask;
-      end
+      if (select[g] != '0)
+        merged_word = (merged_word & ~group_mask) | (queued & group_mask);
     end
   end
 
   never_overflows : assert property (
     @(posedge clk) disable iff (!rst_n)
-    32'(stored) - 32'(pop) + 32'(push_first) + 32'(push_second) <= DEPTH
+    32'(occupied) + 32'(push_first) + 32'(push_second) <= DEPTH
   );
 
-  pop_only_when_stored : assert property (
+  pop_only_when_pending : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !pop || stored != '0
+    !pop || pending != '0
   );
 
 endmodule

@@ -450,8 +450,8 @@ module icm_bank_tb;
         release_after[dut.form.index] = pushes + longint'(dut.push_first) + longint'(dut.push_second);
       pushes += longint'(dut.push_first) + longint'(dut.push_second);
 
-      if (int'(dut.queue_count) > max_queue)
-        max_queue = int'(dut.queue_count);
+      if (int'(dut.queue_pending) > max_queue)
+        max_queue = int'(dut.queue_pending);
       if (int'(dut.release_count) > max_release)
         max_release = int'(dut.release_count);
 
