@@ -203,21 +203,21 @@ enable on ``scan_en``.
 Floorplan
 ---------
 
-The first synthesis of the committed RTL gave 36,784 cells and 7,719
-flip-flops for the partition and 8,924 cells and 2,841 flip-flops for the top
-(the run is recorded in ``runs/``). The partition is therefore 36% above its
+The first synthesis of the committed RTL gave 34,807 cells and 7,939
+flip-flops for the partition and 8,906 cells and 2,841 flip-flops for the top
+(run ``place-2``, commit ``2aa35ad``). The partition is therefore 29% above its
 planned 27,000 cells and the top well below its planned 24,000. The planned
 sizes are corrected to these figures. D = 2 is the smallest queue that keeps a
 queue for each requester and bank (second review, case 4), and with it the
-placed top measures 8.33 mm2, above the 7 mm2 outline. D = 4 would add 1,680
+placed top measures 8.25 mm2, above the 7 mm2 outline. D = 4 would add 1,680
 flip-flops a partition (0.17 mm2 at 62%), so D stays at 2. The outline miss is
-open: the partition's area must come down (placed timing misses by 3.8 ns, and
-repair adds about 13,000 buffers), which is the next work.
+open: the partition's area must come down (placed timing misses by 1.3 ns, and
+repair adds buffers), which is the next work.
 
 ===========================  ==========================  =========================
 item                         partition                   top
 ===========================  ==========================  =========================
-outline                      3,959 x 438 um, 1.74 mm2    4,628 x 1,799 um, 8.33 mm2
+outline                      3,917 x 438 um, 1.72 mm2    4,586 x 1,799 um, 8.25 mm2
 SRAMs                        4, 0.285 mm2                8 own, 0.225 mm2, and four partitions
 starting utilization         62%                         set by the strips
 channels between partitions  \-                          30 um at most
