@@ -266,10 +266,13 @@ level-1 slot expires.
 
 At a tick the bank first moves every tag of the expiring level-1 slot into
 level 0 (every 32 ticks) and then times out every tag of the expiring level-0
-slot, each with a TIMEOUT response. Walk steps take the bank in preference to
-requests, two cycles each, so a walk of ``m`` tags delays the bank's requests
-by about 2m cycles. A tick that arrives during a walk is counted and served
-after it.
+slot, each with a TIMEOUT response. Two steps of one walk are at least two
+windows apart, because each step needs the successor that the previous step
+reads, and the windows between them serve requests that do not change the
+wheel. A walk of ``m`` tags therefore takes about 4m cycles, and a NEW waits
+until the walk has ended, so that it never joins the slot being walked. Up to
+three ticks that arrive during a walk are counted and served after it, and a
+tick period of at least 2,048 cycles keeps the count below that.
 
 Events that meet on one tag
 ---------------------------
