@@ -64,3 +64,18 @@ write queue / release queue     newcomplete  note
 
 The completion burst reports 2,692, above the two updates in three windows
 (2,667) that the specification allows for it.
+
+Mutants
+-------
+
+The sign-off mutant check caught 21 of 30 mutants over all modules at commit
+``1c7b35b`` (26 needed). The survivors sat in per-slot successor flops, the
+link write queue's second push, the tick period's upper bits and one slot's
+clear. The ``wheel`` run now fills every level-0 slot of every bank with
+four-tag lists, cascades level-1 lists into occupied slots, removes heads,
+successors and middle tags in batches, and allocates and completes every index
+of every bank; the ``timer`` run writes a tick period with bit 26 set. At
+commit ``de34276`` the check catches 28 of 30. The two survivors change only
+the arbiter's rotation among requesters (an order that the specification
+leaves free) and a free-list SRAM's read flag, which reloads the capture
+register with the value it already holds.
