@@ -2,10 +2,10 @@ Placement of both levels on the first RTL
 =========================================
 
 Both levels were synthesized, floorplanned and placed with ``make part-place``
-and ``make top-place`` on an RTL that predates the first recorded commit, so
-the commit is not known. The bank of that RTL had no arbiter, link write queue
-or timer wheel modules of its own. The figures are kept because every later run
-is compared with them.
+and ``make top-place`` at commit ``4982bd2``, in which the partition held a
+stand-in for the bank, so its figures are not those of the design (the
+partition row of this run is ``place-stub`` in the run table). The figures are
+kept because every later run is compared with them.
 
 =============================  ==========================  ==========================
 item                           partition                   top

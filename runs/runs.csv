@@ -1,14 +1,18 @@
 run,date,commit,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,note
-001-place-0938,2026-12-23,not recorded,icm_part,place,-0.912,-1.823,-0.654,,,1282610,"first RTL, 16405 cells, 6221 flip-flops"
-001-place-0938,2026-12-23,not recorded,icm_top,place,-1.282,-98.407,-0.371,,,6509540,"floorplan check: 3 logic cells in channels"
-002-partition-growth,2026-12-23,43e7bdd,icm_part,place,-3.267,-4230.404,-0.708,,,1719540,"bank rewrite: 36149 cells, 7667 flip-flops"
-002-partition-growth,2026-12-23,43e7bdd,icm_top,floorplan (failed),,,,,,8312050,"die over 7.0 mm2"
-003-partition-clock-tree,2026-12-23,43e7bdd,icm_part,cts,-3.692,-4883.04,-2.437,,,1719540,"CTS_BUF_DISTANCE 100: 38 levels"
-003-partition-clock-tree,2026-12-23,2eddf37,icm_part,global route (failed),-3.482,-4181.59,-1.860,14579,,1719540,"no buffer distance: 11 levels; figures at cts"
-004-top-channels,2026-12-23,43e7bdd,icm_top,place,-0.782,-15.020,-0.372,,,8312050,"soft channels: 6 logic cells in them; outline limit 9.0 on the command line"
-004-top-channels,2026-12-23,2eddf37,icm_top,place,-4.520,-1924.827,-0.374,,,8312050,"hard channels: repair buffers moved up to 2036 um"
-004-top-channels,2026-12-23,2eddf37,icm_top,place,-2.438,-73.819,-0.372,,,8312050,"soft channels, gates moved to both ends: 2 left"
-005-partition-sram-rows,2026-12-23,bda1c34,icm_part,detailed route,-3.610,-6554.22,0.029,12106,0,1735750,"staggered rows; timing at global route"
-005-partition-sram-rows,2026-12-23,bda1c34,icm_part,detailed route,-3.435,-4913.24,0.027,12368,0,1735750,"centred rows; timing at global route"
-006-both-levels-eedfa54,2026-12-23,eedfa54,icm_part,detailed route,-0.970,-803.5,0.027,3761,0,1717650,"timing at global route; overflow is first-pass over-demand"
-006-both-levels-eedfa54,2026-12-23,eedfa54,icm_top,place,-3.031,-1249.181,-0.451,,,8252220,"die 8.252 mm2 over 7.0; channel check passes"
+place-stub,2026-12-23,4982bd2,icm_part,placement,-0.912,-1.823,-0.654,not run,not run,1282595,bank stand-in; figures not of the design
+place-1,2026-12-23,8f3b165,icm_part,placement,-3.769,-4674.600,-0.721,not run,not run,1735729,first placement of the committed RTL
+place-1,2026-12-23,8f3b165,icm_top,placement,-3.044,-1357.768,-0.439,not run,not run,8326477,die over 7 mm2
+place-2,2026-12-23,2aa35ad,icm_part,placement,-1.274,-1099.341,-0.714,not run,not run,1717663,bank issue cycle shortened
+place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not run,8252287,die over 7 mm2
+001-place-0938,2026-12-23,4982bd2,icm_top,place,-1.282,-98.407,-0.371,not run,not run,6509540,floorplan check: 3 logic cells in channels
+002-partition-growth,2026-12-23,43e7bdd,icm_part,place,-3.267,-4230.404,-0.708,not run,not run,1719540,"bank rewrite: 36149 cells, 7667 flip-flops"
+002-partition-growth,2026-12-23,43e7bdd,icm_top,floorplan (failed),not run,not run,not run,not run,not run,8312050,die over 7.0 mm2
+003-partition-clock-tree,2026-12-23,43e7bdd,icm_part,cts,-3.692,-4883.04,-2.437,not run,not run,1719540,CTS_BUF_DISTANCE 100: 38 levels
+003-partition-clock-tree,2026-12-23,2eddf37,icm_part,global route (failed),-3.482,-4181.59,-1.860,14579,not run,1719540,no buffer distance: 11 levels; figures at cts
+004-top-channels,2026-12-23,43e7bdd,icm_top,place,-0.782,-15.020,-0.372,not run,not run,8312050,soft channels: 6 logic cells in them; outline limit 9.0 on the command line
+004-top-channels,2026-12-23,2eddf37,icm_top,place,-4.520,-1924.827,-0.374,not run,not run,8312050,hard channels: repair buffers moved up to 2036 um
+004-top-channels,2026-12-23,2eddf37,icm_top,place,-2.438,-73.819,-0.372,not run,not run,8312050,"soft channels, gates moved to both ends: 2 left"
+005-partition-sram-rows,2026-12-23,bda1c34,icm_part,detailed route,-3.610,-6554.22,0.029,12106,0,1735750,staggered rows; timing at global route
+005-partition-sram-rows,2026-12-23,bda1c34,icm_part,detailed route,-3.435,-4913.24,0.027,12368,0,1735750,centred rows; timing at global route
+006-both-levels-eedfa54,2026-12-23,eedfa54,icm_part,detailed route,-0.970,-803.5,0.027,3761,0,1717650,timing at global route; overflow is first-pass over-demand
+006-both-levels-eedfa54,2026-12-23,eedfa54,icm_top,place,-3.031,-1249.181,-0.451,not run,not run,8252220,die 8.252 mm2 over 7.0; channel check passes
