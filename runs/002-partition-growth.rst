@@ -4,10 +4,10 @@ Partition placement after the bank rewrite
 ``make part-place`` at commit ``43e7bdd``, followed by ``make part-views
 VIEW_STAGE=3_place`` and ``make top-place VIEW_STAGE=3_place``.
 
-The partition grew far more than the port changes of this commit would explain.
-The bank now has its own arbiter, link write queue and timer wheel, and
-synthesis gives 36,149 cells and 7,667 flip-flops against 16,405 and 6,221 in
-run 001. Flip-flops by module, from the placed DEFs:
+Run 001 placed a stand-in for the bank. With the real bank, which has its own
+arbiter, link write queue and timer wheel, synthesis gives 36,149 cells and
+7,667 flip-flops against 16,405 and 6,221. Flip-flops by module, from the
+placed DEFs:
 
 =========================  =======  =======
 module (both banks)        run 001  run 002
