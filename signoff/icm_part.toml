@@ -13,6 +13,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the bench runs the partition inside the whole top, whose free lists use this one
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 # one set of budgets for all four positions: maximum delays from the farthest
 # partition, minimum delays from the nearest
 [[timing.port]]
