@@ -4,13 +4,12 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,R
   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 XCHECK_DIR = build/xcheck
-xcheck_sim = $(SIM_EXE) sim -DFUNCTIONAL $(SRAM_MODELS) $(CELL_MODELS) -f $(XCHECK_DIR)/files.f \
+xcheck_sim = $(SIM_EXE) sim -DFUNCTIONAL $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) \
   tests/xcheck/icm_xcheck_tb.sv --top icm_xcheck_tb --seed 1
 
 .PHONY: xcheck
-xcheck: design.json tests/xcheck/icm_xcheck_tb.sv
+xcheck: $(RTL_FILES) tests/xcheck/icm_xcheck_tb.sv
 	mkdir -p $(XCHECK_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XCHECK_DIR)/files.f
 	$(xcheck_sim) > $(XCHECK_DIR)/reset.log 2>&1
 	grep -q "^XCHECK PASS" $(XCHECK_DIR)/reset.log
 	if $(xcheck_sim) +skip_reset > $(XCHECK_DIR)/no_reset.log 2>&1; then echo "reset check passed without a reset"; exit 1; fi
