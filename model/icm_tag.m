@@ -7,7 +7,7 @@ const
   BIST_LIMIT: 2;
 
 -- rule switches, all true in the checked model
-  READ_CHECKS_STATE: true;
+  READ_ANY_STATE: true;
   REUSE_BOUND: true;
   BIST_BOUND: true;
 
@@ -109,12 +109,22 @@ begin
 end;
 
 -- the contract seen by one command
-function expected(view: view_t; request: request_t): response_t;
+-- A read changes nothing and returns the state with the context, so it is
+-- answered in every state until the tag is allocated again or a BIST runs.
+function expected(c: command_t; request: request_t): response_t;
+var
+  view: view_t;
 begin
+  view := command[c].view;
+  if request = READ then
+    if command[c].reuses = 0 & command[c].bists = 0 then
+      return CONTEXT;
+    end;
+    return DROPPED;
+  end;
   switch view
   case HOLDS_ACTIVE:
     switch request
-    case READ: return CONTEXT;
     case UPDATE: return NO_RESPONSE;
     case COMPLETE: return COMPLETED;
     case ABORT: return ABORTED_RSP;
@@ -122,7 +132,6 @@ begin
     endswitch;
   case HOLDS_TIMED_OUT:
     switch request
-    case READ: return CONTEXT;
     case ABORT: return ABORTED_RSP;
     case RELEASE: return NO_RESPONSE;
     else return DROPPED;
@@ -232,7 +241,7 @@ ruleset c: command_t; request: request_t do
     if command[c].epoch = epoch & command[c].generation = context[t].generation then
       switch request
       case READ:
-        if !READ_CHECKS_STATE | context[t].state = ACTIVE | context[t].state = TIMED_OUT then
+        if READ_ANY_STATE | context[t].state = ACTIVE | context[t].state = TIMED_OUT then
           response := CONTEXT;
         end;
       case UPDATE:
@@ -259,13 +268,13 @@ ruleset c: command_t; request: request_t do
     end;
 
     -- ownership
-    if response != DROPPED then
+    if request != READ & response != DROPPED then
       assert !context[t].owner.none "event applied to a free tag";
       assert context[t].owner.id = c "late event applied to the next owner";
     end;
 
     -- order
-    assert response = expected(command[c].view, request) "response differs from the command's contract";
+    assert response = expected(c, request) "response differs from the command's contract";
 
     if applied then
       switch request

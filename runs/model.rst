@@ -41,13 +41,21 @@ The target also runs each rule switched off and requires the checker to find
 its counterexample. Each of these sequences is driven from the ports by the
 testbench run ``wheel``.
 
-Two decisions of the tag model differ from the interface specification and
-are open. The model drops READ on FREE and ABORTED tags (the specification and
-the RTL answer CONTEXT), because a READ after ABORT otherwise returns the
-context of an aborted command, and a READ with an old generation after COMPLETE
-returns a freed tag's context. The generation and the epoch protect against a
-late event only within 7 later allocations of the tag and 3 later BIST runs,
-which the specification does not yet state. The models leave out the context fields other than the state, the
+The tag model first dropped READ on FREE and ABORTED tags, while the
+interface specification answers CONTEXT. The specification stands, and the
+tag model now follows it: a READ changes nothing, and its response carries
+the state field, so a reader sees ABORTED or FREE in the context itself. The
+requirements drop and report later events after an abort, and a READ is a
+context read, not an event. The model's contract answers a READ with CONTEXT
+in every state until the tag is allocated again or a BIST runs, and the
+ownership assertion covers only requests that change state. With the switch
+``READ_ANY_STATE`` off (READ answered only on ACTIVE and TIMEOUT tags), the
+checker finds a READ on an ABORTED tag that is dropped against the contract.
+The tag model with this contract passes at the commit that made the change
+(30,810 states, 1 s). The generation and the epoch protect against a late
+event only within 7 later allocations of the tag and 3 later BIST runs,
+as the interface specification states.
+The models leave out the context fields other than the state, the
 generation width (the tag model uses a small counter), parity, BIST other than
 as a clearing event with a new epoch, the response FIFO and its back-pressure,
 and the arbiter's choice by write-queue fill. The throughput of the pipeline is

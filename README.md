@@ -36,7 +36,6 @@ Open:
 - placed timing misses by 1.27 ns (partition) and 2.00 ns (top), against the aim of 0.33 ns; the worst paths are the bank's nominee lookup, the BIST hold register crossing the die to the allocator inputs, and the reset tree across the 3.9 mm partition;
 - the placed top is 8.25 mm2, above the 7 mm2 outline, because the partition synthesizes to 34,807 cells against the planned 27,000;
 - in the four-state simulator some timeout responses carry unknown type and code bits, so the runs `wheel`, `ordering` and `timer` fail there (Verilator passes them);
-- READ of an ABORTED or FREE tag returns CONTEXT as the specification says, while the tag model argues it should be dropped, because the requirement drops every event after an abort; the decision is open;
 - review row R12 (residual 0 across a level-1 boundary) has no test that fits the bench's run time, and R9's injected parity error is covered only in the bank's unit bench;
 - the top's clock tree and routing, timing after routing, GDS, partition views from a routed database, flat timing, IR drop, DRC and LVS have not been run, and neither has a whole `signoff run` or the equivalence check;
 - the top's own scan chains are not yet shifted in simulation (the partition's are).
