@@ -68,7 +68,15 @@
     "seconds": 60,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=newcomplete",
+      "+test=latency",
+      "+test=bist",
+      "+test=ordering",
+      "+test=wheel",
+      "+test=timer",
+      "+test=limits",
+      "+test=reset"
     ],
     "timescale": "1ns/1ps"
   },
