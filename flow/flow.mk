@@ -47,7 +47,7 @@ $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.def
 $(1)-place: $$($(1)_RESULTS)/3_place.def
 $(1)-cts: $$($(1)_RESULTS)/4_cts.def
 $(1)-route: $$($(1)_RESULTS)/5_route.def
-$(1)-final: $$($(1)_RESULTS)/6_final.def
+$(1)-final: $$($(1)_RESULTS)/6_final.gds $$($(1)_RESULTS)/6_final.def
 $(1)-views: $$($(1)_WORK)/views/$(2).lef
 
 $$($(1)_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $$($(1)_SDCS) $(5)
@@ -65,11 +65,16 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_s
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
 	$$(call orfs,$(2),$(3)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/fill_rows.tcl
 	$$(call orfs,$(2),$(3)) do-route
 
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+# the final report writes the DEF beside the database, and the GDS merges the macros' own
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/final_timing.tcl
 	$$(call orfs,$(2),$(3)) do-finish
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
+	test -s $$@
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call orfs,$(2),$(3)) do-gds
 
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb $(SCRIPTS)/write_def.tcl
 	DEF_DB=$$< DEF_OUT=$$@ $$(call layout,$(SCRIPTS)/write_def.tcl)
@@ -89,6 +94,7 @@ VIEW_CORNERS = $(CORNERS) typ
 PART_VIEWS = $(FLOW_ROOT)/build/flow-part/views
 $(eval $(call level,part,icm_part,flow-part,$(PART_MEMORIES),,))
 $(eval $(call level,top,icm_top,flow-top,$(TOP_MEMORIES),$(PART_VIEWS)/icm_part_slow.lib,icm_part))
+$(top_RESULTS)/6_final.gds: $(part_RESULTS)/6_final.gds
 
 # floorplan and scan targets on the placed design, and once on a damaged copy that must fail
 CHECK_STAGE ?= 3_place

@@ -18,6 +18,8 @@ if {$::clock_tree_built} {
 }
 if {$::env(VIEW_RCX) ne ""} {
   extract_parasitics -ext_model_file $::env(VIEW_RCX)
+  write_spef $out/${top}_${corner}.spef
+  read_spef $out/${top}_${corner}.spef
 } else {
   estimate_parasitics -placement
 }
