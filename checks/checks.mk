@@ -1,0 +1,143 @@
+# the project's own sign-off checks, on a saved stage of both levels
+OWN_STAGE ?= 6_final
+OWN_THREADS ?= 4
+OWN_DIR = $(FLOW_ROOT)/build/own
+OWN_WORK = $(OWN_DIR)/$(OWN_STAGE)
+OWN_CHECKS = $(FLOW_ROOT)/checks
+OWN_RCX = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+OWN_MEMORIES = $(PART_MEMORIES) $(TOP_MEMORIES)
+own_tree = $(if $(filter 4_% 5_% 6_%,$(OWN_STAGE)),1,0)
+own_layout = $(OPENROAD_EXE) -exit -no_init -threads $(OWN_THREADS) $(1)
+own_def = $(CHECK_EXE) -exit -no_init $(1)
+own_timed = /usr/bin/time -f "%e" -o $(1)
+
+# limits of the requirements and the outlines of the plan's floorplan table
+OWN_START_UTILIZATION = 62
+OWN_CHANNEL_LIMIT = 30
+OWN_PART_OUTLINE = 3917 438
+OWN_TOP_OUTLINE = 4586 1799
+
+# netlist of each level from its database, with the flow's parasitics where it wrote them
+own_parasitics = OWN_DB=$(1)/$(OWN_STAGE).odb OWN_LIBS="$(call corner_libs,slow,$(OWN_MEMORIES)) $(3)" \
+  OWN_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl OWN_RCX=$(if $(filter 5_% 6_%,$(OWN_STAGE)),$(OWN_RCX),) \
+  OWN_FLOW_SPEF=$(wildcard $(1)/$(OWN_STAGE).spef) OWN_NETLIST=$(OWN_WORK)/$(2).v OWN_SPEF=$(OWN_WORK)/$(2).spef \
+  $(call own_layout,$(OWN_CHECKS)/own_parasitics.tcl) > $(OWN_WORK)/$(2)_parasitics.log 2>&1 && \
+  echo "$(2): $(OWN_STAGE).odb of $$(date -r $(1)/$(OWN_STAGE).odb '+%F %H:%M'), $$(grep '^parasitics:' $(OWN_WORK)/$(2)_parasitics.log)" > $(OWN_WORK)/$(2).source
+
+$(OWN_WORK)/icm_part.spef: $(part_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl
+	mkdir -p $(OWN_WORK)
+	$(call own_parasitics,$(part_RESULTS),icm_part,)
+$(OWN_WORK)/icm_top.spef: $(top_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl
+	mkdir -p $(OWN_WORK)
+	$(call own_parasitics,$(top_RESULTS),icm_top,$(call corner_views,slow,icm_part))
+
+# timing sessions: $(call own_timing,level,corner,script,output folder,partition netlist,partition parasitics,own netlist,own parasitics)
+own_timing = mkdir -p $(4) && OWN_LEVEL=$(1) OWN_CORNER=$(2) OWN_OUT=$(4) OWN_MODES="$(MODES)" \
+  OWN_LIBS="$(call corner_libs,$(2),$(OWN_MEMORIES))" OWN_SDC_DIR=$(CONSTRAINTS) OWN_TREE_BUILT=$(own_tree) \
+  OWN_NETLIST=$(or $(7),$(OWN_WORK)/$(1).v) OWN_SPEF=$(or $(8),$(OWN_WORK)/$(1).spef) \
+  OWN_PART_NETLIST=$(or $(5),$(OWN_WORK)/icm_part.v) OWN_PART_SPEF=$(or $(6),$(OWN_WORK)/icm_part.spef) \
+  $(call own_timed,$(4)/time.txt) $(call own_layout,$(OWN_CHECKS)/$(3)) > $(4)/session.log 2>&1
+
+own_source = echo "stage $(OWN_STAGE), commit $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)"; cat $(OWN_WORK)/icm_part.source $(OWN_WORK)/icm_top.source
+
+.PHONY: own-parasitics own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-clock-tree
+own-parasitics: $(OWN_WORK)/icm_part.spef $(OWN_WORK)/icm_top.spef
+
+# 1. setup and hold of every mode at both corners, the top read flat with all four partitions
+own-flat-timing: own-parasitics
+	status=0; for corner in $(CORNERS); do \
+	  $(call own_timing,icm_top,$$corner,own_flat_timing.tcl,$(OWN_WORK)/flat/$$corner) || status=1; \
+	  grep -q "^flat timing:" $(OWN_WORK)/flat/$$corner/session.log || { echo "flat timing at $$corner did not finish"; status=1; }; \
+	done; \
+	{ $(own_source); for corner in $(CORNERS); do cat $(OWN_WORK)/flat/$$corner/summary.txt; \
+	  echo "session at $$corner: $$(cat $(OWN_WORK)/flat/$$corner/time.txt) s"; done; } > $(OWN_WORK)/flat/summary.txt; \
+	cat $(OWN_WORK)/flat/summary.txt; exit $$status
+
+# 2. functional SRAM paths in func mode at the slow corner, the partition alone and the top flat
+own-sram-slack: own-parasitics
+	status=0; for level in icm_part icm_top; do \
+	  $(call own_timing,$$level,slow,own_sram_slack.tcl,$(OWN_WORK)/sram/$$level) || status=1; \
+	  grep -q "^worst into" $(OWN_WORK)/sram/$$level/sram_slack.txt || { echo "SRAM slack of $$level did not finish"; status=1; }; \
+	  grep -E "^FAIL|^worst" $(OWN_WORK)/sram/$$level/sram_slack.txt; \
+	  echo "$$level session: $$(cat $(OWN_WORK)/sram/$$level/time.txt) s"; \
+	done; exit $$status
+
+# 8. clock arrival at every register and SRAM, the partition alone and the top flat
+own-clock-tree: own-parasitics
+	status=0; for level in icm_part icm_top; do \
+	  $(call own_timing,$$level,slow,own_clock_tree.tcl,$(OWN_WORK)/clock/$$level) || status=1; \
+	  grep -q "^$$level:" $(OWN_WORK)/clock/$$level/clock_tree.txt || { echo "clock tree of $$level did not finish"; grep "^FAIL" $(OWN_WORK)/clock/$$level/session.log; status=1; }; \
+	  grep -E -v "^PASS" $(OWN_WORK)/clock/$$level/clock_tree.txt; \
+	  echo "$$level session: $$(cat $(OWN_WORK)/clock/$$level/time.txt) s"; \
+	done; exit $$status
+
+# 3. utilization and outline of each level from its DEF
+own_utilization = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_START_UTILIZATION=$(OWN_START_UTILIZATION) OWN_OUTLINE="$(3)" \
+  $(call own_def,$(OWN_CHECKS)/own_utilization.tcl) > $(1) 2>&1; status=$$?; grep -E "^(PASS|FAIL)|: [0-9]+ (cells|failed)|strips" $(1); exit $$status
+own-utilization: $(part_RESULTS)/$(OWN_STAGE).def $(top_RESULTS)/$(OWN_STAGE).def
+	mkdir -p $(OWN_WORK)/floorplan
+	status=0; ($(call own_utilization,$(OWN_WORK)/floorplan/icm_part_utilization.log,$(part_RESULTS)/$(OWN_STAGE).def,$(OWN_PART_OUTLINE))) || status=1; \
+	($(call own_utilization,$(OWN_WORK)/floorplan/icm_top_utilization.log,$(top_RESULTS)/$(OWN_STAGE).def,$(OWN_TOP_OUTLINE))) || status=1; exit $$status
+
+# 4. channels between the partitions, from the top's DEF
+own_channels = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_CHANNEL_LIMIT=$(OWN_CHANNEL_LIMIT) \
+  $(call own_def,$(OWN_CHECKS)/own_channels.tcl) > $(1) 2>&1; status=$$?; grep -E "^(PASS|FAIL)|^channels" $(1); exit $$status
+own-channels: $(top_RESULTS)/$(OWN_STAGE).def
+	mkdir -p $(OWN_WORK)/floorplan
+	$(call own_channels,$(OWN_WORK)/floorplan/channels.log,$<)
+
+# 5. scan chains traced through both netlists
+own_scan_chains = python3 $(OWN_CHECKS)/own_scan_chains.py --top $(2) $(if $(3),--partition $(3)) --report $(1) > $(1).log 2>&1; \
+  status=$$?; grep -E -v "^chain" $(1).log; exit $$status
+own-scan-chains: own-parasitics
+	mkdir -p $(OWN_WORK)/scan
+	status=0; ($(call own_scan_chains,$(OWN_WORK)/scan/icm_part.txt,$(OWN_WORK)/icm_part.v,)) || status=1; \
+	($(call own_scan_chains,$(OWN_WORK)/scan/icm_top.txt,$(OWN_WORK)/icm_top.v,$(OWN_WORK)/icm_part.v)) || status=1; exit $$status
+
+# each check once more on a damaged input, where it must fail with the named item
+own_must_fail = if ( $(1) ) > $(2) 2>&1; then echo "$(3) passed a damaged input"; exit 1; fi; \
+  grep -q -E "$(4)" $(2) || { echo "$(3) failed a damaged input, but not on $(4)"; exit 1; }; \
+  echo "$(3) fails on a damaged input:"; grep -m 3 -E "$(4)" $(2)
+OWN_BAD = $(OWN_WORK)/damaged
+own_show = $(1); status=$$?; cat $(2); exit $$status
+
+.PHONY: own-flat-timing-damaged own-sram-slack-damaged own-utilization-damaged own-channels-damaged own-scan-chains-damaged own-clock-tree-damaged
+own-flat-timing-damaged: own-parasitics
+	mkdir -p $(OWN_BAD)
+	python3 $(OWN_CHECKS)/own_damage.py scale_spef $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_heavy.spef --factor 20
+	$(call own_must_fail,$(call own_show,$(call own_timing,icm_top,slow,own_flat_timing.tcl,$(OWN_BAD)/flat,,$(OWN_BAD)/icm_part_heavy.spef),$(OWN_BAD)/flat/summary.txt),$(OWN_BAD)/flat.log,flat timing,wns -[0-9.]+ ns)
+own-sram-slack-damaged: own-parasitics
+	mkdir -p $(OWN_BAD)
+	python3 $(OWN_CHECKS)/own_damage.py sram_nets $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_sram.spef --factor 30
+	$(call own_must_fail,$(call own_show,$(call own_timing,icm_part,slow,own_sram_slack.tcl,$(OWN_BAD)/sram,,,,$(OWN_BAD)/icm_part_sram.spef),$(OWN_BAD)/sram/sram_slack.txt),$(OWN_BAD)/sram.log,SRAM slack,^FAIL (write|read):)
+own-clock-tree-damaged: own-parasitics
+	mkdir -p $(OWN_BAD)
+	python3 $(OWN_CHECKS)/own_damage.py late_sram_clock $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_late_clock.v
+	$(call own_must_fail,$(call own_show,$(call own_timing,icm_part,slow,own_clock_tree.tcl,$(OWN_BAD)/clock,,,$(OWN_BAD)/icm_part_late_clock.v),$(OWN_BAD)/clock/clock_tree.txt $(OWN_BAD)/clock/session.log),$(OWN_BAD)/clock.log,clock tree,^FAIL early: g_bank\[0\]\.u_bank\.u_context_sram)
+own-utilization-damaged:
+	mkdir -p $(OWN_BAD)
+	$(call own_must_fail,$(call own_utilization,$(OWN_BAD)/utilization_detail.log,$(FLOW_ROOT)/tests/cases/own_sparse_part.def,$(OWN_PART_OUTLINE)),$(OWN_BAD)/utilization.log,utilization,^FAIL utilization)
+own-channels-damaged: $(top_RESULTS)/$(OWN_STAGE).def
+	mkdir -p $(OWN_BAD)
+	python3 $(OWN_CHECKS)/own_damage.py move_partition $< $(OWN_BAD)/icm_top_moved.def --instance u_part3 --factor 40
+	$(call own_must_fail,$(call own_channels,$(OWN_BAD)/channels_detail.log,$(OWN_BAD)/icm_top_moved.def),$(OWN_BAD)/channels.log,channel check,^FAIL channel)
+own-scan-chains-damaged: own-parasitics
+	mkdir -p $(OWN_BAD)
+	python3 $(OWN_CHECKS)/own_damage.py join_chains $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_joined.v
+	$(call own_must_fail,$(call own_scan_chains,$(OWN_BAD)/scan.txt,$(OWN_WORK)/icm_top.v,$(OWN_BAD)/icm_part_joined.v),$(OWN_BAD)/scan.log,scan chain check,^FAIL length_)
+
+# every own check, run to the end, with a line for each; the simulations are in the tools' make include
+OWN_TARGETS = own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-scan-shift own-bist own-clock-tree
+.PHONY: own-checks own-checks-damaged
+own-checks: xcheck
+	@mkdir -p $(OWN_DIR); status=0; for target in $(OWN_TARGETS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target > $(OWN_DIR)/$$target.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "$$target: $$result in $$(( $$(date +%s) - start )) s, log $(OWN_DIR)/$$target.log"; \
+	done; exit $$status
+own-checks-damaged:
+	@mkdir -p $(OWN_DIR); status=0; for target in $(OWN_TARGETS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target-damaged > $(OWN_DIR)/$$target-damaged.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "$$target-damaged: $$result in $$(( $$(date +%s) - start )) s, log $(OWN_DIR)/$$target-damaged.log"; \
+	done; exit $$status

@@ -1,0 +1,52 @@
+# one level for timing: the partition alone, or the top with every partition instance read flat
+proc own_fail {text} {
+  puts "FAIL $text"
+  exit 1
+}
+
+foreach lib $::env(OWN_LIBS) {
+  read_liberty $lib
+}
+set own_level $::env(OWN_LEVEL)
+read_verilog $::env(OWN_NETLIST)
+if {$own_level eq "icm_top"} {
+  read_verilog $::env(OWN_PART_NETLIST)
+}
+link_design -hier $own_level
+
+set own_partitions [lsort [lmap cell [get_cells -quiet -filter "ref_name == icm_part" *] { get_full_name $cell }]]
+if {$own_level eq "icm_top" && [llength $own_partitions] != 4} {
+  own_fail "read: [llength $own_partitions] partition instances in the top netlist, 4 expected"
+}
+read_spef $::env(OWN_SPEF)
+foreach partition $own_partitions {
+  read_spef -path $partition $::env(OWN_PART_SPEF)
+}
+
+# tie cells and unread ports carry no parasitics; every other driver must have them
+proc own_unannotated {} {
+  set file [file join $::env(OWN_OUT) unannotated.txt]
+  report_parasitic_annotation -report_unannotated > $file
+  set count 0
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Found } $line]} continue
+    if {[regexp {/L_(HI|LO)$} $line]} continue
+    if {[string first / $line] < 0 && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports -quiet $line]]]] == 0} continue
+    incr count
+  }
+  close $stream
+  return $count
+}
+
+proc own_read_modes {modes corner} {
+  foreach mode $modes {
+    read_sdc -mode $mode [file join $::env(OWN_SDC_DIR) ${::own_level}_${mode}.sdc]
+    set_mode $mode
+    if {$::env(OWN_TREE_BUILT)} {
+      set_propagated_clock [all_clocks]
+    }
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(OWN_LIBS)
+  }
+}

@@ -1,0 +1,35 @@
+# netlist and parasitics of one saved stage, for the flat checks
+foreach lib $::env(OWN_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(OWN_DB)
+source $::env(OWN_RC)
+
+# Antenna diodes stay in the netlist, because the extracted nets carry their pins; fillers hold no logic.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fillers $::env(OWN_NETLIST)
+
+# Routed stages are extracted with the kit's rules unless the flow wrote its own; placed ones are only estimated.
+if {$::env(OWN_FLOW_SPEF) ne ""} {
+  file copy -force $::env(OWN_FLOW_SPEF) $::env(OWN_SPEF)
+  set source "the flow's [file tail $::env(OWN_FLOW_SPEF)]"
+} elseif {$::env(OWN_RCX) ne ""} {
+  extract_parasitics -ext_model_file $::env(OWN_RCX)
+  write_spef $::env(OWN_SPEF)
+  set source "extracted with [file tail $::env(OWN_RCX)]"
+} else {
+  estimate_parasitics -placement -spef_file $::env(OWN_SPEF)
+  set source "estimated from placement"
+}
+if {![file exists $::env(OWN_SPEF)] || [file size $::env(OWN_SPEF)] == 0} {
+  puts "ERROR no parasitics in $::env(OWN_SPEF)"
+  exit 1
+}
+puts "parasitics: $source"
