@@ -9,6 +9,7 @@ VIEW_STAGE ?= 3_place
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
+include checks/checks.mk
 
 SIGNOFF ?= signoff
 LEVELS = icm_part icm_top
