@@ -71,6 +71,8 @@ module icm_bank
     logic [4:0] target;
     logic [1:0] writes;
     logic       releases;
+    logic [2:0] generation;
+    logic       epoch_bad;
   } stage_t;
 
   // link word: [7:0] next, [8] next valid, [9] parity of next,
@@ -95,9 +97,11 @@ module icm_bank
   );
     logic [30:0] word;
 
-    word[7:0] = next_index;
+    // a slot's successor index is left undefined while its valid bit is low,
+    // so it is zeroed before it enters the word and its parity
+    word[7:0] = next_valid ? next_index : 8'd0;
     word[8] = next_valid;
-    word[9] = ^{next_valid, next_index};
+    word[9] = ^{next_valid, word[7:0]};
     word[17:10] = previous_index;
     word[18] = ^previous_index;
     word[23:19] = residual;
@@ -125,7 +129,7 @@ module icm_bank
   stage_t           second;
   stage_t           form;
   logic [REQ_WIDTH-1:0] first_request;
-  logic [REQ_WIDTH-1:0] form_request;
+  logic [63:0]          form_request;
   logic             last_valid;
   logic [7:0]       last_index;
   logic             affect_valid;
@@ -228,7 +232,7 @@ module icm_bank
   logic                  link_read_now;
   logic                  nominee_grant;
   stage_t                issue;
-  logic [REQ_WIDTH-1:0]  issue_request;
+  logic [11:0]           issue_request;
   logic [3:0]            picked_opcode;
   logic [7:0]            picked_index;
 
@@ -264,6 +268,7 @@ module icm_bank
   logic        link_ren;
   logic [7:0]  link_address;
   logic [31:0] link_din;
+  logic [2:0]  link_groups;
   logic [31:0] link_bmask;
   logic [31:0] link_rdata;
 
@@ -486,10 +491,10 @@ module icm_bank
     issue_request = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
       if (pop[r])
-        issue_request = issue_request | head_data[REQ_WIDTH*r +: REQ_WIDTH];
+        issue_request = issue_request | head_data[REQ_WIDTH*r + 72 +: 12];
     end
-    picked_opcode = issue_request[83:80];
-    picked_index = issue_request[79:72];
+    picked_opcode = issue_request[11:8];
+    picked_index = issue_request[7:0];
 
     issue = '0;
     if (step_grant) begin
@@ -554,6 +559,22 @@ module icm_bank
     end
   end
 
+  // request fields
+  // A popped request is read from its queue entry in the first and forming
+  // cycles instead of being copied down the pipeline. The entry is single and
+  // its credit returns at the pop, so the next request can land in it three
+  // edges later at the earliest, which is the edge that ends the forming cycle.
+  always_comb begin
+    first_request = '0;
+    form_request = '0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      if (first.valid && first.kind == KIND_REQUEST && first.requester == 4'(r))
+        first_request = first_request | head_data[REQ_WIDTH*r +: REQ_WIDTH];
+      if (form.kind == KIND_REQUEST && form.requester == 4'(r))
+        form_request = form_request | head_data[REQ_WIDTH*r +: 64];
+    end
+  end
+
   // first cycle: placement of a NEW, and the slots this op may change
   assign place_ticks = cfg_class_ticks[10*first_request[59:57] +: 10];
 
@@ -583,6 +604,8 @@ module icm_bank
       alloc_take <= issue.allocated;
 
       second <= first;
+      second.generation <= first_request[68:66];
+      second.epoch_bad <= first_request[65:64] != cfg_epoch;
       if (first.kind == KIND_REQUEST && first.opcode == OP_NEW) begin
         second.slot <= place_slot;
         second.residual <= place_residual;
@@ -624,13 +647,6 @@ module icm_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issuing)
-      first_request <= issue_request;
-    if (first.valid)
-      form_request <= first_request;
-  end
-
   // second cycle: slot registers, already updated by the op one window ahead
   always_ff @(posedge clk) begin
     slot_head_valid <= read_head_valid;
@@ -647,7 +663,7 @@ module icm_bank
   // forming cycle
   assign context_state = context_rdata[62:60];
   assign context_generation = context_rdata[59:57];
-  assign form_fields = request_t'(form_request);
+  assign form_fields = request_t'({20'd0, form_request});
   assign context_error = ^context_rdata;
   assign link_error = form.link_read && (^merged_word[9:0] || ^merged_word[18:10] || ^merged_word[30:19]);
   assign tick_apply = form.valid && form.kind == KIND_TICK;
@@ -695,8 +711,8 @@ module icm_bank
     new_successor_valid = 1'b0;
     new_successor_index = merged_word[7:0];
 
-    epoch_bad = form_fields.epoch != cfg_epoch;
-    generation_bad = form_fields.generation != context_generation;
+    epoch_bad = form.epoch_bad;
+    generation_bad = form.generation != context_generation;
     active = context_state == STATE_ACTIVE;
     unlinking = (form.opcode == OP_COMPLETE || form.opcode == OP_ABORT) && active;
     case (form.opcode)
@@ -1037,15 +1053,17 @@ module icm_bank
       context_din <= '0;
       link_address <= sweep_address;
       link_din <= '0;
-      link_bmask <= '1;
+      link_groups <= GROUPS_ALL;
     end else begin
       context_address <= form_context_write ? form.index : issue.index;
       context_din <= form_context;
       link_address <= link_read_now ? read_index : queue_head_address;
       link_din <= {1'b0, queue_head_word};
-      link_bmask <= {{13{queue_head_groups[2]}}, {9{queue_head_groups[1]}}, {10{queue_head_groups[0]}}};
+      link_groups <= queue_head_groups;
     end
   end
+
+  assign link_bmask = {{13{link_groups[2]}}, {9{link_groups[1]}}, {10{link_groups[0]}}};
 
   icm_sram_256x64 u_context_sram (
     .clk        (clk),

@@ -50,6 +50,7 @@ module icm_part
   logic                            packet_hold;
   logic                            hold_seen;
   logic                            bank_hold;
+  logic [79:0]                     class_ticks;
 
   // request queues
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_queue
@@ -95,6 +96,18 @@ module icm_part
       window_phase <= !window_phase;
   end
 
+  // class table
+  // The table is registered at the west pins to cut the wire across the core.
+  // The top updates it one edge after its station register takes the CONFIG,
+  // so this copy is current before a NEW taken after that CONFIG reads it in
+  // its first cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      class_ticks <= {8{CLASS_TICKS_RESET}};
+    else
+      class_ticks <= cfg_class_ticks;
+  end
+
   // banks
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     icm_bank #(
@@ -107,7 +120,7 @@ module icm_part
       .head_valid      (head_valid[bank]),
       .head_data       (head_data[bank]),
       .pop             (pop[bank]),
-      .cfg_class_ticks (cfg_class_ticks),
+      .cfg_class_ticks (class_ticks),
       .cfg_tick        (cfg_tick),
       .cfg_epoch       (cfg_epoch),
       .cfg_status      (cfg_status),

@@ -476,11 +476,12 @@ module icm_bank_tb;
       alloc_valid <= free_list.size() != 0 && !hold;
       alloc_index <= free_list.size() != 0 ? 8'(free_list[0]) : 8'd0;
 
-      // queue heads: the next entry of a queue is written two edges after its pop
+      // queue heads: the next entry of a queue is written three edges after its pop,
+      // as in the partition, where the popped request is read until then
       for (int k = 0; k < 10; k++) begin
         if (pop[k]) begin
           head_valid[k] <= 1'b0;
-          refill_at[k] = cycle + 2;
+          refill_at[k] = cycle + 3;
         end else if (!head_valid[k] && cycle >= refill_at[k]) begin
           if (first_waiting(k) < 0 && auto_traffic)
             generate_request(k);
