@@ -61,6 +61,7 @@
       "tb/icm_test_timer.sv",
       "tb/icm_test_limits.sv",
       "tb/icm_test_reset.sv",
+      "tb/icm_test_parity.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
