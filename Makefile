@@ -10,6 +10,7 @@ include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
 include checks/checks.mk
+include tools/own.mk
 
 SIGNOFF ?= signoff
 LEVELS = icm_part icm_top
