@@ -45,12 +45,11 @@ own-parasitics: $(OWN_WORK)/icm_part.spef $(OWN_WORK)/icm_top.spef
 
 # 1. setup and hold of every mode at both corners, the top read flat with all four partitions
 own-flat-timing: own-parasitics
-	status=0; for corner in $(CORNERS); do \
-	  $(call own_timing,icm_top,$$corner,own_flat_timing.tcl,$(OWN_WORK)/flat/$$corner) || status=1; \
-	  grep -q "^flat timing:" $(OWN_WORK)/flat/$$corner/session.log || { echo "flat timing at $$corner did not finish"; status=1; }; \
-	done; \
+	status=0; $(foreach corner,$(CORNERS),\
+	  $(call own_timing,icm_top,$(corner),own_flat_timing.tcl,$(OWN_WORK)/flat/$(corner)) || status=1; \
+	  grep -q "^flat timing:" $(OWN_WORK)/flat/$(corner)/session.log || { echo "flat timing at $(corner) did not finish"; status=1; };) \
 	{ $(own_source); for corner in $(CORNERS); do cat $(OWN_WORK)/flat/$$corner/summary.txt; \
-	  echo "session at $$corner: $$(cat $(OWN_WORK)/flat/$$corner/time.txt) s"; done; } > $(OWN_WORK)/flat/summary.txt; \
+	  echo "session at $$corner: $$(tail -1 $(OWN_WORK)/flat/$$corner/time.txt) s"; done; } > $(OWN_WORK)/flat/summary.txt; \
 	cat $(OWN_WORK)/flat/summary.txt; exit $$status
 
 # 2. functional SRAM paths in func mode at the slow corner, the partition alone and the top flat
@@ -59,7 +58,7 @@ own-sram-slack: own-parasitics
 	  $(call own_timing,$$level,slow,own_sram_slack.tcl,$(OWN_WORK)/sram/$$level) || status=1; \
 	  grep -q "^worst into" $(OWN_WORK)/sram/$$level/sram_slack.txt || { echo "SRAM slack of $$level did not finish"; status=1; }; \
 	  grep -E "^FAIL|^worst" $(OWN_WORK)/sram/$$level/sram_slack.txt; \
-	  echo "$$level session: $$(cat $(OWN_WORK)/sram/$$level/time.txt) s"; \
+	  echo "$$level session: $$(tail -1 $(OWN_WORK)/sram/$$level/time.txt) s"; \
 	done; exit $$status
 
 # 8. clock arrival at every register and SRAM, the partition alone and the top flat
@@ -68,7 +67,7 @@ own-clock-tree: own-parasitics
 	  $(call own_timing,$$level,slow,own_clock_tree.tcl,$(OWN_WORK)/clock/$$level) || status=1; \
 	  grep -q "^$$level:" $(OWN_WORK)/clock/$$level/clock_tree.txt || { echo "clock tree of $$level did not finish"; grep "^FAIL" $(OWN_WORK)/clock/$$level/session.log; status=1; }; \
 	  grep -E -v "^PASS" $(OWN_WORK)/clock/$$level/clock_tree.txt; \
-	  echo "$$level session: $$(cat $(OWN_WORK)/clock/$$level/time.txt) s"; \
+	  echo "$$level session: $$(tail -1 $(OWN_WORK)/clock/$$level/time.txt) s"; \
 	done; exit $$status
 
 # 3. utilization and outline of each level from its DEF

@@ -61,6 +61,17 @@ def late_sram_clock(arguments):
     print(f"{memory}/A_CLK now on {leaf}, the clock of {name}")
 
 
+def cut_chain(arguments):
+    """the top's scan_in bit disconnected from its chain"""
+    text = open(arguments.input).read()
+    pattern = re.compile(r"(\.\w+\()scan_in\[" + arguments.chain + r"\](\))")
+    text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
+    if count != 1:
+        raise SystemExit(f"scan_in[{arguments.chain}] drives {count} pins, 1 expected")
+    open(arguments.output, "w").write(text)
+    print(f"scan_in[{arguments.chain}] cut from its chain")
+
+
 def scale_spef(arguments, pins=None):
     """every capacitance of the chosen nets multiplied by the factor; all nets when no pins are named"""
     factor = float(arguments.factor)
@@ -117,12 +128,13 @@ def move_partition(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    kinds = {"join_chains": join_chains, "late_sram_clock": late_sram_clock, "scale_spef": scale_spef, "sram_nets": sram_nets, "move_partition": move_partition}
+    kinds = {"cut_chain": cut_chain, "join_chains": join_chains, "late_sram_clock": late_sram_clock, "scale_spef": scale_spef, "sram_nets": sram_nets, "move_partition": move_partition}
     parser.add_argument("kind", choices=sorted(kinds))
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--factor", default="20", help="capacitance factor, or um for a move")
     parser.add_argument("--instance", default="u_part3")
+    parser.add_argument("--chain", default="42")
     arguments = parser.parse_args()
     kinds[arguments.kind](arguments)
     return 0

@@ -13,7 +13,7 @@ PARTITIONS = 4
 TOP_CHAINS = 46
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
-REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
@@ -55,7 +55,7 @@ class Design:
                 cell, connections = module.instances[instance]
                 kind = REPEATER.match(cell)
                 if kind and pin == "A":
-                    out = connections.get("X" if kind.group(1) == "buf" else "Y", [None])[0]
+                    out = connections.get("Y" if kind.group(1) == "inv" else "X", [None])[0]
                     if out is not None:
                         following.append((where, out, parity ^ (kind.group(1) == "inv")))
                 elif where is None and instance in self.instances:
