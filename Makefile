@@ -9,6 +9,7 @@ VIEW_STAGE ?= 3_place
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
+include tools/bench.mk
 include checks/checks.mk
 include tools/own.mk
 
