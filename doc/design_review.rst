@@ -93,9 +93,9 @@ First review
      - minor
      - A parity bit per separately written field, and a full-word write of
        every link word in the sweep.
-     - every bench run checks the parity of returned contexts; an injected
-       error cannot be driven from the ports, and the bank's unit bench
-       covers it
+     - ``parity`` (context and link SRAM bits inverted by a fault injector,
+       run only by the four-state bench target); every bench run checks the
+       parity of returned contexts; the bank's unit bench
    * - R10
      - UPDATE gave no response, yet an UPDATE on an aborted tag must be
        reported.
@@ -114,9 +114,9 @@ First review
        cascade made one level-1 timeout in 32 fire a period late.
      - minor
      - The cascade runs first.
-     - not covered: a tag with residual 0 at a level-1 boundary first occurs
-       at tick 64, beyond the bench's run time; ``timer`` covers level-1
-       timeouts of 33 to 36 ticks and the cascade at tick 32
+     - ``timer`` (lists with residual 0 and 1 in the level-1 slot that
+       expires at tick 64; level-1 timeouts of 33 to 36 ticks and the cascade
+       at tick 32)
    * - R13
      - Partition minimum input delays taken from the farthest position were
        about 0.3 ns optimistic for the nearest instance.
