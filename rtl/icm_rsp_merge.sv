@@ -12,7 +12,12 @@ module icm_rsp_merge
   input  logic                   rsp_ready
 );
 
-  localparam int DEPTH = 8;
+  // Issue stops while any response is stored. A response is pushed four
+  // edges after its op is issued, so the ops issued in the cycle that sees an
+  // empty FIFO and in the four cycles before it can still arrive with
+  // rsp_ready low: five entries.
+  localparam int DEPTH = 5;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   // Tag bits [1:0] are zero in the partition and are not stored, so a
   // stored response has 94 bits.
@@ -25,9 +30,9 @@ module icm_rsp_merge
   endfunction
 
   stored_t        fifo_data [DEPTH];
-  logic [2:0]     write_pointer;
-  logic [2:0]     read_pointer;
-  logic [3:0]     count;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   count;
   stored_t        incoming;
   stored_t        fifo_head;
   stored_t        output_data;
@@ -44,16 +49,13 @@ module icm_rsp_merge
   assign incoming = bank_valid[1] ? pack(bank_data[RSP_WIDTH +: RSP_WIDTH]) : pack(bank_data[0 +: RSP_WIDTH]);
 
   // flow control
-  assign fifo_empty = count == 4'd0;
+  assign fifo_empty = count == '0;
   assign output_free = !rsp_valid || rsp_ready;
   assign output_load = output_free && (incoming_valid || !fifo_empty);
   assign fifo_pop = output_free && !fifo_empty;
   assign fifo_push = incoming_valid && !(output_free && fifo_empty);
 
-  // Issue is allowed while at most three entries are stored. Up to four
-  // more responses are then in the banks and one issue follows, so the
-  // eight entries are enough with rsp_ready low.
-  assign rsp_allow = count <= 4'd3;
+  assign rsp_allow = fifo_empty;
 
   // fifo
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -62,7 +64,7 @@ module icm_rsp_merge
 
     icm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fifo_push && write_pointer == 3'(entry)),
+      .enable      (fifo_push && write_pointer == POINTER_WIDTH'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -78,18 +80,18 @@ module icm_rsp_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      count <= 4'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
     end else begin
       if (fifo_push)
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer == POINTER_WIDTH'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       if (fifo_pop)
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer == POINTER_WIDTH'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
       if (fifo_push && !fifo_pop)
-        count <= count + 4'd1;
+        count <= count + 1'b1;
       else if (fifo_pop && !fifo_push)
-        count <= count - 4'd1;
+        count <= count - 1'b1;
     end
   end
 
@@ -122,7 +124,7 @@ module icm_rsp_merge
 
   fifo_no_overflow : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !fifo_push || fifo_pop || count < 4'(DEPTH)
+    !fifo_push || fifo_pop || count < (POINTER_WIDTH+1)'(DEPTH)
   );
 
 endmodule

@@ -165,9 +165,9 @@ module icm_fabric_merge_tb;
     issue_percent = 100;
     ready_percent = 0;
     wait_cycles(300);
-    // eight in the fifo and one in the output register
-    if (expected.size() != 9) begin
-      $display("ERROR %0d responses held with rsp_ready low, expected 9", expected.size());
+    // five in the fifo and one in the output register
+    if (expected.size() != 6) begin
+      $display("ERROR %0d responses held with rsp_ready low, expected 6", expected.size());
       errors++;
     end
     $display("rsp_ready low: %0d responses held", expected.size());
