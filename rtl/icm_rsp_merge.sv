@@ -76,7 +76,13 @@ module icm_rsp_merge
     assign fifo_data[entry] = entry_data;
   end
 
-  assign fifo_head = fifo_data[read_pointer];
+  always_comb begin
+    fifo_head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry))
+        fifo_head = fifo_head | fifo_data[entry];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
