@@ -944,6 +944,7 @@ module icm_bank
     .scan_en                  (scan_en),
     .clear                    (wheel_clear),
     .cfg_tick                 (cfg_tick),
+    .walk_turn                (!window_phase),
     .key_index                (lookup_index),
     .key_head                 (key_head),
     .key_successor            (key_successor),

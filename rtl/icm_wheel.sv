@@ -4,6 +4,7 @@ module icm_wheel (
   input  logic       scan_en,
   input  logic       clear,
   input  logic       cfg_tick,
+  input  logic       walk_turn,
 
   input  logic [7:0] key_index,
   output logic       key_head,
@@ -78,6 +79,16 @@ module icm_wheel (
   logic [9:0] tick_count;
   logic [1:0] tick_pending;
   logic [9:0] expiry;
+  logic [9:0] walk_tick;
+  logic       walk_cascade_next;
+  logic [5:0] walk_read_slot;
+  logic [5:0] port_slot;
+  logic       port_head_valid;
+  logic [7:0] port_head_index;
+  logic       port_next_valid;
+  logic [7:0] port_next_index;
+  logic [4:0] port_residual;
+  logic       walk_hit;
 
   // lookup of one tag against every head and successor
   always_comb begin
@@ -117,11 +128,6 @@ module icm_wheel (
   assign walk_cascade = walk_state == WALK_CASCADE;
   assign walk_timeout = walk_state == WALK_TIMEOUT;
   assign walk_slot = walk_cascade ? {1'b1, tick_count[9:5]} : {1'b0, tick_count[4:0]};
-  assign walk_head_valid = head_valid[walk_slot];
-  assign walk_head_index = head_index[walk_slot];
-  assign walk_next_valid = next_valid[walk_slot];
-  assign walk_next_index = next_index[walk_slot];
-  assign walk_residual = residual[tick_count[9:5]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,20 +151,59 @@ module icm_wheel (
           walk_state <= WALK_CASCADE;
         else
           walk_state <= WALK_TIMEOUT;
-      end else if (walk_state == WALK_CASCADE && !walk_head_valid && !steps_in_flight) begin
+      end else if (!walk_turn && walk_state == WALK_CASCADE && !walk_head_valid && !steps_in_flight) begin
         walk_state <= WALK_TIMEOUT;
-      end else if (walk_state == WALK_TIMEOUT && !walk_head_valid && !steps_in_flight) begin
+      end else if (!walk_turn && walk_state == WALK_TIMEOUT && !walk_head_valid && !steps_in_flight) begin
         walk_state <= WALK_IDLE;
       end
     end
   end
 
-  // slot reads for the forming cycle
-  assign read_head_valid = head_valid[read_slot];
-  assign read_head_index = head_index[read_slot];
-  assign read_next_valid = next_valid[read_slot];
-  assign read_next_index = next_index[read_slot];
-  assign read_residual = read_slot[5] ? residual[read_slot[4:0]] : 5'd0;
+  // shared slot read port
+  // The port serves the second cycle of an op in the issue phase and the walk
+  // in the other phase. Slots are written only at the end of the walk's turn,
+  // and the walk moves to another slot then only at a tick, so the walk
+  // registers take the slot that the next issue cycle sees, with the write of
+  // that edge bypassed into them.
+  assign walk_tick = tick_apply ? tick_count + 10'd1 : tick_count;
+  assign walk_cascade_next = tick_apply ? tick_count[4:0] == 5'd31 : walk_cascade;
+  assign walk_read_slot = walk_cascade_next ? {1'b1, walk_tick[9:5]} : {1'b0, walk_tick[4:0]};
+  assign port_slot = walk_turn ? walk_read_slot : read_slot;
+  assign port_head_valid = head_valid[port_slot];
+  assign port_head_index = head_index[port_slot];
+  assign port_next_valid = next_valid[port_slot];
+  assign port_next_index = next_index[port_slot];
+  assign port_residual = port_slot[5] ? residual[port_slot[4:0]] : 5'd0;
+
+  assign read_head_valid = port_head_valid;
+  assign read_head_index = port_head_index;
+  assign read_next_valid = port_next_valid;
+  assign read_next_index = port_next_index;
+  assign read_residual = port_residual;
+
+  assign walk_hit = write_enable && write_slot == walk_read_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_head_valid <= 1'b0;
+      walk_next_valid <= 1'b0;
+    end else if (clear) begin
+      walk_head_valid <= 1'b0;
+      walk_next_valid <= 1'b0;
+    end else if (walk_turn) begin
+      walk_head_valid <= walk_hit ? write_head_valid : port_head_valid;
+      walk_next_valid <= walk_hit ? write_next_valid : port_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_turn) begin
+      walk_head_index <= walk_hit ? write_head_index : port_head_index;
+      walk_next_index <= walk_hit ? write_next_index : port_next_index;
+      walk_residual <= walk_hit && write_slot[5] ? write_residual : port_residual;
+    end
+  end
+
   assign target_head_valid = head_valid[{1'b0, read_target}];
   assign target_head_index = head_index[{1'b0, read_target}];
   assign target_next_valid = next_valid[{1'b0, read_target}];
@@ -223,6 +268,17 @@ module icm_wheel (
       assign residual[s - SLOTS/2] = stored_residual;
     end
   end
+
+  // the walk registers hold the slot that the issue cycle sees
+  writes_in_walk_turn : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(write_enable || write_target_enable) || walk_turn
+  );
+
+  target_never_walked : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(walk_turn && write_target_enable && {1'b0, write_target} == walk_read_slot)
+  );
 
   // both write ports never name one slot
   write_ports_apart : assert property (
