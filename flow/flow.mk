@@ -69,7 +69,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edge
 	$$(call orfs,$(2),$(3)) do-route
 
 # the final report writes the DEF beside the database, and the GDS merges the macros' own
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/final_timing.tcl
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/final_checks.tcl
 	$$(call orfs,$(2),$(3)) do-finish
 $$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
 	test -s $$@
@@ -109,13 +109,36 @@ part-check: $(part_RESULTS)/$(CHECK_STAGE).def
 	$(call check,icm_part,$<) > $(part_WORK)/floorplan_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  )|passed" $(part_WORK)/floorplan_check.log; exit $$status
 top-check: $(top_RESULTS)/$(CHECK_STAGE).def
 	$(call check,icm_top,$<) > $(top_WORK)/floorplan_check.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|  )|passed" $(top_WORK)/floorplan_check.log; exit $$status
-check-damaged: $(part_RESULTS)/$(CHECK_STAGE).def
+check-damaged: $(part_RESULTS)/$(CHECK_STAGE).def flow-gate-damaged
 	CHECK_DEF=$< CHECK_BAD_DEF=$(part_WORK)/damaged.def CHECK_LEFS="$(check_lefs)" $(CHECK_EXE) -exit -no_init $(FLOW_ROOT)/checks/floorplan_bad.tcl > $(part_WORK)/damaged.log 2>&1
 	if $(call check,icm_part,$(part_WORK)/damaged.def) > $(part_WORK)/floorplan_damaged.log 2>&1; then \
 	  echo "floorplan check passed a damaged design"; exit 1; fi
 	grep -E "^FAIL|passed" $(part_WORK)/floorplan_damaged.log
 
 $(PART_VIEWS)/icm_part_slow.lib $(PART_VIEWS)/icm_part_fast.lib $(PART_VIEWS)/icm_part_typ.lib: $(PART_VIEWS)/icm_part.lef
+
+# the routed levels against their reports: a miss passes only while signoff/pending lists it
+FLOW_GATE = python3 $(FLOW_ROOT)/checks/flow_gate.py
+.PHONY: flow-gate flow-gate-damaged
+flow-gate: $(part_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds $(PART_VIEWS)/icm_part.lef
+	status=0; \
+	$(FLOW_GATE) icm_part $(part_WORK) signoff/pending $(PART_VIEWS) || status=1; \
+	$(FLOW_GATE) icm_top $(top_WORK) signoff/pending || status=1; \
+	exit $$status
+
+# copies of the partition's reports with a hold line dropped and router violations left, on which the gate must fail
+flow-gate-damaged: $(part_RESULTS)/6_final.gds
+	rm -rf $(part_WORK)/damaged_gate && mkdir -p $(part_WORK)/damaged_gate
+	cp -r $(part_WORK)/reports $(part_WORK)/logs $(part_WORK)/damaged_gate/
+	mkdir -p $(part_WORK)/damaged_gate/results/ihp-sg13g2/icm_part/base
+	ln -s $(part_RESULTS)/6_final.def $(part_RESULTS)/6_final.gds $(part_WORK)/damaged_gate/results/ihp-sg13g2/icm_part/base/
+	sed -i '/^hold fast/d' $(part_WORK)/damaged_gate/reports/ihp-sg13g2/icm_part/base/6_final_checks.rpt
+	echo "[INFO DRT-0199]   Number of violations = 3." >> $(part_WORK)/damaged_gate/logs/ihp-sg13g2/icm_part/base/5_2_route.log
+	if $(FLOW_GATE) icm_part $(part_WORK)/damaged_gate signoff/pending > $(part_WORK)/flow_gate_damaged.log 2>&1; then \
+	  echo "flow gate passed damaged reports"; exit 1; fi
+	grep -q "^FAIL hold_fast: no line" $(part_WORK)/flow_gate_damaged.log
+	grep -q "^FAIL router_drc: 3 violations" $(part_WORK)/flow_gate_damaged.log
+	grep -E "^FAIL (hold_fast|router_drc)" $(part_WORK)/flow_gate_damaged.log
 
 # layout pictures of a saved stage, drawn by OpenROAD from the DEF
 PICTURE_STAGE ?= 3_place

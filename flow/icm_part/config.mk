@@ -46,6 +46,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Extracted wires load the drivers more than the estimates that repair works from, so repair keeps a fifth of each limit in hand.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -65,4 +68,4 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill_rows.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final report
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

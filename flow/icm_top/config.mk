@@ -14,7 +14,7 @@ export LEVEL_SDC = $(SDC_FILE)
 
 # partitions, memories and corners
 export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef) $(PARTITION_VIEWS)/icm_part.lef
-export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds) $(FLOW_DIR)/../build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(PARTITION_VIEWS)/icm_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(PARTITION_VIEWS)/icm_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -30,7 +30,9 @@ export PARTITION_CHANNEL = 15.12
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/after_floorplan.tcl
-export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_top.tcl $(FLOW_DIR)/scripts/fences_top.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/capture.tcl
+export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_top.tcl $(FLOW_DIR)/scripts/fences_top.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+# Rows that hold a fixed cell are not cut, so the capture registers are fixed only once the rows across the partitions are gone.
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/capture.tcl
 export FLOORPLAN_WEST_MODULES = u_station u_config u_tick u_mbist_seq u_reset_sync
 export FLOORPLAN_EAST_MODULES = u_alloc u_egress
 export FLOORPLAN_FENCE_GAP = 40
@@ -53,6 +55,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+# Extracted wires load the drivers more than the estimates that repair works from, so repair keeps a fifth of each limit in hand.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -68,3 +73,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_edges.tcl
 export ANTENNA_EDGES = blocks
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill_rows.tcl
+# the rows are full once the router starts, so antennas are repaired at global route only
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

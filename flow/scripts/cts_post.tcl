@@ -47,6 +47,55 @@ proc memory_arrival {inst corner} {
   expr {($early + $late) / 2}
 }
 
+# A branch that comes too late, as from a root wire across the die, is fed instead from the nearest tree net
+# that still has a free load and arrives early enough for the window. Taps further out are tried in turn.
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+set registers [mean_clock_arrival clk slow]
+set taps_moved 0
+dict for {name tap} $taps {
+  lassign $tap buffer net inst
+  if {$registers - [memory_arrival $inst slow] >= $least_early} continue
+  lassign [pin_center [$buffer findITerm A]] x y
+  set latest [expr {$registers - $target_early - 0.15}]
+  set choice ""
+  foreach reach {300 600 1200 2400} {
+    set best ""
+    foreach tree_buffer [$block getInsts] {
+      if {![string match clkbuf* [$tree_buffer getName]] && ![string match clkload* [$tree_buffer getName]]} continue
+      set output [$tree_buffer findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set tree_net [$output getNet]
+      if {[llength [$tree_net getITerms]] > 8} continue
+      lassign [pin_center $output] tap_x tap_y
+      if {abs($tap_x - $x) + abs($tap_y - $y) > $reach * $dbu} continue
+      set arrival [pin_arrival [get_pins [$tree_buffer getName]/X] slow]
+      if {$arrival eq "" || $arrival > $latest} continue
+      if {$best eq "" || $arrival > [lindex $best 1]} {
+        set best [list $tree_net $arrival]
+      }
+    }
+    if {$best ne ""} {
+      set choice [lindex $best 0]
+      break
+    }
+  }
+  if {$choice eq ""} continue
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $choice
+  incr taps_moved
+}
+if {$taps_moved > 0} {
+  estimate_parasitics -placement
+}
+utl::report "clock: $taps_moved SRAM branches fed from tree nets nearer their SRAMs"
+
 # A branch that comes too early takes one more delay cell ahead of its buffer in each round, up to eight, sized by how far it is off the middle of the window (about 1.0, 0.5 and 0.25 ns a cell at the slow corner).
 set report [open $::env(REPORTS_DIR)/4_cts_memory_clock.rpt w]
 for {set round 0} {$round < 8} {incr round} {

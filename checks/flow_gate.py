@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+import re
+import sys
+from pathlib import Path
+
+level, work, pending_file = sys.argv[1:4]
+views = Path(sys.argv[4]) if len(sys.argv) > 4 else None
+results = Path(work) / "results/ihp-sg13g2" / level / "base"
+reports = Path(work) / "reports/ihp-sg13g2" / level / "base"
+logs = Path(work) / "logs/ihp-sg13g2" / level / "base"
+pending = {line.split()[0] for line in Path(pending_file).read_text().splitlines() if line.strip()}
+
+passed = failed = 0
+
+
+def verdict(item, ok, text):
+    global passed, failed
+    key = f"flow_{level}_{item}"
+    if ok:
+        passed += 1
+        print(f"PASS {item}: {text}")
+    elif ok is not None and key in pending:
+        passed += 1
+        print(f"OPEN {item}: {text}, listed in signoff/pending as {key}")
+    else:
+        failed += 1
+        print(f"FAIL {item}: {text}")
+
+
+def read(path):
+    if not path.is_file():
+        verdict(path.name, None, f"{path} is missing")
+        return None
+    return path.read_text(errors="replace")
+
+
+# final report of the flow: slack per corner and the counts of the final stage
+summary = read(reports / "6_final_checks.rpt")
+if summary is not None:
+    for check in ("setup", "hold"):
+        for corner in ("slow", "fast"):
+            found = re.search(rf"^{check} {corner} wns (\S+) tns (\S+)$", summary, re.M)
+            if not found:
+                verdict(f"{check}_{corner}", None, "no line in 6_final_checks.rpt")
+                continue
+            try:
+                wns, tns = float(found[1]), float(found[2])
+            except ValueError:
+                verdict(f"{check}_{corner}", None, f"unparsed figures {found[1]} {found[2]}")
+                continue
+            verdict(f"{check}_{corner}", wns >= 0, f"WNS {wns:.3f} ns, TNS {tns:.3f} ns")
+    counts = {
+        "unconstrained": r"^unconstrained endpoints (\S+)$",
+        "supply": r"^unconnected supply pins (\S+)$",
+        "unrouted": r"^unrouted nets (\S+)$",
+        "macros": r"^macros \d+ illegal (\S+)$",
+    }
+    for item, pattern in counts.items():
+        found = re.search(pattern, summary, re.M)
+        if not found or not found[1].isdigit():
+            verdict(item, None, "no count in 6_final_checks.rpt")
+        else:
+            verdict(item, int(found[1]) == 0, f"{found[1]} found")
+
+# router violations of the last detailed-route iteration
+route_log = read(logs / "5_2_route.log")
+if route_log is not None:
+    counts = re.findall(r"Number of violations = (\d+)", route_log)
+    if not counts:
+        verdict("router_drc", None, "no violation count in 5_2_route.log")
+    else:
+        verdict("router_drc", counts[-1] == "0", f"{counts[-1]} violations after the last iteration")
+
+# overflow left by the last incremental global route, before detailed routing
+congestion = read(reports / "congestion_post_recover_power.rpt")
+if congestion is not None:
+    edges = re.findall(r"congestion:(\d+)", congestion)
+    if congestion.count("violation type") != len(edges):
+        verdict("overflow", None, "unparsed entries in congestion_post_recover_power.rpt")
+    else:
+        tracks = sum(int(value) for value in edges)
+        verdict("overflow", tracks == 0, f"{tracks} tracks over the adjusted capacity on {len(edges)} gcell edges")
+
+# antennas after detailed routing, as the route stage's own check counts them
+if route_log is not None:
+    nets = re.findall(r"Found (\d+) net violations", route_log)
+    pins = re.findall(r"Found (\d+) pin violations", route_log)
+    if not nets or not pins:
+        verdict("antenna", None, "no antenna count in 5_2_route.log")
+    else:
+        verdict("antenna", nets[-1] == "0" and pins[-1] == "0", f"{nets[-1]} nets and {pins[-1]} pins over the ratio")
+
+# constraints that match nothing, in any stage of the level
+stage_logs = sorted(logs.glob("*.log"))
+if not stage_logs:
+    verdict("sdc", None, f"no stage logs in {logs}")
+else:
+    empty = []
+    for log in stage_logs:
+        for line in log.read_text(errors="replace").splitlines():
+            if re.search(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing)", line):
+                empty.append(f"{log.name}: {line.strip()}")
+    for line in empty[:10]:
+        print(f"  {line}")
+    verdict("sdc", not empty, f"{len(empty)} constraints match nothing in {len(stage_logs)} stage logs")
+
+# layout files that sign-off reads
+for name in ("6_final.def", "6_final.gds"):
+    path = results / name
+    verdict(name.replace(".", "_"), path.is_file() and path.stat().st_size > 0, f"{path}")
+
+# Each corner's view is written in a session of its own, so the fast view must give the fast clock-to-output.
+if views is not None:
+    fastest = {}
+    for corner in ("slow", "fast"):
+        text = read(views / f"{level}_{corner}.lib")
+        if text is None:
+            continue
+        values = []
+        for arc in re.finditer(r'related_pin : "clk";\s*timing_type : rising_edge;(.*?)\n      \}', text, re.S):
+            for table in re.findall(r"cell_(?:rise|fall)\([^)]*\) \{\s*values\(([^;]*)\);", arc[1]):
+                values += [float(value) for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", table)]
+        if values:
+            fastest[corner] = min(values)
+    if len(fastest) < 2:
+        verdict("views", None, "no clock-to-output arcs in the slow or fast view")
+    else:
+        verdict("views", fastest["fast"] < fastest["slow"],
+                f"least clock-to-output {fastest['slow']:.3f} ns slow, {fastest['fast']:.3f} ns fast")
+
+print(f"{level}: {passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
