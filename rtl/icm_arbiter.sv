@@ -24,6 +24,7 @@ module icm_arbiter #(
   output logic [REQUESTERS-1:0] nominee_next,
   output logic [REQUESTERS-1:0] nominee,
   output logic [REQUESTERS-1:0] pop,
+  output logic [REQUESTERS-1:0] pop_other,
   output logic                  nominee_grant,
   output logic                  step_grant
 );
@@ -42,7 +43,7 @@ module icm_arbiter #(
   logic [REQUESTERS-1:0] pick_new;
   logic [REQUESTERS-1:0] pick_other;
   logic [REQUESTERS-1:0] pick_urgent;
-  logic [REQUESTERS-1:0] choice;
+  logic [REQUESTERS-1:0] choice_other;
   logic                  issue_window;
   logic                  unlink_first;
 
@@ -73,9 +74,11 @@ module icm_arbiter #(
 
   // one unlinking head is nominated a cycle ahead, so its wheel lookup has a cycle of its own.
   // the turn moves on only when the nominee is popped, because a nominee passed over while the
-  // write queue is high would otherwise wait a full round and age into an empty window
+  // write queue is high would otherwise wait a full round and age into an empty window.
+  // a nominee on the tag of the op just issued waits in the issue cycle, which keeps the tag
+  // comparison off the lookup path
   always_comb begin
-    unlink_wanted = head_valid & head_unlink & ~head_same_tag;
+    unlink_wanted = head_valid & head_unlink;
     if ((unlink_wanted & urgent) != '0)
       nominee_next = rotate_pick(unlink_wanted & urgent, last_nominee);
     else
@@ -97,7 +100,7 @@ module icm_arbiter #(
   // groups are picked without it and it joins only in the final choice
   always_comb begin
     eligible_new = head_valid & head_new & {REQUESTERS{new_allowed && write_space_one && release_space}};
-    eligible_unlink = head_valid & nominee & {REQUESTERS{nominee_ok && release_space}};
+    eligible_unlink = head_valid & nominee & ~head_same_tag & {REQUESTERS{nominee_ok && release_space}};
     eligible_other = head_valid & ~head_new & ~head_unlink & ~(head_tagged & head_same_tag)
                      & ~(head_release & {REQUESTERS{!release_space}});
     pick_new = rotate_pick(eligible_new, last_grant);
@@ -113,31 +116,19 @@ module icm_arbiter #(
     else
       unlink_first = 1'b1;
 
-    // an urgent head takes the window alone, and the window stays empty while it is blocked
-    if ((head_valid & urgent) != '0) begin
-      if ((eligible_unlink & urgent) != '0)
-        choice = eligible_unlink;
-      else
-        choice = pick_urgent;
-    end else if (queue_filling) begin
-      if (eligible_other != '0)
-        choice = pick_other;
-      else if (eligible_new != '0)
-        choice = pick_new;
-      else
-        choice = eligible_unlink;
-    end else begin
-      if (eligible_unlink != '0)
-        choice = eligible_unlink;
-      else if (eligible_new != '0)
-        choice = pick_new;
-      else
-        choice = pick_other;
-    end
+    // the choice among the other groups, taken whenever the nominee is not; an urgent head
+    // takes the window alone, and the window stays empty while it is blocked
+    if ((head_valid & urgent) != '0)
+      choice_other = pick_urgent;
+    else if (queue_filling)
+      choice_other = eligible_other != '0 ? pick_other : pick_new;
+    else
+      choice_other = eligible_new != '0 ? pick_new : pick_other;
 
     step_grant = issue_window && step_request;
-    pop = (issue_window && !step_request) ? choice : '0;
     nominee_grant = issue_window && !step_request && unlink_first && eligible_unlink != '0;
+    pop_other = (issue_window && !step_request && !nominee_grant) ? choice_other : '0;
+    pop = nominee_grant ? eligible_unlink : pop_other;
   end
 
   // grant history and head ages, counted in windows
@@ -166,6 +157,11 @@ module icm_arbiter #(
   nominee_grant_popped : assert property (
     @(posedge clk) disable iff (!rst_n)
     nominee_grant == ((pop & nominee) != '0)
+  );
+
+  other_never_unlinks : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (pop_other & head_unlink) == '0
   );
 
   pop_only_valid : assert property (

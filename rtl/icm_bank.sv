@@ -122,12 +122,14 @@ module icm_bank
   logic [REQUESTERS-1:0] head_unlink;
   logic [REQUESTERS-1:0] head_tagged;
   logic [REQUESTERS-1:0] head_release;
+  logic [REQUESTERS-1:0] head_complete;
   logic [REQUESTERS-1:0] head_same_tag;
 
   // pipeline
   stage_t           first;
   stage_t           second;
   stage_t           form;
+  logic [REQUESTERS-1:0] first_pop;
   logic [REQ_WIDTH-1:0] first_request;
   logic [63:0]          form_request;
   logic             last_valid;
@@ -184,6 +186,7 @@ module icm_bank
   // arbitration
   logic [REQUESTERS-1:0] nominee_next;
   logic [REQUESTERS-1:0] nominee;
+  logic [REQUESTERS-1:0] pop_other;
   logic [7:0]            lookup_index;
   logic [7:0]            nominee_key;
   logic                  nominee_head;
@@ -214,6 +217,9 @@ module icm_bank
   logic [7:0]            written_target_next_index;
   logic [REQUESTERS-1:0] nominee_valid;
   logic                  nominee_affected;
+  logic                  affected_written;
+  logic                  affected_target;
+  logic                  affected_kept;
   logic [1:0]            nominee_writes;
   logic                  nominee_ok;
   logic                  walk_affected;
@@ -221,7 +227,9 @@ module icm_bank
   logic                  step_grant;
   logic                  issue_allowed;
   logic                  new_allowed;
+  logic                  write_space_none;
   logic                  write_space_one;
+  logic                  write_space_two;
   logic                  release_space;
   logic                  queue_filling;
   logic [COUNT_WIDTH+1:0] write_load;
@@ -334,6 +342,7 @@ module icm_bank
     assign head_unlink[r] = head_opcode[r] == OP_COMPLETE || head_opcode[r] == OP_ABORT;
     assign head_tagged[r] = head_opcode[r] == OP_READ || head_opcode[r] == OP_UPDATE || head_opcode[r] == OP_RELEASE;
     assign head_release[r] = head_opcode[r] == OP_RELEASE;
+    assign head_complete[r] = head_opcode[r] == OP_COMPLETE;
     assign head_same_tag[r] = last_valid && head_index[r] == last_index;
   end
 
@@ -402,9 +411,16 @@ module icm_bank
 
   // the op one window ahead may change the slots it names, so a head or
   // successor of those slots waits a window
+  // the three candidate slots are checked in parallel with the key comparisons
+  assign affected_written = (affect_valid && written_slot == affect_slot)
+                            || (affect_target_valid && written_slot == {1'b0, affect_target});
+  assign affected_target = (affect_valid && {1'b0, written_target_slot} == affect_slot)
+                           || (affect_target_valid && written_target_slot == affect_target);
+  assign affected_kept = (affect_valid && nominee_slot == affect_slot)
+                         || (affect_target_valid && nominee_slot == {1'b0, affect_target});
   assign nominee_affected = (current_head || current_successor)
-                            && ((affect_valid && current_slot == affect_slot)
-                                || (affect_target_valid && current_slot == {1'b0, affect_target}));
+                            && (written_head_hit || written_next_hit ? affected_written
+                                : target_head_hit || target_next_hit ? affected_target : affected_kept);
   assign walk_affected = (affect_valid && walk_slot == affect_slot)
                          || (affect_target_valid && walk_slot == {1'b0, affect_target});
 
@@ -423,8 +439,11 @@ module icm_bank
   assign queue_filling = write_load >= (COUNT_WIDTH+2)'(FILL_THRESHOLD);
   assign release_space = (RELEASE_WIDTH+1)'(release_count) + (RELEASE_WIDTH+1)'(second.releases)
                          < (RELEASE_WIDTH+1)'(RELEASE_DEPTH);
+  assign write_space_none = write_load <= (COUNT_WIDTH+2)'(WRITE_SPACE);
+  assign write_space_two = write_load + 2 <= (COUNT_WIDTH+2)'(WRITE_SPACE);
   assign nominee_ok = nominee_valid != '0 && !nominee_affected
-                      && write_load + (COUNT_WIDTH+2)'(nominee_writes) <= (COUNT_WIDTH+2)'(WRITE_SPACE);
+                      && (current_head ? write_space_none
+                          : current_successor ? write_space_one : write_space_two);
 
   // walk steps and ticks
   assign tick_in_flight = (first.valid && first.kind == KIND_TICK)
@@ -471,6 +490,7 @@ module icm_bank
     .nominee_next    (nominee_next),
     .nominee         (nominee),
     .pop             (pop),
+    .pop_other       (pop_other),
     .nominee_grant   (nominee_grant),
     .step_grant      (step_grant)
   );
@@ -487,10 +507,21 @@ module icm_bank
   assign tick_take = step_grant && !walk_cascade && !walk_timeout;
 
   // issue
+  // The nominee's fields come from its registered select, and the other heads'
+  // from a pick that does not wait for the nominee's checks, so those checks
+  // only choose between the two near the end of the cycle.
   always_comb begin
+    logic [REQUESTERS-1:0] picked;
+    logic pop_new;
+    logic pop_release;
+
+    picked = nominee_grant ? nominee : pop_other;
+    pop_new = (pop_other & head_new) != '0;
+    pop_release = (pop_other & head_release) != '0;
+
     issue_request = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      if (pop[r])
+      if (picked[r])
         issue_request = issue_request | head_data[REQ_WIDTH*r + 72 +: 12];
     end
     picked_opcode = issue_request[11:8];
@@ -517,45 +548,35 @@ module icm_bank
         issue.head = 1'b0;
         issue.link_read = 1'b0;
       end
-    end else if (pop != '0) begin
+    end else if (nominee_grant || pop_other != '0) begin
       issue.valid = 1'b1;
       issue.kind = KIND_REQUEST;
       issue.opcode = picked_opcode;
       for (int r = 0; r < REQUESTERS; r++) begin
-        if (pop[r])
+        if (picked[r])
           issue.requester = issue.requester | 4'(r);
       end
       issue.index = picked_index;
-      case (picked_opcode)
-        OP_NEW: begin
-          issue.allocated = alloc_valid;
-          issue.context_read = alloc_valid;
-          issue.index = alloc_valid ? alloc_index : 8'd0;
-          issue.writes = 2'd1;
-          issue.releases = 1'b1;
-        end
-        OP_READ,
-        OP_UPDATE: begin
-          issue.context_read = 1'b1;
-        end
-        OP_RELEASE: begin
-          issue.context_read = 1'b1;
-          issue.releases = 1'b1;
-        end
-        OP_COMPLETE,
-        OP_ABORT: begin
-          issue.context_read = 1'b1;
-          issue.head = current_head;
-          issue.successor = current_successor;
-          issue.slot = current_slot;
-          issue.link_read = nominee_link_read;
-          issue.link_index = nominee_link_index;
-          issue.writes = nominee_writes;
-          issue.releases = picked_opcode == OP_COMPLETE;
-        end
-        default: begin
-        end
-      endcase
+      if (nominee_grant) begin
+        issue.index = nominee_key;
+        issue.context_read = 1'b1;
+        issue.head = current_head;
+        issue.successor = current_successor;
+        issue.slot = current_slot;
+        issue.link_read = nominee_link_read;
+        issue.link_index = nominee_link_index;
+        issue.writes = nominee_writes;
+        issue.releases = (nominee & head_complete) != '0;
+      end else if (pop_new) begin
+        issue.allocated = alloc_valid;
+        issue.context_read = alloc_valid;
+        issue.index = alloc_valid ? alloc_index : 8'd0;
+        issue.writes = 2'd1;
+        issue.releases = 1'b1;
+      end else if ((pop_other & head_tagged) != '0) begin
+        issue.context_read = 1'b1;
+        issue.releases = pop_release;
+      end
     end
   end
 
@@ -568,7 +589,7 @@ module icm_bank
     first_request = '0;
     form_request = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      if (first.valid && first.kind == KIND_REQUEST && first.requester == 4'(r))
+      if (first_pop[r])
         first_request = first_request | head_data[REQ_WIDTH*r +: REQ_WIDTH];
       if (form.kind == KIND_REQUEST && form.requester == 4'(r))
         form_request = form_request | head_data[REQ_WIDTH*r +: 64];
@@ -595,8 +616,10 @@ module icm_bank
       affect_target_valid <= 1'b0;
       affect_target <= 5'd0;
       alloc_take <= 1'b0;
+      first_pop <= '0;
     end else begin
       first <= issue;
+      first_pop <= pop;
       if (window_phase) begin
         last_valid <= issuing && issue.context_read;
         last_index <= issue.index;

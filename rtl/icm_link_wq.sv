@@ -55,7 +55,6 @@ module icm_link_wq #(
   logic [DEPTH-1:0] select [3];
   logic [DEPTH-1:0] select_next [3];
 
-  assign pending = write_pointer - read_pointer;
   assign occupied = write_pointer - free_pointer;
   assign head_valid = pending != '0;
   assign head_address = entry_address[read_pointer[POINTER_WIDTH-1:0]];
@@ -70,6 +69,7 @@ module icm_link_wq #(
       flight_pointer <= '0;
       free_pointer <= '0;
       flight_valid <= 1'b0;
+      pending <= '0;
       push_sequence <= 5'd0;
       land_sequence <= 5'd0;
     end else if (clear) begin
@@ -78,10 +78,14 @@ module icm_link_wq #(
       flight_pointer <= '0;
       free_pointer <= '0;
       flight_valid <= 1'b0;
+      pending <= '0;
       push_sequence <= 5'd0;
       land_sequence <= 5'd0;
     end else begin
       write_pointer <= write_pointer + (POINTER_WIDTH+1)'(push_first) + (POINTER_WIDTH+1)'(push_second);
+      // kept as a count, since the bank's issue decision starts from it
+      pending <= pending + (POINTER_WIDTH+1)'(push_first) + (POINTER_WIDTH+1)'(push_second)
+                 - (POINTER_WIDTH+1)'(pop);
       read_pointer <= read_pointer + (POINTER_WIDTH+1)'(pop);
       flight_pointer <= read_pointer;
       free_pointer <= flight_pointer;
@@ -154,6 +158,11 @@ module icm_link_wq #(
   never_overflows : assert property (
     @(posedge clk) disable iff (!rst_n)
     32'(occupied) + 32'(push_first) + 32'(push_second) <= DEPTH
+  );
+
+  pending_matches_pointers : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    pending == write_pointer - read_pointer
   );
 
   pop_only_when_pending : assert property (
