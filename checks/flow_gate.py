@@ -62,14 +62,14 @@ if summary is not None:
         else:
             verdict(item, int(found[1]) == 0, f"{found[1]} found")
 
-# router violations of the last detailed-route iteration
+# router violations left at the end of detailed routing, from the router's own marker file; an
+# iteration's count in the log can read 0 while a later round leaves markers
 route_log = read(logs / "5_2_route.log")
-if route_log is not None:
-    counts = re.findall(r"Number of violations = (\d+)", route_log)
-    if not counts:
-        verdict("router_drc", None, "no violation count in 5_2_route.log")
-    else:
-        verdict("router_drc", counts[-1] == "0", f"{counts[-1]} violations after the last iteration")
+markers = read(reports / "5_route_drc.rpt")
+if markers is not None:
+    count = markers.count("violation type")
+    kinds = sorted(set(re.findall(r"violation type: (.*)", markers)))
+    verdict("router_drc", count == 0, f"{count} markers left" + (f" ({', '.join(kinds)})" if kinds else ""))
 
 # overflow left by the last incremental global route, before detailed routing
 congestion = read(reports / "congestion_post_recover_power.rpt")

@@ -30,6 +30,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/after_floorplan.tcl
 export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_part.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/capture.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins_part.tcl
 export MACRO_GAP = 20
+export MACRO_ROW_OFFSET = 0.2
 export MACRO_HALO_PIN = 2
 export MACRO_HALO_SIDE = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO_PIN) $(MACRO_HALO_PIN)
