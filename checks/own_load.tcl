@@ -40,13 +40,15 @@ proc own_unannotated {} {
   return $count
 }
 
+# Port delays follow the tree (the SDC reads the mean register clock arrival), so each mode's scene is made ahead of its SDC.
 proc own_read_modes {modes corner} {
+  set ::clock_tree_built $::env(OWN_TREE_BUILT)
   foreach mode $modes {
-    read_sdc -mode $mode [file join $::env(OWN_SDC_DIR) ${::own_level}_${mode}.sdc]
     set_mode $mode
-    if {$::env(OWN_TREE_BUILT)} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env(OWN_LIBS)
+    read_sdc -mode $mode [file join $::env(OWN_SDC_DIR) ${::own_level}_${mode}.sdc]
+    if {$::clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
-    define_scene ${mode}_$corner -mode $mode -liberty $::env(OWN_LIBS)
   }
 }
