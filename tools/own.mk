@@ -1,11 +1,10 @@
-# gate-level simulations of the own checks, on the netlists that checks/checks.mk writes
 OWN_SIM_DIR = $(OWN_WORK)/sim
 own_sim = $(SIM_EXE) sim -nospecify -DFUNCTIONAL $(SRAM_MODELS) $(CELL_MODELS) $(1) $(2) \
   $(FLOW_ROOT)/tests/own/$(3).sv --top $(3) --seed 1 --threads $(OWN_THREADS) $(4)
 
 .PHONY: own-scan-shift own-scan-shift-damaged own-bist own-bist-damaged
 
-# 6. scan shift through all 46 chains of the top at 40 ns
+# scan shift
 own-scan-shift: own-parasitics tests/own/icm_top_scan_tb.sv
 	mkdir -p $(OWN_SIM_DIR)
 	$(call own_timed,$(OWN_SIM_DIR)/shift.time) $(call own_sim,$(OWN_WORK)/icm_top.v,$(OWN_WORK)/icm_part.v,icm_top_scan_tb,) > $(OWN_SIM_DIR)/shift.log 2>&1; \
@@ -17,7 +16,7 @@ own-scan-shift-damaged: own-parasitics tests/own/icm_top_scan_tb.sv
 	python3 $(OWN_CHECKS)/own_damage.py cut_chain $(OWN_WORK)/icm_top.v $(OWN_BAD)/icm_top_cut.v --chain 42
 	$(call own_must_fail,$(call own_sim,$(OWN_BAD)/icm_top_cut.v,$(OWN_WORK)/icm_part.v,icm_top_scan_tb,),$(OWN_BAD)/shift.log,scan shift,SCAN FAIL chain 42 )
 
-# 7. BIST of all 24 SRAMs from mbist_start, within 4,000 cycles and with no fail bit
+# memory BIST
 own-bist: own-parasitics tests/own/icm_top_bist_tb.sv
 	mkdir -p $(OWN_SIM_DIR)
 	$(call own_timed,$(OWN_SIM_DIR)/bist.time) $(call own_sim,$(OWN_WORK)/icm_top.v,$(OWN_WORK)/icm_part.v,icm_top_bist_tb,) > $(OWN_SIM_DIR)/bist.log 2>&1; \
