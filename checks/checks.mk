@@ -1,4 +1,3 @@
-# the project's own sign-off checks, on a saved stage of both levels
 OWN_STAGE ?= 6_final
 OWN_THREADS ?= 4
 OWN_DIR = $(FLOW_ROOT)/build/own
@@ -11,13 +10,13 @@ own_layout = $(OPENROAD_EXE) -exit -no_init -threads $(OWN_THREADS) $(1)
 own_def = $(CHECK_EXE) -exit -no_init $(1)
 own_timed = /usr/bin/time -f "%e" -o $(1)
 
-# limits of the requirements and the outlines of the plan's floorplan table
+# limits and planned outlines
 OWN_START_UTILIZATION = 62
 OWN_CHANNEL_LIMIT = 30
 OWN_PART_OUTLINE = 3917 438
 OWN_TOP_OUTLINE = 4586 1799
 
-# netlist of each level from its database, with the flow's parasitics where it wrote them
+# netlists and parasitics
 own_parasitics = OWN_DB=$(1)/$(OWN_STAGE).odb OWN_LIBS="$(call corner_libs,slow,$(OWN_MEMORIES)) $(3)" \
   OWN_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl OWN_RCX=$(if $(filter 5_% 6_%,$(OWN_STAGE)),$(OWN_RCX),) \
   OWN_FLOW_SPEF=$(wildcard $(1)/$(OWN_STAGE).spef) OWN_NETLIST=$(OWN_WORK)/$(2).v OWN_SPEF=$(OWN_WORK)/$(2).spef \
@@ -31,7 +30,7 @@ $(OWN_WORK)/icm_top.spef: $(top_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_para
 	mkdir -p $(OWN_WORK)
 	$(call own_parasitics,$(top_RESULTS),icm_top,$(call corner_views,slow,icm_part))
 
-# timing sessions: $(call own_timing,level,corner,script,output folder,partition netlist,partition parasitics,own netlist,own parasitics)
+# $(call own_timing,level,corner,script,output folder,partition netlist,partition parasitics,netlist,parasitics)
 own_timing = mkdir -p $(4) && OWN_LEVEL=$(1) OWN_CORNER=$(2) OWN_OUT=$(4) OWN_MODES="$(MODES)" \
   OWN_LIBS="$(call corner_libs,$(2),$(OWN_MEMORIES))" OWN_SDC_DIR=$(CONSTRAINTS) OWN_TREE_BUILT=$(own_tree) \
   OWN_NETLIST=$(or $(7),$(OWN_WORK)/$(1).v) OWN_SPEF=$(or $(8),$(OWN_WORK)/$(1).spef) \
@@ -43,7 +42,7 @@ own_source = echo "stage $(OWN_STAGE), commit $$(git -C $(FLOW_ROOT) rev-parse -
 .PHONY: own-parasitics own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-clock-tree
 own-parasitics: $(OWN_WORK)/icm_part.spef $(OWN_WORK)/icm_top.spef
 
-# 1. setup and hold of every mode at both corners, the top read flat with all four partitions
+# flat timing
 own-flat-timing: own-parasitics
 	status=0; $(foreach corner,$(CORNERS),\
 	  $(call own_timing,icm_top,$(corner),own_flat_timing.tcl,$(OWN_WORK)/flat/$(corner)) || status=1; \
@@ -52,7 +51,16 @@ own-flat-timing: own-parasitics
 	  echo "session at $$corner: $$(tail -1 $(OWN_WORK)/flat/$$corner/time.txt) s"; done; } > $(OWN_WORK)/flat/summary.txt; \
 	cat $(OWN_WORK)/flat/summary.txt; exit $$status
 
-# 2. functional SRAM paths in func mode at the slow corner, the partition alone and the top flat
+# run record of the last flat timing, for runs/
+OWN_RECORD ?= $(FLOW_ROOT)/runs/flat-timing.txt
+.PHONY: own-flat-timing-record
+own-flat-timing-record:
+	test -s $(OWN_WORK)/flat/summary.txt
+	{ echo "Flat timing of icm_top with all four icm_part instances, written by make own-flat-timing-record"; \
+	  echo "from the summary of make own-flat-timing OWN_STAGE=$(OWN_STAGE). Worst paths: $(OWN_WORK:$(FLOW_ROOT)/%=%)/flat/CORNER/MODE_CHECK.rpt"; \
+	  echo; cat $(OWN_WORK)/flat/summary.txt; } > $(OWN_RECORD)
+
+# SRAM path slack
 own-sram-slack: own-parasitics
 	status=0; for level in icm_part icm_top; do \
 	  $(call own_timing,$$level,slow,own_sram_slack.tcl,$(OWN_WORK)/sram/$$level) || status=1; \
@@ -61,7 +69,7 @@ own-sram-slack: own-parasitics
 	  echo "$$level session: $$(tail -1 $(OWN_WORK)/sram/$$level/time.txt) s"; \
 	done; exit $$status
 
-# 8. clock arrival at every register and SRAM, the partition alone and the top flat
+# clock arrival
 own-clock-tree: own-parasitics
 	status=0; for level in icm_part icm_top; do \
 	  $(call own_timing,$$level,slow,own_clock_tree.tcl,$(OWN_WORK)/clock/$$level) || status=1; \
@@ -70,7 +78,7 @@ own-clock-tree: own-parasitics
 	  echo "$$level session: $$(tail -1 $(OWN_WORK)/clock/$$level/time.txt) s"; \
 	done; exit $$status
 
-# 3. utilization and outline of each level from its DEF
+# utilization
 own_utilization = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_START_UTILIZATION=$(OWN_START_UTILIZATION) OWN_OUTLINE="$(3)" \
   $(call own_def,$(OWN_CHECKS)/own_utilization.tcl) > $(1) 2>&1; status=$$?; grep -E "^(PASS|FAIL)|: [0-9]+ (cells|failed)|strips" $(1); exit $$status
 own-utilization: $(part_RESULTS)/$(OWN_STAGE).def $(top_RESULTS)/$(OWN_STAGE).def
@@ -78,14 +86,14 @@ own-utilization: $(part_RESULTS)/$(OWN_STAGE).def $(top_RESULTS)/$(OWN_STAGE).de
 	status=0; ($(call own_utilization,$(OWN_WORK)/floorplan/icm_part_utilization.log,$(part_RESULTS)/$(OWN_STAGE).def,$(OWN_PART_OUTLINE))) || status=1; \
 	($(call own_utilization,$(OWN_WORK)/floorplan/icm_top_utilization.log,$(top_RESULTS)/$(OWN_STAGE).def,$(OWN_TOP_OUTLINE))) || status=1; exit $$status
 
-# 4. channels between the partitions, from the top's DEF
+# channels
 own_channels = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_CHANNEL_LIMIT=$(OWN_CHANNEL_LIMIT) \
   $(call own_def,$(OWN_CHECKS)/own_channels.tcl) > $(1) 2>&1; status=$$?; grep -E "^(PASS|FAIL)|^channels" $(1); exit $$status
 own-channels: $(top_RESULTS)/$(OWN_STAGE).def
 	mkdir -p $(OWN_WORK)/floorplan
 	$(call own_channels,$(OWN_WORK)/floorplan/channels.log,$<)
 
-# 5. scan chains traced through both netlists
+# scan chain lengths
 own_scan_chains = python3 $(OWN_CHECKS)/own_scan_chains.py --top $(2) $(if $(3),--partition $(3)) --report $(1) > $(1).log 2>&1; \
   status=$$?; grep -E -v "^chain" $(1).log; exit $$status
 own-scan-chains: own-parasitics
@@ -93,7 +101,7 @@ own-scan-chains: own-parasitics
 	status=0; ($(call own_scan_chains,$(OWN_WORK)/scan/icm_part.txt,$(OWN_WORK)/icm_part.v,)) || status=1; \
 	($(call own_scan_chains,$(OWN_WORK)/scan/icm_top.txt,$(OWN_WORK)/icm_top.v,$(OWN_WORK)/icm_part.v)) || status=1; exit $$status
 
-# each check once more on a damaged input, where it must fail with the named item
+# damaged inputs
 own_must_fail = if ( $(1) ) > $(2) 2>&1; then echo "$(3) passed a damaged input"; exit 1; fi; \
   grep -q -E "$(4)" $(2) || { echo "$(3) failed a damaged input, but not on $(4)"; exit 1; }; \
   echo "$(3) fails on a damaged input:"; grep -m 3 -E "$(4)" $(2)
@@ -125,7 +133,7 @@ own-scan-chains-damaged: own-parasitics
 	python3 $(OWN_CHECKS)/own_damage.py join_chains $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_joined.v
 	$(call own_must_fail,$(call own_scan_chains,$(OWN_BAD)/scan.txt,$(OWN_WORK)/icm_top.v,$(OWN_BAD)/icm_part_joined.v),$(OWN_BAD)/scan.log,scan chain check,^FAIL length_)
 
-# every own check, run to the end, with a line for each; the simulations are in the tools' make include
+# Every check runs to the end, so one failure does not hide the others.
 OWN_TARGETS = own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-scan-shift own-bist own-clock-tree
 .PHONY: own-checks own-checks-damaged
 own-checks: xcheck

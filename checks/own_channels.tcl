@@ -1,4 +1,3 @@
-# channels between the stacked partitions of the top, from its DEF
 foreach lef $::env(OWN_LEFS) {
   read_lef $lef
 }
@@ -23,7 +22,7 @@ if {[llength $partitions] != 4} {
   exit 1
 }
 
-# each partition against the next one above it that shares some of its width
+# nearest partition above
 set failed 0
 set channels 0
 set partitions [lsort -integer -index 0 $partitions]

@@ -1,4 +1,3 @@
-# clock arrival at every register and SRAM of a level in func mode at the slow corner
 source [file join [file dirname [info script]] own_load.tcl]
 set out $::env(OWN_OUT)
 if {!$::env(OWN_TREE_BUILT)} {
@@ -21,7 +20,7 @@ proc statistics {values} {
   list $count [lindex $sorted 0] $mean [lindex $sorted end] [expr {sqrt($square / $count)}]
 }
 
-# late rising arrival at every flip-flop clock pin, grouped by partition instance and by bank
+# late arrival at every flip-flop
 set arrivals [dict create]
 set count 0
 set listing [open $out/arrivals.txt w]
@@ -57,7 +56,7 @@ dict for {group values} $arrivals {
   puts $report [format "%-40s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $group $number $low $mean $high [expr {$high - $low}] $sigma]
 }
 
-# every SRAM clocked 0.4 to 0.8 ns ahead of its bank's register mean
+# SRAM lead over its bank
 set failed 0
 set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"]
 set expected [expr {$own_level eq "icm_top" ? 24 : 4}]

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Damaged copies of real results, on which the own checks must fail."""
 
 import argparse
 import re
@@ -14,7 +13,6 @@ def escaped(name):
 
 
 def reconnect(text, instance, pin, net):
-    """text with one pin of one instance moved to another net"""
     start = text.find(" " + escaped(instance) + " (")
     if start < 0:
         start = text.find(" " + escaped(instance) + "(")
@@ -30,7 +28,7 @@ def reconnect(text, instance, pin, net):
 
 
 def join_chains(arguments):
-    """the partition's chain 1 hung behind chain 0, so that chain 0 is too long and chain 1 starts nowhere"""
+    # chain 1 hung behind chain 0: chain 0 grows past the limit and chain 1 starts nowhere
     module = own_netlist.read(arguments.input)["icm_part"]
     design = own_scan_chains.Design(module, None)
     first, _, _, _ = design.trace(0)
@@ -44,7 +42,7 @@ def join_chains(arguments):
 
 
 def late_sram_clock(arguments):
-    """bank 0's context SRAM clocked from the leaf net of a register of its own bank"""
+    # SRAM clocked from a leaf of its own bank
     module = own_netlist.read(arguments.input)["icm_part"]
     memory = "g_bank[0].u_bank.u_context_sram.u_macro"
     if memory not in module.instances:
@@ -62,7 +60,6 @@ def late_sram_clock(arguments):
 
 
 def cut_chain(arguments):
-    """the top's scan_in bit disconnected from its chain"""
     text = open(arguments.input).read()
     pattern = re.compile(r"(\.\w+\()scan_in\[" + arguments.chain + r"\](\))")
     text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
@@ -73,7 +70,7 @@ def cut_chain(arguments):
 
 
 def scale_spef(arguments, pins=None):
-    """every capacitance of the chosen nets multiplied by the factor; all nets when no pins are named"""
+    # all nets when no pins are named
     factor = float(arguments.factor)
     text = open(arguments.input).read()
     head, separator, body = text.partition("\n*D_NET ")
@@ -113,7 +110,6 @@ def sram_nets(arguments):
 
 
 def move_partition(arguments):
-    """one partition placed higher, which widens the channel below it"""
     text = open(arguments.input).read()
     pattern = re.compile(r"(- " + re.escape(arguments.instance) + r" icm_part \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))")
     match = pattern.search(text)

@@ -1,4 +1,3 @@
-# setup and hold of every mode at one corner, on the top with every partition read flat
 source [file join [file dirname [info script]] own_load.tcl]
 set corner $::env(OWN_CORNER)
 set out $::env(OWN_OUT)

@@ -1,4 +1,3 @@
-# one level for timing: the partition alone, or the top with every partition instance read flat
 proc own_fail {text} {
   puts "FAIL $text"
   exit 1
@@ -23,7 +22,7 @@ foreach partition $own_partitions {
   read_spef -path $partition $::env(OWN_PART_SPEF)
 }
 
-# tie cells and unread ports carry no parasitics; every other driver must have them
+# Tie cells and unread ports carry no parasitics, so they are not counted as missing.
 proc own_unannotated {} {
   set file [file join $::env(OWN_OUT) unannotated.txt]
   report_parasitic_annotation -report_unannotated > $file

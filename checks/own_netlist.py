@@ -1,5 +1,3 @@
-"""Reader for the flat gate-level Verilog that the layout tool writes."""
-
 import re
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.S | re.M)
@@ -62,7 +60,6 @@ class Module:
         return [f"{port}[{bit}]" for bit in range(msb, lsb + step, step)]
 
     def index(self, outputs):
-        """outputs(cell, pin) says whether a pin drives its net"""
         for instance, (cell, connections) in self.instances.items():
             for pin, bits in connections.items():
                 for position, net in enumerate(bits):

@@ -1,4 +1,3 @@
-# netlist and parasitics of one saved stage, for the flat checks
 foreach lib $::env(OWN_LIBS) {
   read_liberty $lib
 }

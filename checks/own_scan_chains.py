@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan chain lengths, traced from scan_in to scan_out through SCD and Q of the scan flip-flops."""
 
 import argparse
 import re
@@ -18,7 +17,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
 class Design:
-    """The top with every partition instance, or the partition alone; a net is (instance, name)."""
+    # a net is (partition instance or None, name)
 
     def __init__(self, top, partition):
         self.top = top
@@ -43,7 +42,7 @@ class Design:
         return self.top if context is None else self.partition
 
     def equivalents(self, context, net):
-        """the net and all that repeaters and module ports carry it onto, with the inversions on the way"""
+        # through repeaters and partition ports, with the inversions
         found = {(context, net): 0}
         queue = [(context, net)]
         while queue:
@@ -97,7 +96,6 @@ class Design:
         return flops
 
     def trace(self, index):
-        """the flip-flops of chain index in order, whether it reaches its own scan_out, and a note"""
         top = self.top
         start = f"scan_in[{index}]"
         flops = []

@@ -1,4 +1,3 @@
-# setup slack of the functional SRAM paths in func mode at the slow corner, into each SRAM and from its DOUT
 source [file join [file dirname [info script]] own_load.tcl]
 set limit 0.4
 set out $::env(OWN_OUT)

@@ -1,4 +1,3 @@
-# utilization of one level from its DEF: cells and macros over the core, fill and decap left out
 foreach lef $::env(OWN_LEFS) {
   read_lef $lef
 }
