@@ -94,7 +94,7 @@ own-channels: $(top_RESULTS)/$(OWN_STAGE).def
 	$(call own_channels,$(OWN_WORK)/floorplan/channels.log,$<)
 
 # scan chain lengths
-own_scan_chains = python3 $(OWN_CHECKS)/own_scan_chains.py --top $(2) $(if $(3),--partition $(3)) --report $(1) > $(1).log 2>&1; \
+own_scan_chains = python3 -B $(OWN_CHECKS)/own_scan_chains.py --top $(2) $(if $(3),--partition $(3)) --report $(1) > $(1).log 2>&1; \
   status=$$?; grep -E -v "^chain" $(1).log; exit $$status
 own-scan-chains: own-parasitics
 	mkdir -p $(OWN_WORK)/scan
@@ -111,26 +111,26 @@ own_show = $(1); status=$$?; cat $(2); exit $$status
 .PHONY: own-flat-timing-damaged own-sram-slack-damaged own-utilization-damaged own-channels-damaged own-scan-chains-damaged own-clock-tree-damaged
 own-flat-timing-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
-	python3 $(OWN_CHECKS)/own_damage.py scale_spef $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_heavy.spef --factor 20
+	python3 -B $(OWN_CHECKS)/own_damage.py scale_spef $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_heavy.spef --factor 20
 	$(call own_must_fail,$(call own_show,$(call own_timing,icm_top,slow,own_flat_timing.tcl,$(OWN_BAD)/flat,,$(OWN_BAD)/icm_part_heavy.spef),$(OWN_BAD)/flat/summary.txt),$(OWN_BAD)/flat.log,flat timing,wns -[0-9.]+ ns)
 own-sram-slack-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
-	python3 $(OWN_CHECKS)/own_damage.py sram_nets $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_sram.spef --factor 30
+	python3 -B $(OWN_CHECKS)/own_damage.py sram_nets $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_sram.spef --factor 30
 	$(call own_must_fail,$(call own_show,$(call own_timing,icm_part,slow,own_sram_slack.tcl,$(OWN_BAD)/sram,,,,$(OWN_BAD)/icm_part_sram.spef),$(OWN_BAD)/sram/sram_slack.txt),$(OWN_BAD)/sram.log,SRAM slack,^FAIL (write|read):)
 own-clock-tree-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
-	python3 $(OWN_CHECKS)/own_damage.py late_sram_clock $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_late_clock.v
+	python3 -B $(OWN_CHECKS)/own_damage.py late_sram_clock $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_late_clock.v
 	$(call own_must_fail,$(call own_show,$(call own_timing,icm_part,slow,own_clock_tree.tcl,$(OWN_BAD)/clock,,,$(OWN_BAD)/icm_part_late_clock.v),$(OWN_BAD)/clock/clock_tree.txt $(OWN_BAD)/clock/session.log),$(OWN_BAD)/clock.log,clock tree,^FAIL early: g_bank\[0\]\.u_bank\.u_context_sram)
 own-utilization-damaged:
 	mkdir -p $(OWN_BAD)
 	$(call own_must_fail,$(call own_utilization,$(OWN_BAD)/utilization_detail.log,$(FLOW_ROOT)/tests/cases/own_sparse_part.def,$(OWN_PART_OUTLINE)),$(OWN_BAD)/utilization.log,utilization,^FAIL utilization)
 own-channels-damaged: $(top_RESULTS)/$(OWN_STAGE).def
 	mkdir -p $(OWN_BAD)
-	python3 $(OWN_CHECKS)/own_damage.py move_partition $< $(OWN_BAD)/icm_top_moved.def --instance u_part3 --factor 40
+	python3 -B $(OWN_CHECKS)/own_damage.py move_partition $< $(OWN_BAD)/icm_top_moved.def --instance u_part3 --factor 40
 	$(call own_must_fail,$(call own_channels,$(OWN_BAD)/channels_detail.log,$(OWN_BAD)/icm_top_moved.def),$(OWN_BAD)/channels.log,channel check,^FAIL channel)
 own-scan-chains-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
-	python3 $(OWN_CHECKS)/own_damage.py join_chains $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_joined.v
+	python3 -B $(OWN_CHECKS)/own_damage.py join_chains $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_joined.v
 	$(call own_must_fail,$(call own_scan_chains,$(OWN_BAD)/scan.txt,$(OWN_WORK)/icm_top.v,$(OWN_BAD)/icm_part_joined.v),$(OWN_BAD)/scan.log,scan chain check,^FAIL length_)
 
 # Every check runs to the end, so one failure does not hide the others.
