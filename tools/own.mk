@@ -13,7 +13,7 @@ own-scan-shift: own-parasitics tests/own/icm_top_scan_tb.sv
 
 own-scan-shift-damaged: own-parasitics tests/own/icm_top_scan_tb.sv
 	mkdir -p $(OWN_SIM_DIR) $(OWN_BAD)
-	python3 $(OWN_CHECKS)/own_damage.py cut_chain $(OWN_WORK)/icm_top.v $(OWN_BAD)/icm_top_cut.v --chain 42
+	python3 -B $(OWN_CHECKS)/own_damage.py cut_chain $(OWN_WORK)/icm_top.v $(OWN_BAD)/icm_top_cut.v --chain 42
 	$(call own_must_fail,$(call own_sim,$(OWN_BAD)/icm_top_cut.v,$(OWN_WORK)/icm_part.v,icm_top_scan_tb,),$(OWN_BAD)/shift.log,scan shift,SCAN FAIL chain 42 )
 
 # memory BIST
