@@ -31,15 +31,13 @@ module icm_top
   logic                            bist_inject_enable;
   logic [4:0]                      bist_inject_macro;
   logic                            mbist_hold;
-  logic                            mbist_decided;
-  logic                            mbist_refused;
+  logic                            alloc_hold;
   logic                            mbist_run;
   logic                            mbist_busy;
   logic                            refused_flag;
   logic [1:0]                      epoch;
   logic [15:0]                     part_inject;
   logic [7:0]                      alloc_inject;
-  logic                            alloc_restart;
   logic [3:0]                      part_drained;
   logic [3:0]                      part_done;
   logic [15:0]                     part_fail;
@@ -111,8 +109,7 @@ module icm_top
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
-    .hold        (mbist_hold),
-    .restart     (alloc_restart),
+    .hold        (alloc_hold),
     .alloc_valid (alloc_valid),
     .alloc_index (alloc_index),
     .alloc_take  (alloc_take),
@@ -142,10 +139,10 @@ module icm_top
     .part_fail       (part_fail),
     .alloc_fail      (alloc_fail),
     .mbist_hold      (mbist_hold),
+    .alloc_hold      (alloc_hold),
     .mbist_run       (mbist_run),
     .part_inject     (part_inject),
     .alloc_inject    (alloc_inject),
-    .alloc_restart   (alloc_restart),
     .epoch           (epoch),
     .mbist_done      (mbist_done),
     .mbist_fail      (mbist_fail),

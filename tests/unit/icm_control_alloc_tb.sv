@@ -6,7 +6,6 @@ module icm_control_alloc_tb;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
   logic        hold = 1'b0;
-  logic        restart = 1'b0;
   logic [7:0]  alloc_valid;
   logic [63:0] alloc_index;
   logic [7:0]  alloc_take = '0;
@@ -153,28 +152,32 @@ module icm_control_alloc_tb;
   end
 
   // checks at the rising edge
-  logic hold_sampled = 1'b0;
-  logic hold_before = 1'b0;
-
-  logic drained_sampled = 1'b0;
+  // The allocator registers hold on the way in and its status on the way
+  // out, so hold acts one edge late and drained describes the cycle before.
+  logic       hold_sampled = 1'b0;
+  logic       hold_before = 1'b0;
+  logic [7:0] rel_last = '0;
 
   always @(posedge clk) begin
-    if (hold && alloc_valid != 8'h00)
+    if (hold_sampled && alloc_valid != 8'h00)
       fail($sformatf("alloc_valid %b under hold", alloc_valid));
     if (rst_n && all_free && !drained)
       fail("all_free while not drained");
     hold_before <= hold_sampled;
     hold_sampled <= hold;
-    drained_sampled <= drained && rst_n && rel_valid == 8'h00;
+    rel_last <= rel_valid;
   end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_probe
+    logic men_last = 1'b0;
+
     always @(posedge clk) begin
-      if (rst_n && hold_sampled && dut.g_bank[bank].u_slice.u_sram.ren && dut.g_bank[bank].u_slice.u_sram.men)
+      men_last <= dut.g_bank[bank].u_slice.u_sram.men;
+      if (rst_n && hold_before && dut.g_bank[bank].u_slice.u_sram.ren && dut.g_bank[bank].u_slice.u_sram.men)
         fail($sformatf("bank %0d: ring read under hold", bank));
-      if (rst_n && drained && dut.g_bank[bank].u_slice.u_sram.men)
+      if (rst_n && drained && men_last)
         fail($sformatf("bank %0d: ring access while drained", bank));
-      if (rst_n && drained_sampled && dut.g_bank[bank].u_slice.u_sram.men && dut.g_bank[bank].u_slice.u_sram.wen)
+      if (rst_n && drained && rel_last == 8'h00 && dut.g_bank[bank].u_slice.u_sram.men && dut.g_bank[bank].u_slice.u_sram.wen)
         fail($sformatf("bank %0d: ring write after drained without a release", bank));
       if (scan_en && (dut.g_bank[bank].u_slice.u_sram.men || dut.g_bank[bank].u_slice.u_sram.bist_men))
         fail($sformatf("bank %0d: SRAM enabled while scan_en", bank));
@@ -239,8 +242,8 @@ module icm_control_alloc_tb;
     check_all_free(what);
   endtask
 
-  // bist run as the sequencer drives it
-  task automatic bist(logic [7:0] inject, logic [7:0] expected, string what);
+  // bist run as the sequencer drives it, which also restarts the counters
+  task automatic run_bist(logic [7:0] inject, logic [7:0] expected, string what);
     longint run_edge;
     longint done_edge;
     int     waited;
@@ -248,11 +251,9 @@ module icm_control_alloc_tb;
     traffic = 1'b0;
     bist_inject = inject;
     bist_run = 1'b1;
-    restart = 1'b1;
     step();
     run_edge = cycle - 1;
     bist_run = 1'b0;
-    restart = 1'b0;
     waited = 0;
     while (bist_done && waited < 10) begin
       step();
@@ -278,6 +279,10 @@ module icm_control_alloc_tb;
     if (!all_free)
       fail($sformatf("%s: all_free low after the run", what));
     open_barrier();
+  endtask
+
+  task automatic bist(logic [7:0] inject, logic [7:0] expected, string what);
+    run_bist(inject, expected, what);
     counter_phase({what, ", counter after run"});
   endtask
 
@@ -361,26 +366,13 @@ module icm_control_alloc_tb;
     step(3);
     check_all_free("one taken");
 
-    // restart outside a bist run
+    // restart in traffic
     set_rates(100, 50);
     step(1000);
-    close_barrier();
-    traffic = 1'b0;
-    restart = 1'b1;
-    step();
-    restart = 1'b0;
-    models_reset();
-    open_barrier();
-    counter_phase("counter after restart");
+    bist(8'h00, 8'h00, "restart in traffic");
 
     // releases during the counter lap
-    close_barrier();
-    traffic = 1'b0;
-    restart = 1'b1;
-    step();
-    restart = 1'b0;
-    models_reset();
-    open_barrier();
+    run_bist(8'h00, 8'h00, "restart before releases in the lap");
     traffic = 1'b1;
     set_rates(100, 50);
     step(1500);

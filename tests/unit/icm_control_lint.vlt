@@ -11,6 +11,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/icm_pkg.sv"
 
 // rst_n also disables the assertions
 lint_off -rule SYNCASYNCNET -file "*rtl/icm_*.sv" -match "*'*rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/icm_*.sv" -match "*'icm_top.reset_n'*"
 
 // the snoop reads only opcode, address and write data
 lint_off -rule UNUSEDSIGNAL -file "*rtl/icm_config.sv" -match "*'snoop_data'*"

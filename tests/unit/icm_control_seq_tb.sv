@@ -22,12 +22,10 @@ module icm_control_seq_tb;
   logic [15:0] part_fail;
   logic [7:0]  alloc_fail;
   logic        mbist_hold;
-  logic        mbist_decided;
-  logic        mbist_refused;
+  logic        alloc_hold;
   logic        mbist_run;
   logic [15:0] part_inject;
   logic [7:0]  alloc_inject;
-  logic        alloc_restart;
   logic [1:0]  epoch;
   logic        mbist_done;
   logic [23:0] mbist_fail;
@@ -46,8 +44,7 @@ module icm_control_seq_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
-    .hold        (mbist_hold),
-    .restart     (alloc_restart),
+    .hold        (alloc_hold),
     .alloc_valid (alloc_valid),
     .alloc_index (alloc_index),
     .alloc_take  (alloc_take),
@@ -125,8 +122,11 @@ module icm_control_seq_tb;
   end
 
   // monitors
-  logic   hold_last = 1'b0;
-  logic   decided_last = 1'b0;
+  // The decision is internal, so it is read from the sequencer's own
+  // decide and refuse terms in the cycle it is taken.
+  logic   alloc_hold_last = 1'b0;
+  logic   decide_last = 1'b0;
+  logic   refuse_last = 1'b0;
   logic   run_last = 1'b0;
   logic   done_last = 1'b0;
   longint decide_edge = 0;
@@ -135,51 +135,50 @@ module icm_control_seq_tb;
 
   always @(negedge clk) begin
     if (rst_n) begin
-      if (mbist_busy !== mbist_hold)
-        fail("busy differs from hold");
-      if (mbist_refused && !mbist_decided)
-        fail("refused without decided");
-      if (mbist_run && !mbist_decided)
-        fail("run without decided");
-      if (mbist_run && mbist_refused)
-        fail("run and refused together");
-      if (alloc_restart !== mbist_run)
-        fail("alloc_restart differs from run");
-      if (mbist_decided && decided_last)
-        fail("decided longer than one cycle");
+      if (mbist_busy !== alloc_hold)
+        fail("busy differs from the barrier");
+      if (mbist_run !== (decide_last && !refuse_last))
+        fail("run differs from a decision to run");
+      if (dut.decide && decide_last)
+        fail("decided in two cycles in a row");
       if (mbist_run && run_last)
         fail("run longer than one cycle");
-      if (mbist_decided && !hold_last)
-        fail("decided outside hold");
-      if (mbist_decided && !(&part_drained && alloc_drained))
-        fail("decided before drained");
+      if (dut.decide && !(alloc_hold && mbist_hold))
+        fail("decided outside the barrier");
       if (!mbist_hold && (part_inject != '0 || alloc_inject != '0))
         fail("injection outside a run");
-      if (mbist_hold && alloc_valid != '0)
+      if (alloc_hold_last && alloc_valid != '0)
         fail("allocator offers under hold");
-      if (mbist_decided) begin
-        decide_edge = cycle;
+      if (alloc_hold_last && !mbist_hold)
+        fail("partitions released before the allocator");
+      if (dut.decide) begin
+        decide_edge = cycle + 1;
         decisions++;
       end
       if (mbist_done && !done_last)
         done_edge = cycle;
     end
     done_last = mbist_done;
-    hold_last = mbist_hold;
-    decided_last = mbist_decided;
+    alloc_hold_last = alloc_hold;
+    decide_last = dut.decide;
+    refuse_last = dut.refuse;
     run_last = mbist_run;
   end
 
-  // the decision needs drained at two edges in a row
-  logic [4:0] drained_history;
+  // The decision needs the partitions drained at four edges in a row, and
+  // the allocator at the four edges before, since its status is registered
+  // once more inside the sequencer.
+  logic [3:0] part_history;
+  logic [3:0] alloc_history;
 
   always @(posedge clk) begin
-    drained_history <= {drained_history[3:0], &part_drained && alloc_drained};
+    part_history <= {part_history[2:0], &part_drained};
+    alloc_history <= {alloc_history[2:0], alloc_drained};
   end
 
   always @(negedge clk) begin
-    if (mbist_decided && !(drained_history[0] && drained_history[1]))
-      fail("decided without drained at two edges");
+    if (dut.decide && !(&part_drained && &part_history[2:0] && &alloc_history))
+      fail("decided without drained at four edges");
   end
 
   task automatic stubs_default();
