@@ -362,8 +362,9 @@ A BIST run tests all 24 SRAMs in parallel with March C- (ten operations a
 word, 2,560 cycles). It is started by a rising level on ``mbist_start`` or by a
 CONFIG write of 1 to BIST_CTRL[0]. Either source first closes a barrier: the
 partitions stop taking requests, the allocator stops offering tags, and the
-bank pipelines, link write queues and free-list pushes drain. Then the start
-is decided:
+bank pipelines, link write queues and free-list pushes drain. The start is
+decided once the drained condition has held at four clock edges, so that a
+take or a free-list read issued as the barrier closed is counted:
 
 - A start by packet is refused if any tag is allocated (not FREE) at that
   moment. Normal operation then resumes, and status bit [26] is set.
@@ -373,8 +374,11 @@ is decided:
 When a run starts, the epoch advances, the 24 controllers run March C-, then
 every bank sweeps its contexts and link words and the allocator returns to its
 counters. ``mbist_done`` then rises, ``mbist_fail`` shows which macros failed,
-and the banks take requests again. From the start decision to ``mbist_done``
-takes fewer than 4,000 cycles (2,828 in the bench run ``bist``). Requests waiting in the queues during a run are
+and the banks take requests again one cycle later. The partitions' hold falls
+one edge after the allocator's, so that no bank takes a NEW while the allocator
+still withholds its index. From the start decision to ``mbist_done`` takes
+fewer than 4,000 cycles (2,830 by ``mbist_start`` and 2,831 by packet in the
+bench run ``bist`` at commit ``51b7c1e``). Requests waiting in the queues during a run are
 served after it, so requests of the old epoch are dropped with code EPOCH.
 
 The BIST start packet waits in its queue during the barrier and the run (its
@@ -434,8 +438,8 @@ scan_in          10     in    east  scan chain inputs
 scan_out         10     out   east  scan chain outputs
 ===============  =====  ====  ====  =================================================
 
-The allocator keeps ``alloc_valid`` low only while the bank's free list is
-empty. A bank answers NEW with ALLOC_FAIL when ``alloc_valid`` is low in the
+The allocator keeps ``alloc_valid`` low while the bank's free list is empty
+and while a BIST barrier or run holds it, and at no other time. A bank answers NEW with ALLOC_FAIL when ``alloc_valid`` is low in the
 cycle it takes the NEW. ``alloc_take`` is a one-cycle pulse in the cycle after
 the bank took the offered index, and the allocator presents the next free
 index from the cycle after that. ``rel_valid`` is a one-cycle pulse; the

@@ -18,7 +18,7 @@ Figures come from the runs named in the last column, at commit `2aa35ad` (bench 
 | updates per 1,000 cycles, workload | 3,960 or more | 4,000 | bench `+test=workload` |
 | updates per 1,000 cycles, NEW and COMPLETE alone | 3,960 or more | 3,994 | bench `+test=newcomplete` |
 | latency, west sample to east response | 11 cycles or fewer | 9 | bench `+test=latency` |
-| BIST of all 24 SRAMs | 4,000 cycles or fewer | 2,828 | bench `+test=bist` |
+| BIST of all 24 SRAMs | 4,000 cycles or fewer | 2,830 (pin), 2,831 (packet) | bench `+test=bist`, commit `51b7c1e` |
 | mutants caught, all modules | 26 of 30 | 28 of 30 | sign-off mutant check, commit `de34276` |
 | die area | 7 mm2 or less | 8.25 mm2 (4,586 x 1,799 um, placed) (miss) | `place-2` |
 | partition size | 27,000 cells planned | 34,807 cells, 7,939 flip-flops (synthesis) | partition synthesis |
