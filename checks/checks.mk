@@ -10,11 +10,10 @@ own_layout = $(OPENROAD_EXE) -exit -no_init -threads $(OWN_THREADS) $(1)
 own_def = $(CHECK_EXE) -exit -no_init $(1)
 own_timed = /usr/bin/time -f "%e" -o $(1)
 
-# limits and planned outlines
+# limits of the requirements; the outlines are read from the plan
 OWN_START_UTILIZATION = 62
 OWN_CHANNEL_LIMIT = 30
-OWN_PART_OUTLINE = 3917 438
-OWN_TOP_OUTLINE = 4586 1799
+OWN_PLAN = $(FLOW_ROOT)/doc/plan.rst
 
 # netlists and parasitics
 own_parasitics = OWN_DB=$(1)/$(OWN_STAGE).odb OWN_LIBS="$(call corner_libs,slow,$(OWN_MEMORIES)) $(3)" \
@@ -79,12 +78,12 @@ own-clock-tree: own-parasitics
 	done; exit $$status
 
 # utilization
-own_utilization = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_START_UTILIZATION=$(OWN_START_UTILIZATION) OWN_OUTLINE="$(3)" \
+own_utilization = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_START_UTILIZATION=$(OWN_START_UTILIZATION) OWN_PLAN=$(OWN_PLAN) \
   $(call own_def,$(OWN_CHECKS)/own_utilization.tcl) > $(1) 2>&1; status=$$?; grep -E "^(PASS|FAIL)|: [0-9]+ (cells|failed)|strips" $(1); exit $$status
-own-utilization: $(part_RESULTS)/$(OWN_STAGE).def $(top_RESULTS)/$(OWN_STAGE).def
+own-utilization: $(part_RESULTS)/$(OWN_STAGE).def $(top_RESULTS)/$(OWN_STAGE).def $(OWN_PLAN)
 	mkdir -p $(OWN_WORK)/floorplan
-	status=0; ($(call own_utilization,$(OWN_WORK)/floorplan/icm_part_utilization.log,$(part_RESULTS)/$(OWN_STAGE).def,$(OWN_PART_OUTLINE))) || status=1; \
-	($(call own_utilization,$(OWN_WORK)/floorplan/icm_top_utilization.log,$(top_RESULTS)/$(OWN_STAGE).def,$(OWN_TOP_OUTLINE))) || status=1; exit $$status
+	status=0; ($(call own_utilization,$(OWN_WORK)/floorplan/icm_part_utilization.log,$(part_RESULTS)/$(OWN_STAGE).def)) || status=1; \
+	($(call own_utilization,$(OWN_WORK)/floorplan/icm_top_utilization.log,$(top_RESULTS)/$(OWN_STAGE).def)) || status=1; exit $$status
 
 # channels
 own_channels = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_CHANNEL_LIMIT=$(OWN_CHANNEL_LIMIT) \
@@ -123,7 +122,7 @@ own-clock-tree-damaged: own-parasitics
 	$(call own_must_fail,$(call own_show,$(call own_timing,icm_part,slow,own_clock_tree.tcl,$(OWN_BAD)/clock,,,$(OWN_BAD)/icm_part_late_clock.v),$(OWN_BAD)/clock/clock_tree.txt $(OWN_BAD)/clock/session.log),$(OWN_BAD)/clock.log,clock tree,^FAIL early: g_bank\[0\]\.u_bank\.u_context_sram)
 own-utilization-damaged:
 	mkdir -p $(OWN_BAD)
-	$(call own_must_fail,$(call own_utilization,$(OWN_BAD)/utilization_detail.log,$(FLOW_ROOT)/tests/cases/own_sparse_part.def,$(OWN_PART_OUTLINE)),$(OWN_BAD)/utilization.log,utilization,^FAIL utilization)
+	$(call own_must_fail,$(call own_utilization,$(OWN_BAD)/utilization_detail.log,$(FLOW_ROOT)/tests/cases/own_sparse_part.def),$(OWN_BAD)/utilization.log,utilization,^FAIL utilization)
 own-channels-damaged: $(top_RESULTS)/$(OWN_STAGE).def
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py move_partition $< $(OWN_BAD)/icm_top_moved.def --instance u_part3 --factor 40

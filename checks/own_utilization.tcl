@@ -6,7 +6,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
 set start $::env(OWN_START_UTILIZATION)
-lassign $::env(OWN_OUTLINE) plan_width plan_height
+
+# planned outline, from the outline row of the plan's floorplan table (partition column first)
+set plan [open $::env(OWN_PLAN)]
+set row [lsearch -inline -regexp [split [read $plan] "\n"] {^outline\s}]
+close $plan
+set outlines [regexp -all -inline {([0-9,.]+) x ([0-9,.]+) um} $row]
+if {[llength $outlines] != 6} {
+  puts "FAIL read: no outline of both levels in the plan's row '$row'"
+  exit 1
+}
+set column [expr {$level eq "icm_part" ? 0 : 3}]
+set plan_width [string map {, ""} [lindex $outlines [expr {$column + 1}]]]
+set plan_height [string map {, ""} [lindex $outlines [expr {$column + 2}]]]
 
 set cell_area 0.0
 set macro_area 0.0
