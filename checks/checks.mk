@@ -40,6 +40,10 @@ own_source = echo "stage $(OWN_STAGE), commit $$(git -C $(FLOW_ROOT) rev-parse -
 
 .PHONY: own-parasitics own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-clock-tree
 own-parasitics: $(OWN_WORK)/icm_part.spef $(OWN_WORK)/icm_top.spef
+	@own=$$(grep "^outline icm_part [0-9]* [0-9]*$$" $(OWN_WORK)/icm_part_parasitics.log); \
+	placed=$$(grep "^outline icm_part .* as placed in icm_top$$" $(OWN_WORK)/icm_top_parasitics.log | sed 's/ as placed.*//'); \
+	if [ -z "$$own" ] || [ "$$own" != "$$placed" ]; then \
+	  echo "FAIL levels: the partition database gives '$$own', the top placed '$$placed'"; exit 1; fi
 
 # flat timing
 own-flat-timing: own-parasitics

@@ -15,6 +15,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $fillers $::env(OWN_NETLIST)
 
+# outlines, to see that the top was laid out around this partition
+set block [ord::get_db_block]
+set die [$block getDieArea]
+puts "outline [$block getName] [$die dx] [$die dy]"
+foreach lib [[ord::get_db] getLibs] {
+  set master [$lib findMaster icm_part]
+  if {$master ne "NULL"} {
+    puts "outline icm_part [$master getWidth] [$master getHeight] as placed in [$block getName]"
+  }
+}
+
 # Routed stages are extracted with the kit's rules unless the flow wrote its own; placed ones are only estimated.
 if {$::env(OWN_FLOW_SPEF) ne ""} {
   file copy -force $::env(OWN_FLOW_SPEF) $::env(OWN_SPEF)
