@@ -145,6 +145,7 @@ module icm_bank
   logic       slot_next_valid;
   logic [7:0] slot_next_index;
   logic [4:0] slot_residual;
+  logic       target_read;
   logic       target_head_valid;
   logic [7:0] target_head_index;
   logic       target_next_valid;
@@ -677,10 +678,18 @@ module icm_bank
     slot_next_valid <= read_next_valid;
     slot_next_index <= read_next_index;
     slot_residual <= read_residual;
-    target_head_valid <= read_target_head_valid;
-    target_head_index <= read_target_head_index;
-    target_next_valid <= read_target_next_valid;
-    target_next_index <= read_target_next_index;
+  end
+
+  // a cascade's target slot is read in its first cycle and held until its forming cycle
+  assign target_read = first.valid && first.kind == KIND_CASCADE;
+
+  always_ff @(posedge clk) begin
+    if (target_read) begin
+      target_head_valid <= read_target_head_valid;
+      target_head_index <= read_target_head_index;
+      target_next_valid <= read_target_next_valid;
+      target_next_index <= read_target_next_index;
+    end
   end
 
   // forming cycle
@@ -995,7 +1004,8 @@ module icm_bank
     .read_next_valid          (read_next_valid),
     .read_next_index          (read_next_index),
     .read_residual            (read_residual),
-    .read_target              (second.target),
+    .target_read              (target_read),
+    .read_target              (first.target),
     .target_head_valid        (read_target_head_valid),
     .target_head_index        (read_target_head_index),
     .target_next_valid        (read_target_next_valid),
@@ -1272,6 +1282,12 @@ module icm_bank
     @(posedge clk) disable iff (!rst_n)
     link_read_now == (issuing && issue.link_read)
     && (!link_read_now || read_index == issue.link_index)
+  );
+
+  step_not_after_target_read : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(target_read && window_phase)
+    && !($past(target_read) && step_grant)
   );
 
   issue_in_window : assert property (

@@ -36,6 +36,7 @@ module icm_wheel (
   output logic       read_next_valid,
   output logic [7:0] read_next_index,
   output logic [4:0] read_residual,
+  input  logic       target_read,
   input  logic [4:0] read_target,
   output logic       target_head_valid,
   output logic [7:0] target_head_index,
@@ -89,6 +90,7 @@ module icm_wheel (
   logic [7:0] port_next_index;
   logic [4:0] port_residual;
   logic       walk_hit;
+  logic       target_bypass;
 
   // lookup of one tag against every head and successor
   always_comb begin
@@ -164,11 +166,14 @@ module icm_wheel (
   // in the other phase. Slots are written only at the end of the walk's turn,
   // and the walk moves to another slot then only at a tick, so the walk
   // registers take the slot that the next issue cycle sees, with the write of
-  // that edge bypassed into them.
+  // that edge bypassed into them. A cascade step in its first cycle takes the
+  // walk's turn to read its target slot; the walk registers then skip a turn,
+  // which is harmless because the step in flight holds the walk for a window.
   assign walk_tick = tick_apply ? tick_count + 10'd1 : tick_count;
   assign walk_cascade_next = tick_apply ? tick_count[4:0] == 5'd31 : walk_cascade;
   assign walk_read_slot = walk_cascade_next ? {1'b1, walk_tick[9:5]} : {1'b0, walk_tick[4:0]};
-  assign port_slot = walk_turn ? walk_read_slot : read_slot;
+  assign port_slot = !walk_turn ? read_slot
+                     : target_read ? {1'b0, read_target} : walk_read_slot;
   assign port_head_valid = head_valid[port_slot];
   assign port_head_index = head_index[port_slot];
   assign port_next_valid = next_valid[port_slot];
@@ -190,24 +195,26 @@ module icm_wheel (
     end else if (clear) begin
       walk_head_valid <= 1'b0;
       walk_next_valid <= 1'b0;
-    end else if (walk_turn) begin
+    end else if (walk_turn && !target_read) begin
       walk_head_valid <= walk_hit ? write_head_valid : port_head_valid;
       walk_next_valid <= walk_hit ? write_next_valid : port_next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_turn) begin
+    if (walk_turn && !target_read) begin
       walk_head_index <= walk_hit ? write_head_index : port_head_index;
       walk_next_index <= walk_hit ? write_next_index : port_next_index;
       walk_residual <= walk_hit && write_slot[5] ? write_residual : port_residual;
     end
   end
 
-  assign target_head_valid = head_valid[{1'b0, read_target}];
-  assign target_head_index = head_index[{1'b0, read_target}];
-  assign target_next_valid = next_valid[{1'b0, read_target}];
-  assign target_next_index = next_index[{1'b0, read_target}];
+  // target of a cascade, with the slot write of the same edge bypassed
+  assign target_bypass = write_enable && write_slot == {1'b0, read_target};
+  assign target_head_valid = target_bypass ? write_head_valid : port_head_valid;
+  assign target_head_index = target_bypass ? write_head_index : port_head_index;
+  assign target_next_valid = target_bypass ? write_next_valid : port_next_valid;
+  assign target_next_index = target_bypass ? write_next_index : port_next_index;
 
   // slot registers, each behind its own clock gate
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -273,6 +280,12 @@ module icm_wheel (
   writes_in_walk_turn : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(write_enable || write_target_enable) || walk_turn
+  );
+
+  // a cascade's form writes its level-1 slot, never the target that the next one reads
+  target_read_not_targeted : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(target_read && write_target_enable)
   );
 
   target_never_walked : assert property (
