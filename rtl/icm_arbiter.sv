@@ -34,6 +34,7 @@ module icm_arbiter #(
   logic [REQUESTERS-1:0] last_grant;
   logic [REQUESTERS-1:0] last_nominee;
   logic [AGE_WIDTH-1:0]  age [REQUESTERS];
+  logic [REQUESTERS-1:0] at_limit;
   logic [REQUESTERS-1:0] urgent;
 
   logic [REQUESTERS-1:0] unlink_wanted;
@@ -69,7 +70,7 @@ module icm_arbiter #(
   endfunction
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_urgent
-    assign urgent[r] = head_valid[r] && age[r] == AGE_WIDTH'(AGE_LIMIT);
+    assign urgent[r] = head_valid[r] && at_limit[r];
   end
 
   // one unlinking head is nominated a cycle ahead, so its wheel lookup has a cycle of its own.
@@ -132,21 +133,33 @@ module icm_arbiter #(
   end
 
   // grant history and head ages, counted in windows
+  // The limit is kept as a flag of its own, so the nominee pick starts from a register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= '0;
+      at_limit <= '0;
       for (int r = 0; r < REQUESTERS; r++)
         age[r] <= '0;
     end else if (window_phase) begin
       if (pop != '0)
         last_grant <= pop;
       for (int r = 0; r < REQUESTERS; r++) begin
-        if (pop[r] || !head_valid[r])
+        if (pop[r] || !head_valid[r]) begin
           age[r] <= '0;
-        else if (age[r] != AGE_WIDTH'(AGE_LIMIT))
+          at_limit[r] <= 1'b0;
+        end else if (age[r] != AGE_WIDTH'(AGE_LIMIT)) begin
           age[r] <= age[r] + 1'b1;
+          at_limit[r] <= age[r] == AGE_WIDTH'(AGE_LIMIT - 1);
+        end
       end
     end
+  end
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_limit_check
+    limit_flag_matches_age : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      at_limit[r] == (age[r] == AGE_WIDTH'(AGE_LIMIT))
+    );
   end
 
   pop_one_hot : assert property (
