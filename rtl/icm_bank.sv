@@ -512,19 +512,31 @@ module icm_bank
   // from a pick that does not wait for the nominee's checks, so those checks
   // only choose between the two near the end of the cycle.
   always_comb begin
-    logic [REQUESTERS-1:0] picked;
+    logic [11:0] nominee_request;
+    logic [11:0] other_request;
+    logic [3:0]  nominee_requester;
+    logic [3:0]  other_requester;
     logic pop_new;
     logic pop_release;
 
-    picked = nominee_grant ? nominee : pop_other;
     pop_new = (pop_other & head_new) != '0;
     pop_release = (pop_other & head_release) != '0;
 
-    issue_request = '0;
+    nominee_request = '0;
+    other_request = '0;
+    nominee_requester = '0;
+    other_requester = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      if (picked[r])
-        issue_request = issue_request | head_data[REQ_WIDTH*r + 72 +: 12];
+      if (nominee[r]) begin
+        nominee_request = nominee_request | head_data[REQ_WIDTH*r + 72 +: 12];
+        nominee_requester = nominee_requester | 4'(r);
+      end
+      if (pop_other[r]) begin
+        other_request = other_request | head_data[REQ_WIDTH*r + 72 +: 12];
+        other_requester = other_requester | 4'(r);
+      end
     end
+    issue_request = nominee_grant ? nominee_request : other_request;
     picked_opcode = issue_request[11:8];
     picked_index = issue_request[7:0];
 
@@ -553,10 +565,7 @@ module icm_bank
       issue.valid = 1'b1;
       issue.kind = KIND_REQUEST;
       issue.opcode = picked_opcode;
-      for (int r = 0; r < REQUESTERS; r++) begin
-        if (picked[r])
-          issue.requester = issue.requester | 4'(r);
-      end
+      issue.requester = nominee_grant ? nominee_requester : other_requester;
       issue.index = picked_index;
       if (nominee_grant) begin
         issue.index = nominee_key;
@@ -1089,7 +1098,8 @@ module icm_bank
       link_din <= '0;
       link_groups <= GROUPS_ALL;
     end else begin
-      context_address <= form_context_write ? form.index : issue.index;
+      // forming and issue cycles alternate, so the phase chooses the address
+      context_address <= window_phase ? issue.index : form.index;
       context_din <= form_context;
       link_address <= link_read_now ? read_index : queue_head_address;
       link_din <= {1'b0, queue_head_word};
