@@ -5,6 +5,16 @@ if {!$::env(OWN_TREE_BUILT)} {
 }
 own_read_modes func slow
 
+# Arrivals are taken midway between early and late, so the mode's derates cancel out of the lead.
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    own_fail "read: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
 proc statistics {values} {
   set count [llength $values]
   set sum 0.0
@@ -20,7 +30,7 @@ proc statistics {values} {
   list $count [lindex $sorted 0] $mean [lindex $sorted end] [expr {sqrt($square / $count)}]
 }
 
-# late arrival at every flip-flop
+# arrival at every flip-flop
 set arrivals [dict create]
 set count 0
 set listing [open $out/arrivals.txt w]
@@ -29,10 +39,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*dfr*"] {
   if {[llength $pin] != 1} {
     own_fail "read: [get_full_name $cell] has no CLK pin"
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || ![string is double $arrival]} {
-    own_fail "read: no clock arrival at [get_full_name $pin]"
-  }
+  set arrival [arrival $pin]
   set name [get_full_name $cell]
   puts $listing [format "%.4f %s" $arrival $name]
   set level [expr {[regexp {^(u_part[0-9]+)/} $name -> partition] ? $partition : $own_level}]
@@ -66,7 +73,7 @@ if {[llength $memories] != $expected} {
 foreach memory $memories {
   set name [get_full_name $memory]
   set pin [get_pins -of_objects $memory -filter "name == A_CLK"]
-  set arrival [get_property $pin arrival_max_rise]
+  set arrival [arrival $pin]
   if {![regexp {^(.*?g_bank\[[0-9]+\]\.)} $name -> bank] || ![dict exists $arrivals bank:$bank]} {
     puts $report "FAIL early: $name has no bank registers"
     incr failed
