@@ -36,7 +36,7 @@ own_timing = mkdir -p $(4) && OWN_LEVEL=$(1) OWN_CORNER=$(2) OWN_OUT=$(4) OWN_MO
   OWN_PART_NETLIST=$(or $(5),$(OWN_WORK)/icm_part.v) OWN_PART_SPEF=$(or $(6),$(OWN_WORK)/icm_part.spef) \
   $(call own_timed,$(4)/time.txt) $(call own_layout,$(OWN_CHECKS)/$(3)) > $(4)/session.log 2>&1
 
-own_source = echo "stage $(OWN_STAGE), commit $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)"; cat $(OWN_WORK)/icm_part.source $(OWN_WORK)/icm_top.source
+own_source = echo "stage $(OWN_STAGE), checks at commit $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)"; cat $(OWN_WORK)/icm_part.source $(OWN_WORK)/icm_top.source
 
 .PHONY: own-parasitics own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-clock-tree
 own-parasitics: $(OWN_WORK)/icm_part.spef $(OWN_WORK)/icm_top.spef
@@ -115,7 +115,7 @@ own_show = $(1); status=$$?; cat $(2); exit $$status
 own-flat-timing-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py scale_spef $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_heavy.spef --factor 20
-	$(call own_must_fail,$(call own_show,$(call own_timing,icm_top,slow,own_flat_timing.tcl,$(OWN_BAD)/flat,,$(OWN_BAD)/icm_part_heavy.spef),$(OWN_BAD)/flat/summary.txt),$(OWN_BAD)/flat.log,flat timing,wns -[0-9.]+ ns)
+	$(call own_must_fail,$(call own_show,$(call own_timing,icm_top,slow,own_flat_timing.tcl,$(OWN_BAD)/flat,,$(OWN_BAD)/icm_part_heavy.spef),$(OWN_BAD)/flat/summary.txt),$(OWN_BAD)/flat.log,flat timing,^FAIL func_slow_setup: wns -[0-9]{2}[0-9]*\.)
 own-sram-slack-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py sram_nets $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_sram.spef --factor 30
