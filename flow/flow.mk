@@ -65,7 +65,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_s
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
 	$$(call orfs,$(2),$(3)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/fill_rows.tcl
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_route.tcl
 	$$(call orfs,$(2),$(3)) do-route
 
 # the final report writes the DEF beside the database, and the GDS merges the macros' own
@@ -139,6 +139,12 @@ flow-gate-damaged: $(part_RESULTS)/6_final.gds
 	grep -q "^FAIL hold_fast: no line" $(part_WORK)/flow_gate_damaged.log
 	grep -q "^FAIL router_drc: [1-9][0-9]* markers left" $(part_WORK)/flow_gate_damaged.log
 	grep -E "^FAIL (hold_fast|router_drc)" $(part_WORK)/flow_gate_damaged.log
+
+# vertical track use across the top's west strip, from the routed DEF
+.PHONY: top-strip
+top-strip: $(top_RESULTS)/6_final.def $(SCRIPTS)/west_strip.py
+	set -o pipefail; strip=$$(sed -n 's/.*west strip \([0-9.]*\) um.*/\1/p' $(top_WORK)/logs/ihp-sg13g2/icm_top/base/2_1_floorplan.log); \
+	test -n "$$strip" && python3 $(SCRIPTS)/west_strip.py $< $$strip 0.48 | tee $(top_WORK)/reports/ihp-sg13g2/icm_top/base/west_strip.rpt
 
 # layout pictures of a saved stage, drawn by OpenROAD from the DEF
 PICTURE_STAGE ?= 3_place

@@ -64,7 +64,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_edges.tcl
 export ANTENNA_EDGES = ports
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill_rows.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_route.tcl
 # the rows are full once the router starts, so antennas are repaired at global route only
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -71,9 +71,11 @@ export MEMORY_CLOCK_EARLY = 0.4 0.8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_edges.tcl
+# The west strip and the channels stay over the adjusted capacity after repair, and the router clears what is left, so global route goes on past its overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ANTENNA_EDGES = blocks
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/fill_rows.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_route.tcl
 # the rows are full once the router starts, so antennas are repaired at global route only
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
