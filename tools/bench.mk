@@ -27,6 +27,6 @@ four-state-bench: $(RTL_FILES) $(BENCH_FILES) tb/icm_fault_injector.sv tb/icm_in
 	done; \
 	if $(call four_state_passed,$(FOUR_STATE_DIR)/parity_dry); then echo "parity run passed with no fault injected"; failed=1; fi; \
 	if ! grep -q "unknown input" $(FOUR_STATE_DIR)/input_check_probe.log || \
-	   $(call four_state_passed,$(FOUR_STATE_DIR)/input_check_probe); then echo "input check missed an unknown input"; failed=1; fi; \
+	   { $(call four_state_passed,$(FOUR_STATE_DIR)/input_check_probe); }; then echo "input check missed an unknown input"; failed=1; fi; \
 	test $$failed = 0
 	@echo "four-state-bench: every run passes in four states, a parity run with no fault and an unknown input both fail"
