@@ -2,13 +2,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := check
 
-# CI stops the partition at placement and builds the top from its placed views;
-# make signoff VIEW_STAGE=6_final takes the routed ones
-VIEW_STAGE ?= 3_place
+# the top is built from the views of the routed partition
+VIEW_STAGE ?= 6_final
 
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
+include tools/equiv.mk
 include tools/bench.mk
 include checks/checks.mk
 include tools/own.mk
@@ -31,7 +31,7 @@ check:
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check xcheck part-place scan-check top-place floorplan-checks check-damaged early
+ci: check xcheck top-final scan-check floorplan-checks flow-gate check-damaged early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
@@ -43,6 +43,7 @@ early: part-place top-place
 signoff: part-final part-views top-final
 	$(SIGNOFF) run signoff/icm_part.toml
 	$(SIGNOFF) run signoff/icm_top.toml
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/*
