@@ -1221,18 +1221,9 @@ module icm_bank
     end
   end
 
-  // response
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      rsp_valid <= 1'b0;
-    else
-      rsp_valid <= form_response;
-  end
-
-  always_ff @(posedge clk) begin
-    if (form_response)
-      rsp_data <= form_rsp;
-  end
+  // response, registered in the merge
+  assign rsp_valid = form_response;
+  assign rsp_data = form_rsp;
 
   // release queue: an index goes back once every link write pushed before it has landed
   assign release_ready = release_count != '0 && 5'(land_sequence - release_sequence[0]) < 5'd16;

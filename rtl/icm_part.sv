@@ -144,15 +144,16 @@ module icm_part
 
   // responses
   icm_rsp_merge u_merge (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .bank_valid (bank_rsp_valid),
-    .bank_data  (bank_rsp_data),
-    .rsp_allow  (rsp_allow),
-    .rsp_valid  (rsp_valid),
-    .rsp_data   (rsp_data),
-    .rsp_ready  (rsp_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .window_phase (window_phase),
+    .bank_valid   (bank_rsp_valid),
+    .bank_data    (bank_rsp_data),
+    .rsp_allow    (rsp_allow),
+    .rsp_valid    (rsp_valid),
+    .rsp_data     (rsp_data),
+    .rsp_ready    (rsp_ready)
   );
 
   // bist start packet

@@ -4,6 +4,7 @@ module icm_rsp_merge
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   window_phase,
   input  logic [1:0]             bank_valid,
   input  logic [2*RSP_WIDTH-1:0] bank_data,
   output logic                   rsp_allow,
@@ -43,10 +44,28 @@ module icm_rsp_merge
   logic           fifo_push;
   logic           fifo_pop;
   logic           output_clk;
+  logic           incoming_clk;
 
-  // bank select
-  assign incoming_valid = bank_valid[0] || bank_valid[1];
-  assign incoming = bank_valid[1] ? pack(bank_data[RSP_WIDTH +: RSP_WIDTH]) : pack(bank_data[0 +: RSP_WIDTH]);
+  // response register
+  // The banks form on alternate cycles, bank 1 while window_phase is high, so
+  // they share one register and the phase selects the bank.
+  icm_clock_gate u_incoming_gate (
+    .clk         (clk),
+    .enable      (bank_valid[0] || bank_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (incoming_clk)
+  );
+
+  always_ff @(posedge incoming_clk) begin
+    incoming <= window_phase ? pack(bank_data[RSP_WIDTH +: RSP_WIDTH]) : pack(bank_data[0 +: RSP_WIDTH]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      incoming_valid <= 1'b0;
+    else
+      incoming_valid <= bank_valid[0] || bank_valid[1];
+  end
 
   // flow control
   assign fifo_empty = count == '0;
@@ -126,6 +145,11 @@ module icm_rsp_merge
   banks_alternate : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(bank_valid[0] && bank_valid[1])
+  );
+
+  bank_in_its_phase : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !bank_valid[0] || !window_phase
   );
 
   fifo_no_overflow : assert property (

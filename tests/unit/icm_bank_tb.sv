@@ -430,8 +430,8 @@ module icm_bank_tb;
           fail("request issued without a pop");
       end
 
-      // the response of the op issued four edges ago
-      slot = int'((cycle + 12) % 16);
+      // the response of the op issued three edges ago, formed in this cycle
+      slot = int'((cycle + 13) % 16);
       r = records[slot];
       expected = 1'b0;
       want = '0;

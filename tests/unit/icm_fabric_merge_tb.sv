@@ -9,27 +9,28 @@ module icm_fabric_merge_tb;
   logic                   rsp_valid;
   logic [RSP_WIDTH-1:0]   rsp_data;
   logic                   rsp_ready = 1'b0;
+  logic                   window_phase = 1'b1;
 
   always #3.333 clk = !clk;
 
   icm_rsp_merge u_dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .bank_valid (bank_valid),
-    .bank_data  (bank_data),
-    .rsp_allow  (rsp_allow),
-    .rsp_valid  (rsp_valid),
-    .rsp_data   (rsp_data),
-    .rsp_ready  (rsp_ready)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .window_phase (window_phase),
+    .bank_valid   (bank_valid),
+    .bank_data    (bank_data),
+    .rsp_allow    (rsp_allow),
+    .rsp_valid    (rsp_valid),
+    .rsp_data     (rsp_data),
+    .rsp_ready    (rsp_ready)
   );
 
   // bank model
-  // An op enters the bank at its issue edge and its response register
-  // loads three edges later, so four ops can be in flight.
+  // An op enters the bank at its issue edge and forms its response two edges
+  // later, and the merge registers it at the third, so four ops can be in flight.
   logic [2:0]           stage_valid [2];
   logic [RSP_WIDTH-1:0] stage_data [2][3];
-  logic                 window_phase = 1'b1;
   int                   issue_percent = 0;
   int                   response_percent = 80;
   int                   ready_percent = 100;
@@ -110,8 +111,8 @@ module icm_fabric_merge_tb;
       if (issue)
         serial++;
     end
-    bank_valid <= {stage_valid[1][2], stage_valid[0][2]};
-    bank_data <= {stage_data[1][2], stage_data[0][2]};
+    bank_valid <= {stage_valid[1][1], stage_valid[0][1]};
+    bank_data <= {stage_data[1][1], stage_data[0][1]};
     if (collide) begin
       bank_valid <= 2'b11;
       collide <= 1'b0;
@@ -146,13 +147,13 @@ module icm_fabric_merge_tb;
     rst_n <= 1'b1;
     wait_cycles(4);
 
-    // full rate with rsp_ready high: one edge through, never stalls issue
+    // full rate with rsp_ready high: two edges through, never stalls issue
     issue_percent = 100;
     response_percent = 100;
     wait_cycles(500);
     drain();
-    if (max_latency != 1) begin
-      $display("ERROR latency %0d edges with rsp_ready high, expected 1", max_latency);
+    if (max_latency != 2) begin
+      $display("ERROR latency %0d edges with rsp_ready high, expected 2", max_latency);
       errors++;
     end
     if (allow_low_cycles != 0) begin
