@@ -31,8 +31,8 @@ module icm_arbiter #(
 
   localparam int AGE_WIDTH = $clog2(AGE_LIMIT + 1);
 
-  logic [REQUESTERS-1:0] last_grant;
-  logic [REQUESTERS-1:0] last_nominee;
+  logic [REQUESTERS-1:0] grant_above;
+  logic [REQUESTERS-1:0] nominee_above;
   logic [AGE_WIDTH-1:0]  age [REQUESTERS];
   logic [REQUESTERS-1:0] at_limit;
   logic [REQUESTERS-1:0] urgent;
@@ -48,18 +48,24 @@ module icm_arbiter #(
   logic                  issue_window;
   logic                  unlink_first;
 
-  // first set bit at or after the one past the last grant, wrapping
-  function automatic logic [REQUESTERS-1:0] rotate_pick(
-    input logic [REQUESTERS-1:0] request,
-    input logic [REQUESTERS-1:0] last
-  );
+  // positions above the last grant, kept in registers so a pick starts from them
+  function automatic logic [REQUESTERS-1:0] above_of(input logic [REQUESTERS-1:0] last);
     logic [REQUESTERS-1:0] above;
-    logic [REQUESTERS-1:0] upper;
-    logic [REQUESTERS-1:0] pick;
 
     above = '0;
     for (int i = 1; i < REQUESTERS; i++)
       above[i] = above[i-1] | last[i-1];
+    return above;
+  endfunction
+
+  // first set bit above the last grant, wrapping
+  function automatic logic [REQUESTERS-1:0] rotate_pick(
+    input logic [REQUESTERS-1:0] request,
+    input logic [REQUESTERS-1:0] above
+  );
+    logic [REQUESTERS-1:0] upper;
+    logic [REQUESTERS-1:0] pick;
+
     upper = request & above;
     if (upper == '0)
       upper = request;
@@ -81,19 +87,19 @@ module icm_arbiter #(
   always_comb begin
     unlink_wanted = head_valid & head_unlink;
     if ((unlink_wanted & urgent) != '0)
-      nominee_next = rotate_pick(unlink_wanted & urgent, last_nominee);
+      nominee_next = rotate_pick(unlink_wanted & urgent, nominee_above);
     else
-      nominee_next = rotate_pick(unlink_wanted, last_nominee);
+      nominee_next = rotate_pick(unlink_wanted, nominee_above);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nominee <= '0;
-      last_nominee <= '0;
+      nominee_above <= '0;
     end else if (!window_phase) begin
       nominee <= nominee_next;
     end else if ((pop & nominee) != '0) begin
-      last_nominee <= nominee;
+      nominee_above <= above_of(nominee);
     end
   end
 
@@ -104,9 +110,9 @@ module icm_arbiter #(
     eligible_unlink = head_valid & nominee & ~head_same_tag & {REQUESTERS{nominee_ok && release_space}};
     eligible_other = head_valid & ~head_new & ~head_unlink & ~(head_tagged & head_same_tag)
                      & ~(head_release & {REQUESTERS{!release_space}});
-    pick_new = rotate_pick(eligible_new, last_grant);
-    pick_other = rotate_pick(eligible_other, last_grant);
-    pick_urgent = rotate_pick((eligible_new | eligible_other) & urgent, last_grant);
+    pick_new = rotate_pick(eligible_new, grant_above);
+    pick_other = rotate_pick(eligible_other, grant_above);
+    pick_urgent = rotate_pick((eligible_new | eligible_other) & urgent, grant_above);
     issue_window = window_phase && issue_allowed;
 
     // the group order alone decides whether an eligible nominee is taken
@@ -136,13 +142,13 @@ module icm_arbiter #(
   // The limit is kept as a flag of its own, so the nominee pick starts from a register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_grant <= '0;
+      grant_above <= '0;
       at_limit <= '0;
       for (int r = 0; r < REQUESTERS; r++)
         age[r] <= '0;
     end else if (window_phase) begin
       if (pop != '0)
-        last_grant <= pop;
+        grant_above <= above_of(pop);
       for (int r = 0; r < REQUESTERS; r++) begin
         if (pop[r] || !head_valid[r]) begin
           age[r] <= '0;
