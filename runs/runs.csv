@@ -16,3 +16,8 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 005-partition-sram-rows,2026-12-23,bda1c34,icm_part,detailed route,-3.435,-4913.24,0.027,12368,0,1735750,centred rows; timing at global route
 006-both-levels-eedfa54,2026-12-23,eedfa54,icm_part,detailed route,-0.970,-803.5,0.027,3761,0,1717650,timing at global route; overflow is first-pass over-demand
 006-both-levels-eedfa54,2026-12-23,eedfa54,icm_top,place,-3.031,-1249.181,-0.451,not run,not run,8252220,die 8.252 mm2 over 7.0; channel check passes
+007-routed-levels,2026-12-23,fbeea9d,icm_part,final,-1.719,-1617.767,0.031,3335,0,1717668,"run A on the RTL of 47e19cd, centred SRAM rows"
+007-routed-levels,2026-12-23,fbeea9d,icm_top,final,-1.967,-54.432,0.016,48354,27,8252217,"run A, top settings not yet committed: Metal1 rails across the partitions"
+007-routed-levels,2026-12-23,de9951a,icm_part,global route (failed),not timed,not timed,not timed,not routed,not run,1627172,"run B on the RTL of 643cf58, centred rows: 1658 nets across 1240 tracks"
+007-routed-levels,2026-12-23,454a885,icm_part,final,-0.771,-72.014,0.089,229,0,1627172,"run G on the RTL of 643cf58, staggered rows, one port buffer put back"
+007-routed-levels,2026-12-23,454a885,icm_top,final,-1.103,-21.676,0.103,38662,0,7880846,"run G, global route past its overflow; sign-off reads -2.686"
