@@ -85,6 +85,22 @@ module icm_req_queue
         else if (pop[bank] && read_select[entry])
           entry_valid[entry] <= 1'b0;
       end
+
+      // The bank reads a popped request from its entry until the third edge
+      // after the pop, which the credit loop guarantees.
+      logic [1:0] recent_pops;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          recent_pops <= 2'b00;
+        else
+          recent_pops <= {recent_pops[0], pop[bank] && read_select[entry]};
+      end
+
+      entry_held_after_pop : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !(write && write_select[entry] && recent_pops != 2'b00)
+      );
     end
 
     // head
