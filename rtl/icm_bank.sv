@@ -264,6 +264,7 @@ module icm_bank
   logic [4:0]  push_sequence;
   logic [4:0]  land_sequence;
   logic [30:0] merged_word;
+  logic [2:0]  merged_groups;
 
   // memories
   logic        context_men;
@@ -706,7 +707,9 @@ module icm_bank
   assign context_generation = context_rdata[59:57];
   assign form_fields = request_t'({20'd0, form_request});
   assign context_error = ^context_rdata;
-  assign link_error = form.link_read && (^merged_word[9:0] || ^merged_word[18:10] || ^merged_word[30:19]);
+  assign link_error = form.link_read && ((!merged_groups[0] && ^link_rdata[9:0])
+                                          || (!merged_groups[1] && ^link_rdata[18:10])
+                                          || (!merged_groups[2] && ^link_rdata[30:19]));
   assign tick_apply = form.valid && form.kind == KIND_TICK;
 
   always_comb begin
@@ -1059,7 +1062,8 @@ module icm_bank
     .land_sequence       (land_sequence),
     .lookup_address      (second.link_index),
     .sram_word           (link_rdata[30:0]),
-    .merged_word         (merged_word)
+    .merged_word         (merged_word),
+    .merged_groups       (merged_groups)
   );
 
   // memory ports: reads at issue, context writes after forming, queued link writes in every other cycle

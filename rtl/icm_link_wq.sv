@@ -27,7 +27,8 @@ module icm_link_wq #(
 
   input  logic [7:0]  lookup_address,
   input  logic [30:0] sram_word,
-  output logic [30:0] merged_word
+  output logic [30:0] merged_word,
+  output logic [2:0]  merged_groups
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -39,7 +40,8 @@ module icm_link_wq #(
 
   logic [7:0]  entry_address [DEPTH];
   logic [2:0]  entry_groups [DEPTH];
-  logic [30:0] entry_word [DEPTH];
+  // entries hold no parity bits; a queued word's parity is made again on its way out
+  logic [27:0] entry_word [DEPTH];
 
   // an entry stays stored for two edges after it leaves for the SRAM, so a read
   // made before it landed still finds it
@@ -51,6 +53,17 @@ module icm_link_wq #(
   logic [POINTER_WIDTH:0] occupied;
 
   logic [DEPTH-1:0] stored;
+
+  // the parity bits of a queued group are left zero, and the bank checks
+  // parity only on groups read from the SRAM
+  function automatic logic [30:0] unpack_bare(input logic [27:0] stored_word);
+    return {1'b0, stored_word[27:17], 1'b0, stored_word[16:9], 1'b0, stored_word[8:0]};
+  endfunction
+
+  function automatic logic [30:0] unpack(input logic [27:0] stored_word);
+    return {^stored_word[27:17], stored_word[27:17], ^stored_word[16:9], stored_word[16:9],
+            ^stored_word[8:0], stored_word[8:0]};
+  endfunction
   logic [DEPTH-1:0] age_order [DEPTH];
   logic [DEPTH-1:0] select [3];
   logic [DEPTH-1:0] select_next [3];
@@ -59,7 +72,7 @@ module icm_link_wq #(
   assign head_valid = pending != '0;
   assign head_address = entry_address[read_pointer[POINTER_WIDTH-1:0]];
   assign head_groups = entry_groups[read_pointer[POINTER_WIDTH-1:0]];
-  assign head_word = entry_word[read_pointer[POINTER_WIDTH-1:0]];
+  assign head_word = unpack(entry_word[read_pointer[POINTER_WIDTH-1:0]]);
   assign empty = !head_valid && !flight_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,12 +112,12 @@ module icm_link_wq #(
     if (push_first) begin
       entry_address[write_pointer[POINTER_WIDTH-1:0]] <= push_first_address;
       entry_groups[write_pointer[POINTER_WIDTH-1:0]] <= push_first_groups;
-      entry_word[write_pointer[POINTER_WIDTH-1:0]] <= push_first_word;
+      entry_word[write_pointer[POINTER_WIDTH-1:0]] <= {push_first_word[29:19], push_first_word[17:10], push_first_word[8:0]};
     end
     if (push_second) begin
       entry_address[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_address;
       entry_groups[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_groups;
-      entry_word[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_word;
+      entry_word[POINTER_WIDTH'(write_pointer + 1'b1)] <= {push_second_word[29:19], push_second_word[17:10], push_second_word[8:0]};
     end
   end
 
@@ -148,11 +161,15 @@ module icm_link_wq #(
       queued = '0;
       for (int i = 0; i < DEPTH; i++) begin
         if (select[g][i])
-          queued = queued | entry_word[i];
+          queued = queued | unpack_bare(entry_word[i]);
       end
       if (select[g] != '0)
         merged_word = (merged_word & ~group_mask) | (queued & group_mask);
     end
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_merged
+    assign merged_groups[g] = select[g] != '0;
   end
 
   never_overflows : assert property (

@@ -18,5 +18,11 @@ lint_off -rule BLKSEQ -file "*/libs.ref/*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/icm_bank.sv" -match "*'form'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/icm_bank.sv" -match "*'form_fields'*"
 
+// the parity and slot bits of a merged link word, whose parity is checked on the SRAM word
+lint_off -rule UNUSEDSIGNAL -file "*rtl/icm_bank.sv" -match "*'merged_word'*"
+
+// write queue entries keep no parity bits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/icm_link_wq.sv" -match "*'push_*_word'*"
+
 // a run ends on done, busy is not needed
 lint_off -rule UNUSEDSIGNAL -file "*rtl/icm_bank.sv" -match "*_bist_busy'*"
