@@ -71,6 +71,17 @@ if markers is not None:
     kinds = sorted(set(re.findall(r"violation type: (.*)", markers)))
     verdict("router_drc", count == 0, f"{count} markers left" + (f" ({', '.join(kinds)})" if kinds else ""))
 
+# SRAM clock branches inside their window ahead of the registers, at the slow corner
+memory_clock = read(reports / "4_cts_memory_clock.rpt")
+if memory_clock is not None:
+    branches = re.findall(r"early by (-?[\d.]+) ns, (within|outside)", memory_clock)
+    if not branches or "register mean latency" not in memory_clock:
+        verdict("memory_clock", None, "no SRAM branch in 4_cts_memory_clock.rpt")
+    else:
+        outside = [early for early, side in branches if side == "outside"]
+        verdict("memory_clock", not outside,
+                f"{len(branches)} branches early by {min(float(e) for e, _ in branches):.3f} to {max(float(e) for e, _ in branches):.3f} ns")
+
 # overflow left by the last incremental global route, before detailed routing
 congestion = read(reports / "congestion_post_recover_power.rpt")
 if congestion is not None:

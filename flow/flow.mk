@@ -126,19 +126,21 @@ flow-gate: $(part_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds $(PART_VIEWS)/
 	$(FLOW_GATE) icm_top $(top_WORK) signoff/pending || status=1; \
 	exit $$status
 
-# copies of the partition's reports with a hold line dropped and a router marker added, on which the gate must fail
+# copies of the partition's reports with a hold line dropped, a router marker added and an SRAM branch out of its window, on which the gate must fail
 flow-gate-damaged: $(part_RESULTS)/6_final.gds
 	rm -rf $(part_WORK)/damaged_gate && mkdir -p $(part_WORK)/damaged_gate
 	cp -r $(part_WORK)/reports $(part_WORK)/logs $(part_WORK)/damaged_gate/
 	mkdir -p $(part_WORK)/damaged_gate/results/ihp-sg13g2/icm_part/base
 	ln -s $(part_RESULTS)/6_final.def $(part_RESULTS)/6_final.gds $(part_WORK)/damaged_gate/results/ihp-sg13g2/icm_part/base/
 	sed -i '/^hold fast/d' $(part_WORK)/damaged_gate/reports/ihp-sg13g2/icm_part/base/6_final_checks.rpt
+	sed -i '0,/within/s/early by [0-9.]* ns, within/early by 0.950 ns, outside/' $(part_WORK)/damaged_gate/reports/ihp-sg13g2/icm_part/base/4_cts_memory_clock.rpt
 	printf 'violation type: Short\n\tsrcs: net:VSS\n\tbbox = (1.0, 1.0) - (2.0, 2.0) on Layer Metal1\n' >> $(part_WORK)/damaged_gate/reports/ihp-sg13g2/icm_part/base/5_route_drc.rpt
 	if $(FLOW_GATE) icm_part $(part_WORK)/damaged_gate signoff/pending > $(part_WORK)/flow_gate_damaged.log 2>&1; then \
 	  echo "flow gate passed damaged reports"; exit 1; fi
 	grep -q "^FAIL hold_fast: no line" $(part_WORK)/flow_gate_damaged.log
 	grep -q "^FAIL router_drc: [1-9][0-9]* markers left" $(part_WORK)/flow_gate_damaged.log
-	grep -E "^FAIL (hold_fast|router_drc)" $(part_WORK)/flow_gate_damaged.log
+	grep -q "^FAIL memory_clock" $(part_WORK)/flow_gate_damaged.log
+	grep -E "^FAIL (hold_fast|router_drc|memory_clock)" $(part_WORK)/flow_gate_damaged.log
 
 # vertical track use across the top's west strip, from the routed DEF
 .PHONY: top-strip

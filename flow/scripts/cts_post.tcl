@@ -47,11 +47,15 @@ proc memory_arrival {inst corner} {
   expr {($early + $late) / 2}
 }
 
-# A branch that comes too late, as from a root wire across the die, is fed instead from the nearest tree net
-# that still has a free load and arrives early enough for the window. Taps further out are tried in turn.
+# Each branch is then fed from the nearest tree net that still has a free load and arrives early enough for the window,
+# so that no root wire runs across the die to the SRAMs and the port keeps its fanout. Taps further out are tried in turn,
+# and a branch with none stays on the root.
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    return ""
+  }
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
     return ""
   }
   expr {($early + $late) / 2}
@@ -61,9 +65,8 @@ set registers [mean_clock_arrival clk slow]
 set taps_moved 0
 dict for {name tap} $taps {
   lassign $tap buffer net inst
-  if {$registers - [memory_arrival $inst slow] >= $least_early} continue
   lassign [pin_center [$buffer findITerm A]] x y
-  set latest [expr {$registers - $target_early - 0.15}]
+  set latest [expr {$registers - $target_early - 0.3}]
   set choice ""
   foreach reach {300 600 1200 2400} {
     set best ""
@@ -94,7 +97,7 @@ dict for {name tap} $taps {
 if {$taps_moved > 0} {
   estimate_parasitics -placement
 }
-utl::report "clock: $taps_moved SRAM branches fed from tree nets nearer their SRAMs"
+utl::report "clock: $taps_moved of [dict size $taps] SRAM branches fed from tree nets near their SRAMs"
 
 # A branch that comes too early takes one more delay cell ahead of its buffer in each round, up to eight, sized by how far it is off the middle of the window (about 1.0, 0.5 and 0.25 ns a cell at the slow corner).
 set report [open $::env(REPORTS_DIR)/4_cts_memory_clock.rpt w]
