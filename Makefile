@@ -5,6 +5,9 @@ SHELL := /bin/bash
 # the top is built from the views of the routed partition
 VIEW_STAGE ?= 6_final
 
+# the equivalence check takes the last netlist that CI builds
+EQUIV_STAGE ?= 6_final
+
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
@@ -31,7 +34,7 @@ check:
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check xcheck top-final scan-check floorplan-checks flow-gate check-damaged early
+ci: check xcheck top-final scan-check floorplan-checks flow-gate check-damaged equiv equiv-damaged early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
