@@ -60,10 +60,26 @@ edge    step
 ======  ==================================================================
 
 Context reads fall on odd edges and writes on even edges, so the context SRAM
-serves one read and one write in every window. The responses of both banks
-enter an eight-entry FIFO that drives the partition's east side, and the top
-passes each partition's responses through a registered valid/ready stage
-with a two-entry skid buffer to its own east channel.
+serves one read and one write in every window. A bank does not copy the
+issued request down the pipeline. It reads the request from its queue entry,
+which the credit loop keeps unchanged until the forming cycle has ended (an
+assertion in the queue checks this).
+
+The two banks share one response register in the merge, which feeds a
+five-entry FIFO that drives the partition's east side. A response is pushed
+four edges after its operation issues, so the banks issue only while the FIFO
+is empty, and the five operations that can then still be in flight always
+find an entry. With ``rsp_ready`` held high the FIFO never holds a response
+and issue is not slowed. Under back-pressure a partition issues nothing until
+its FIFO has drained, which no bench run measures. The top passes each
+partition's responses through a registered valid/ready stage with a
+two-entry skid buffer to its own east channel.
+
+The class table (``cfg_class_ticks``) is registered at the partition's west
+pins. The top writes its own table one edge after its station takes the CONFIG
+packet, so the copy is current before any NEW taken after that packet reads
+it. The BIST epoch changes only while the banks are drained for BIST, so a
+request's epoch is compared with it in the first pipeline cycle.
 
 Latency
 ~~~~~~~
