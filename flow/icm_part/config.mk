@@ -29,6 +29,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/after_floorplan.tcl
 export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_part.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/capture.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins_part.tcl
+# a free-list SRAM of the top (118.78 um) with its keep-outs, and 5 um more
+export PINS_EAST_CLEAR = 136
 export MACRO_GAP = 20
 export MACRO_ROW_OFFSET = 0.2
 export MACRO_HALO_PIN = 2

@@ -48,8 +48,6 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export DONT_BUFFER_PORTS = 1
-# Two-pin nets of 5.5 mm between the strips came out of routing with 6 ns of slew at sign-off, so repair keeps every wire under 1 mm.
-export MAX_WIRE_LENGTH = 1000
 export SCAN_END_SIDE = south
 export SCAN_MAX_LENGTH = 800
 export SCAN_NO_TAIL = *first_stage*

@@ -20,12 +20,12 @@ proc requester {r} {
 }
 
 # Pins are spread evenly over the side, on the track grid, taking the layers in turn.
-proc place_side {names side layers} {
+proc place_side {names side layers {clear 5}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set track 420
-  set margin [expr {5 * $dbu}]
+  set margin [expr {round($clear * $dbu)}]
   set low [expr {[$die yMin] + $margin}]
   set span [expr {[$die yMax] - [$die yMin] - 2 * $margin}]
   set step [expr {double($span) / [llength $names]}]
@@ -55,7 +55,8 @@ set east {}
 lappend east {*}[bits scan_in 10] {*}[bits scan_out 10] scan_en
 lappend east {*}[bits alloc_valid 2] {*}[bits alloc_index 16] {*}[bits alloc_take 2] {*}[bits rel_valid 2] {*}[bits rel_index 16]
 lappend east rsp_ready rsp_valid {*}[bits rsp_data 96]
-place_side $east east {Metal3}
+# The top's free-list SRAMs stand beside both ends of the east edge, so the east pins keep to the stretch between them.
+place_side $east east {Metal3 Metal5} $::env(PINS_EAST_CLEAR)
 
 # every port must have been named above
 set block [ord::get_db_block]
