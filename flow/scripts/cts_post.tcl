@@ -94,10 +94,32 @@ dict for {name tap} $taps {
   [$buffer findITerm A] connect $choice
   incr taps_moved
 }
-if {$taps_moved > 0} {
+
+# Branches left on the root share one buffer at the clock pin where the port would drive more than eight loads.
+set shared 0
+set on_root [lmap {name tap} $taps { expr {[[[lindex $tap 0] findITerm A] getNet] eq $root ? [lindex $tap 0] : [continue]} }]
+if {[llength [$root getITerms]] > 8 && [llength $on_root] > 1} {
+  set root_buffer [odb::dbInst_create $block $buffer_master memory_clock_root]
+  set root_net [odb::dbNet_create $block memory_clock_root_net]
+  $root_net setSigType CLOCK
+  [$root_buffer findITerm A] connect $root
+  [$root_buffer findITerm X] connect $root_net
+  foreach buffer $on_root {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $root_net
+  }
+  set pin [lindex [[lindex [$root getBTerms] 0] getBPins] 0]
+  set core [$block getCoreArea]
+  set box [$pin getBBox]
+  $root_buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $root_buffer setPlacementStatus PLACED
+  set shared [llength $on_root]
+  detailed_placement
+}
+if {$taps_moved > 0 || $shared > 0} {
   estimate_parasitics -placement
 }
-utl::report "clock: $taps_moved of [dict size $taps] SRAM branches fed from tree nets near their SRAMs"
+utl::report "clock: $taps_moved of [dict size $taps] SRAM branches fed from tree nets near their SRAMs, $shared sharing a buffer at the clock pin"
 
 # A branch that comes too early takes one more delay cell ahead of its buffer in each round, up to eight, sized by how far it is off the middle of the window (about 1.0, 0.5 and 0.25 ns a cell at the slow corner).
 set report [open $::env(REPORTS_DIR)/4_cts_memory_clock.rpt w]

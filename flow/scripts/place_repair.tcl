@@ -1,7 +1,6 @@
 # setup repair after placement, ahead of the clock tree
 estimate_parasitics -placement
-set wire_limit [expr {[info exists ::env(MAX_WIRE_LENGTH)] ? [list -max_wire_length $::env(MAX_WIRE_LENGTH)] : {}}]
-repair_design {*}$wire_limit
+repair_design
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0 -verbose
 
 # logic out of the channels
@@ -27,7 +26,7 @@ utl::report "place: $moved logic cells moved out of the channels"
 detailed_placement
 if {$moved > 0} {
   estimate_parasitics -placement
-  repair_design {*}$wire_limit
+  repair_design
   detailed_placement
 }
 check_placement -verbose
