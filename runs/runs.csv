@@ -21,3 +21,9 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 007-routed-levels,2026-12-23,de9951a,icm_part,global route (failed),not timed,not timed,not timed,not routed,not run,1627172,"run B on the RTL of 643cf58, centred rows: 1658 nets across 1240 tracks"
 007-routed-levels,2026-12-23,454a885,icm_part,final,-0.771,-72.014,0.089,229,0,1627172,"run G on the RTL of 643cf58, staggered rows, one port buffer put back"
 007-routed-levels,2026-12-23,454a885,icm_top,final,-1.103,-21.676,0.103,38662,0,7880846,"run G, global route past its overflow; sign-off reads -2.686"
+008-top-routing,2026-12-23,2db1a0d,icm_top,final,-2.193,-185.457,-0.377,33333,0,7736725,"run J on the RTL of 567ae14: 1 mm wire limit, hold repair on scan_out paths"
+008-top-routing,2026-12-23,454a885,icm_top,final,-0.671,-45.269,0.093,25423,0,7736725,"CI run of 587fea2, 18 min 13 s for the whole CI"
+008-top-routing,2026-12-23,2db1a0d,icm_top,detailed route (201 markers),not timed,not timed,not timed,not measured,201,7736725,"run K on the RTL of d94631c, no wire limit: markers beside the free-list SRAMs"
+008-top-routing,2026-12-23,0fa489c,icm_part,final,-0.096,-0.132,0.031,857,0,1591788,"run L, east pins clear of the top's SRAMs"
+008-top-routing,2026-12-23,0fa489c,icm_top,final,-0.697,-11.824,0.082,31066,0,7736725,"run L, clk fanout 9"
+008-top-routing,2026-12-23,c8e5f2c,icm_top,final,-0.516,-12.021,0.069,31054,0,7736725,"run M, four SRAM branches on taps; sign-off reads -0.238"
