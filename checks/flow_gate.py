@@ -55,6 +55,13 @@ if summary is not None:
         "unrouted": r"^unrouted nets (\S+)$",
         "macros": r"^macros \d+ illegal (\S+)$",
     }
+    leads = re.findall(r"^memory clock \S+ (?:early by (-?[\d.]+) ns, (within|outside)|unparsed)", summary, re.M)
+    if not leads or any(not early for early, _ in leads):
+        verdict("memory_clock_final", None, "no or unparsed SRAM clock lead in 6_final_checks.rpt")
+    else:
+        values = [float(early) for early, _ in leads]
+        verdict("memory_clock_final", all(side == "within" for _, side in leads),
+                f"{len(leads)} SRAMs early by {min(values):.3f} to {max(values):.3f} ns after routing")
     for item, pattern in counts.items():
         found = re.search(pattern, summary, re.M)
         if not found or not found[1].isdigit():

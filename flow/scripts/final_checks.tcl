@@ -7,6 +7,38 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# SRAM clock lead over the register mean at the slow corner, now on extracted parasitics
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[regexp {^(RM_IHPSG13_|icm_part$)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [slow_arrival $pin]
+  if {$arrival ne ""} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set registers [expr {$count ? $total / $count : 0.0}]
+puts $summary [format "register mean latency %.3f ns over %d registers (slow)" $registers $count]
+foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
+  set arrival [slow_arrival [get_pins -of_objects $memory -filter "lib_pin_name == A_CLK"]]
+  if {$arrival eq "" || !$count} {
+    puts $summary "memory clock [get_full_name $memory] unparsed"
+    continue
+  }
+  set lead [expr {$registers - $arrival}]
+  set verdict [expr {$lead >= $least_early && $lead <= $most_early ? "within" : "outside"}]
+  puts $summary [format "memory clock %s early by %.3f ns, %s %.1f to %.1f" [get_full_name $memory] $lead $verdict $least_early $most_early]
+}
+
 # unconstrained endpoints, as check_setup counts them
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained [expr {[string trim $text] eq "" ? 0 : "unparsed"}]
