@@ -49,7 +49,8 @@ proc memory_arrival {inst corner} {
 
 # Each branch is then fed from the nearest tree net that still has a free load and arrives early enough for the window,
 # so that no root wire runs across the die to the SRAMs and the port keeps its fanout. Taps further out are tried in turn,
-# and a branch with none stays on the root.
+# then taps 0.2 ns later, and a branch with none stays on the root. Root wires read far slower in the estimates than once
+# routed, so a branch left there can come out early by more than the window.
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
@@ -63,10 +64,11 @@ proc pin_arrival {pin corner} {
 
 set registers [mean_clock_arrival clk slow]
 set taps_moved 0
-dict for {name tap} $taps {
+foreach {name tap margin} [concat {*}[lmap {name tap} $taps {list $name $tap 0.3}] {*}[lmap {name tap} $taps {list $name $tap 0.1}]] {
   lassign $tap buffer net inst
+  if {[[$buffer findITerm A] getNet] ne $root} continue
   lassign [pin_center [$buffer findITerm A]] x y
-  set latest [expr {$registers - $target_early - 0.3}]
+  set latest [expr {$registers - $target_early - $margin}]
   set choice ""
   foreach reach {300 600 1200 2400} {
     set best ""
