@@ -30,6 +30,11 @@ output_ns = [0.0, 2.7]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[73]", "rsp_data[74]", "rsp_data[169]", "rsp_data[170]", "rsp_data[265]", "rsp_data[266]", "rsp_data[361]", "rsp_data[362]"]
+reason = "tag bits [1:0] of a response name the partition, which is the channel number, so each channel drives them constant"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/icm_top_func.sdc"]
