@@ -17,6 +17,9 @@ CI        567ae14  ``make ci`` from a clean clone of ``587fea2`` (flow of run G)
 K         d94631c  J without the wire limit
 L         d94631c  K with the partition's east pins clear of the top's SRAMs
 M         d94631c  L with a shared buffer for branches without a tap
+N         d94631c  M with taps 0.2 ns later tried before the root
+O         d94631c  N with full tree nets split for the root-fed branches
+P         d94631c  N again
 ========  =======  ===========================================================
 
 SRAM branches
@@ -82,6 +85,17 @@ pin wherever the port would drive more than eight loads. In run M four
 branches found a tap, so the port drove five loads and the shared buffer was
 not needed; that step has not yet been exercised.
 
+The final stage now measures each SRAM's lead again on the extracted
+parasitics, and the gate holds it to the same window. On run M the four
+branches with a tap kept 0.70 to 0.78 ns, and the four on the root wire came
+out 0.96 to 1.18 ns early, against 0.46 to 0.65 ns in the tree step's
+estimates. No tree net near those four arrives early enough with a free load,
+even allowing taps 0.2 ns later (run N, same result as M). Run O split the
+nearest full early tree net instead, with a new buffer that took over one of
+its tree buffers and the branch. The routed leads then spread from 0.24 to
+1.03 ns, setup fell to -1.151 ns and fast-corner hold to -0.070 ns, so the
+split was dropped and run P repeated run N.
+
 Final figures (run M)
 ---------------------
 
@@ -96,7 +110,8 @@ overflow before routing     857 (562 edges)     31,054 (12,084 edges)
 router markers              0                   0
 antenna violations          0                   0
 edge diodes                 983                 5,106
-SRAM branches early by      0.650 to 0.694 ns   0.496 to 0.787 ns
+SRAM lead, tree step        0.650 to 0.694 ns   0.496 to 0.787 ns
+SRAM lead, routed           0.636 to 0.702 ns   0.698 to 1.184 ns
 cells, area (um2)           43,806, 835,622     25,663, 397,506
 stage time (s)              95                  395
 ==========================  ==================  ======================

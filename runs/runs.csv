@@ -27,3 +27,4 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 008-top-routing,2026-12-23,0fa489c,icm_part,final,-0.096,-0.132,0.031,857,0,1591788,"run L, east pins clear of the top's SRAMs"
 008-top-routing,2026-12-23,0fa489c,icm_top,final,-0.697,-11.824,0.082,31066,0,7736725,"run L, clk fanout 9"
 008-top-routing,2026-12-23,c8e5f2c,icm_top,final,-0.516,-12.021,0.069,31054,0,7736725,"run M, four SRAM branches on taps; sign-off reads -0.238"
+008-top-routing,2026-12-23,c8dbbb7,icm_top,final,-1.151,-5.268,-0.070,31661,0,7736725,"run O, full tree nets split for four SRAM branches: routed leads 0.24 to 1.03 ns, dropped"
