@@ -30,11 +30,11 @@ floorplan-checks:
 
 # the landing test: lock, design and bench checks at both levels
 check:
-	$(SIGNOFF) run signoff/icm_part.toml --only lock,design,bench --out build/signoff/check-icm_part
-	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/check-icm_top
+	$(SIGNOFF) run signoff/icm_part.toml --only lock,design,bench,coverage --out build/signoff/check-icm_part
+	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check xcheck top-final scan-check floorplan-checks flow-gate check-damaged equiv equiv-damaged early
+ci: check xcheck four-state-bench top-final scan-check floorplan-checks flow-gate check-damaged equiv equiv-damaged early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top

@@ -35,6 +35,14 @@ what = "constant_output"
 names = ["rsp_data[73]", "rsp_data[74]", "rsp_data[169]", "rsp_data[170]", "rsp_data[265]", "rsp_data[266]", "rsp_data[361]", "rsp_data[362]"]
 reason = "tag bits [1:0] of a response name the partition, which is the channel number, so each channel drives them constant"
 
+# the block's only asynchronous input
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through the two-stage reset synchronizer, whose output resets the top and the partitions"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/icm_top_func.sdc"]
