@@ -274,6 +274,10 @@ until the walk has ended, so that it never joins the slot being walked. Up to
 three ticks that arrive during a walk are counted and served after it, and a
 tick period of at least 2,048 cycles keeps the count below that.
 
+A walk step that meets a parity error in the tag's context or link word sends
+DROPPED with code PARITY and requester 15 in place of TIMEOUT. A tag whose link
+word has the error still enters TIMEOUT, so that the walk goes on.
+
 Events that meet on one tag
 ---------------------------
 
@@ -337,7 +341,7 @@ bits     field
 [23:0]   BIST fail bit per SRAM, as mbist_fail
 [24]     BIST done
 [25]     BIST busy (from the start request to the end of the sweep)
-[26]     the last BIST start by packet was refused
+[26]     the last BIST start was a packet start and was refused (any later start clears it)
 [28:27]  current epoch
 [31:29]  zero
 =======  ===================================================
@@ -369,7 +373,8 @@ take or a free-list read issued as the barrier closed is counted:
 - A start by packet is refused if any tag is allocated (not FREE) at that
   moment. Normal operation then resumes, and status bit [26] is set.
 - A start by ``mbist_start`` is never refused. It destroys every context
-  and every allocation, and serves boot and the tester.
+  and every allocation, and serves boot and the tester. A rising edge of
+  ``mbist_start`` while a run is in progress is ignored.
 
 When a run starts, the epoch advances, the 24 controllers run March C-, then
 every bank sweeps its contexts and link words and the allocator returns to its
