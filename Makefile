@@ -44,8 +44,8 @@ early: part-place top-place
 	$(SIGNOFF) run signoff/icm_top.toml --early $(top_RESULTS)/3_place.def
 
 signoff: part-final part-views top-final
-	$(SIGNOFF) run signoff/icm_part.toml
-	$(SIGNOFF) run signoff/icm_top.toml
+	$(SIGNOFF) run signoff/icm_part.toml --record
+	$(SIGNOFF) run signoff/icm_top.toml --record
 	$(MAKE) own-checks
 
 clean:
