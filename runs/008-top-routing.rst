@@ -116,7 +116,8 @@ cells, area (um2)           43,806, 835,622     25,663, 397,506
 stage time (s)              95                  395
 ==========================  ==================  ======================
 
-Stage time adds up the stage logs from floorplan to the final report. The
+``scan_en`` reaches its 3,599 loads through 639 buffers in 28 levels, which
+the flow constraints time over six cycles. Stage time adds up the stage logs from floorplan to the final report. The
 top's worst paths run from the partitions' allocator outputs to the
 allocator slices' prefetch registers in the east strip (-0.516 ns), and the
 partition's from ``mbist_hold`` and ``req_valid[6]`` at its west pins
