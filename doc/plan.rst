@@ -219,25 +219,35 @@ enable on ``scan_en``.
 Floorplan
 ---------
 
-The first synthesis of the committed RTL gave 34,807 cells and 7,939
-flip-flops for the partition and 8,906 cells and 2,841 flip-flops for the top
-(run ``place-2``, commit ``2aa35ad``). The partition is therefore 29% above its
-planned 27,000 cells and the top well below its planned 24,000. The planned
-sizes are corrected to these figures. D = 2 is the smallest queue that keeps a
-queue for each requester and bank (second review, case 4), and with it the
-placed top measures 8.25 mm2, above the 7 mm2 outline. D = 4 would add 1,680
-flip-flops a partition (0.17 mm2 at 62%), so D stays at 2. The outline miss is
-open: the partition's area must come down (placed timing misses by 1.3 ns, and
-repair adds buffers), which is the next work.
+The first synthesis of the RTL gave 34,807 cells and 7,939 flip-flops for the
+partition and 8,906 cells and 2,841 flip-flops for the top (run ``place-2``,
+commit ``2aa35ad``). The partition was 29% above its planned 27,000 cells.
+The request copies along the bank pipeline, three of the response FIFO's eight
+entries and two of the wheel's read ports were then removed (RTL of
+``d94631c``), which gives 30,485 cells and 7,374 flip-flops for the partition
+and 8,958 cells for the top. The planned sizes are corrected to these figures.
+D = 2 is the smallest queue that keeps a queue for each requester and bank
+(second review, case 4). D = 4 would add 1,680 flip-flops a partition
+(0.17 mm2 at 62%), so D stays at 2.
 
-===========================  ==========================  =========================
-item                         partition                   top
-===========================  ==========================  =========================
-outline                      3,917 x 438 um, 1.72 mm2    4,586 x 1,799 um, 8.25 mm2
-SRAMs                        4, 0.285 mm2                8 own, 0.225 mm2, and four partitions
-starting utilization         62%                         set by the strips
-channels between partitions  \-                          30 um at most
-===========================  ==========================  =========================
+The partition's outline follows from its cells at 62% with scan flip-flops
+counted (0.70 mm2) and its SRAMs (0.285 mm2) at a height of 438.48 um. The
+west strip carries 1,115 request-corridor nets on Metal2 and Metal4 at 70% of
+the tracks, and the routed strip uses 69 to 73% of them (run 007), so it cannot
+narrow. The east strip is one free-list SRAM wide with its keep-outs and the
+egress registers. The die is therefore 7.74 mm2, above the 7 mm2 outline. The
+miss is open: the lookup comparators of the wheel (0.046 mm2 a partition) are
+the largest part that remains, and halving them needs a new hazard rule.
+
+===========================  ==============================  ==============================
+item                         partition                       top
+===========================  ==============================  ==============================
+outline                      3,630.24 x 438.48 um, 1.59 mm2  4,299.84 x 1,799.28 um, 7.74 mm2
+SRAMs                        4, 0.285 mm2                    8 own, 0.225 mm2, and four partitions
+starting utilization         62%                             set by the strips
+west and east strips         \-                              382.56 um and 287.04 um
+channels between partitions  \-                              15.12 um (30 um at most)
+===========================  ==============================  ==============================
 
 In a partition, bank 0's two SRAMs sit along the north edge with their pins
 facing south (R0) and bank 1's along the south edge facing north (MX), so each
