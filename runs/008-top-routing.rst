@@ -143,7 +143,12 @@ icm_top capacitance         none over           rebuffer2624/X
 ==========================  ==================  ==================
 
 Sign-off still reads the top's long nets between the strips with about twice
-the flow's slew, and the cause is not known. The slew and capacitance misses
+the flow's slew. Their capacitance is the same in both extractions (net12891,
+behind ``load_slew8577``, 1.249 pF in the flow's SPEF and 1.260 pF in
+sign-off's slow one), so the gap lies in how the two timers compute slew on
+these resistive nets; that was not checked further. Run P reproduced run M's
+databases exactly (same checksums from the tree step on), so these figures
+stand for it. The slew and capacitance misses
 of the top remain open.
 
 CI
