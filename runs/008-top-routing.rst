@@ -138,8 +138,8 @@ icm_top setup slow          -0.516              -0.238 (scan_in[41]
 icm_top hold                0.069 (fast)        0.080
 icm_top slew, slow corner   8 pins over         73 pins over,
                                                 worst 5.74 ns
-icm_top capacitance         none over           rebuffer2624/X
-                                                1,166 fF of 600
+icm_top capacitance         rebuffer2624/X      rebuffer2624/X
+                            1,030 fF of 600     1,166 fF of 600
 ==========================  ==================  ==================
 
 Sign-off still reads the top's long nets between the strips with about twice
@@ -148,8 +148,9 @@ behind ``load_slew8577``, 1.249 pF in the flow's SPEF and 1.260 pF in
 sign-off's slow one), so the gap lies in how the two timers compute slew on
 these resistive nets; that was not checked further. Run P reproduced run M's
 databases exactly (same checksums from the tree step on), so these figures
-stand for it. The slew and capacitance misses
-of the top remain open.
+stand for it. Four of the flow's eight slew misses are the delay cells of
+the root-fed SRAM branches (2.75 to 2.90 ns), at the far end of the port's
+root wire. The slew and capacitance misses of the top remain open.
 
 CI
 --
