@@ -158,7 +158,7 @@ icm_part setup slow         -0.771              -0.969
 icm_part hold               0.089 (fast)        0.097
 icm_part recovery           met                 -0.295 (rst_n)
 icm_part output setup       met                 -0.023 (rsp_data[90])
-icm_part electrical         none over           28 of 28 passed
+icm_part electrical         clk fanout 10       28 of 28 passed
 icm_top setup slow          -1.103              -2.686
 icm_top hold                0.103 (fast)        0.115
 icm_top slew, slow corner   24 pins over,       96 pins over,
