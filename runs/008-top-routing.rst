@@ -161,3 +161,8 @@ sign-off mutant run took 10 min 36 s of that, and the rest of the landing
 checks, the flow of both levels to GDS, the gates and the early runs about
 7 min 30 s. The gate held the setup and overflow rows of ``signoff/pending``
 open at both levels, and the damaged reports failed it as they must.
+
+A second CI run, on a clean clone of ``b9d0739`` with the flow of run P and
+the landing checks added since, passed in 27 min 10 s. Its gate figures are
+run P's to the last digit, and it held the routed SRAM leads of the top open
+with the rest.
