@@ -28,3 +28,5 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 008-top-routing,2026-12-23,0fa489c,icm_top,final,-0.697,-11.824,0.082,31066,0,7736725,"run L, clk fanout 9"
 008-top-routing,2026-12-23,c8e5f2c,icm_top,final,-0.516,-12.021,0.069,31054,0,7736725,"run M, four SRAM branches on taps; sign-off reads -0.238"
 008-top-routing,2026-12-23,c8dbbb7,icm_top,final,-1.151,-5.268,-0.070,31661,0,7736725,"run O, full tree nets split for four SRAM branches: routed leads 0.24 to 1.03 ns, dropped"
+010-signoff-bdbf0df,2026-12-23,bdbf0df,icm_part,sign-off (whole),-0.257,-1.03,0.093,857,0,1591788,"SIGNOFF OPEN: mutants and slack listed; DRC and LVS pass"
+010-signoff-bdbf0df,2026-12-23,bdbf0df,icm_top,sign-off (all but DRC),-0.238,-2.587,0.080,31054,not run,7736725,"slack and electrical listed, LVS passes, levels open; DRC not run"
