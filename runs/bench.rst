@@ -79,3 +79,37 @@ commit ``de34276`` the check catches 28 of 30. The two survivors change only
 the arbiter's rotation among requesters (an order that the specification
 leaves free) and a free-list SRAM's read flag, which reloads the capture
 register with the value it already holds.
+
+Mutant survivors of the partition's draw
+----------------------------------------
+
+The sign-off mutant check on the partition, at the RTL of ``d94631c`` and the
+bench of ``1efb444``, catches 23 of 30 (85% needed); the control draw passes,
+and so does the top's draw over the same RTL. The ``bist`` run now gives every
+level-0 slot a tag before a pin start and checks that none of them times out a
+new owner afterwards, which caught the slot-clear mutant. The ``wheel`` run
+queues twelve RELEASEs behind middle removals in every bank and then allocates
+each bank until it refuses. The survivors that remain:
+
+=================================================  ===========================================
+mutation                                           why the bench does not see it
+=================================================  ===========================================
+``key_next_index`` bit 6 in the wheel lookup       only in level-1 slot 53, walked after about
+(and ``key_next_valid`` in the control draw)       670 ticks, far beyond the bench's run time
+``release_index`` write address bit 2              needs a fifth release-queue entry; the
+                                                   bench reaches four, because link writes
+                                                   drain one a window
+``release_sequence`` bit 3                         frees an index a few cycles early in the
+                                                   same order, which the specification leaves
+                                                   free
+``hold_seen`` in ``icm_part``                      needs a start packet in the last cycle of a
+                                                   hold; not attempted
+``OP_RELEASE`` bit 0 in ``new_successor_valid``    RELEASE and CONFIG give the same value, so
+                                                   by reading no port shows it (not proved)
+``form[53]`` in ``write_head_index``               a tick decoded as opcode 0 falls to the arm
+                                                   that writes nothing (not proved)
+``written_target_head_index[6]``                   needs a COMPLETE in the window after its
+                                                   tag's cascade step; not attempted
+``drained`` stuck at 1 (control draw)              the link write queue never holds more than
+                                                   three writes, which the four-edge wait covers
+=================================================  ===========================================
