@@ -31,7 +31,8 @@ Unless the last column says otherwise, figures come from `make part-final part-v
 | DRC and LVS | clean, no waiver | partition DRC and LVS pass; top LVS passes, top DRC not run | sign-off `drc`, `lvs` |
 | static IR drop | 1.5% per level | passes sign-off `ir` at both levels (the top with the partitions' power as their views give it) | sign-off `ir` |
 | coverage of lines and branches | 90% | 98.5% and 98.3% (partition), 98.8% and 98.6% (top) | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | top draw passes; partition draw 22 of 30 (miss) | sign-off `mutants` |
+| mutants caught | 85% of 30, 70% of 20 control | top draw passes; partition draw 23 of 30 with the bench of `1efb444` (miss) | sign-off `mutants` |
+| bench run time, nine runs in Verilator | 40 s or less | 34.0 s of CPU time at commit `1efb444`, with the machine loaded | `make check` |
 | partition size | 27,000 cells planned | 30,485 cells, 7,374 flip-flops | synthesis |
 | top size | 24,000 cells planned | 8,958 cells | synthesis |
 
@@ -46,7 +47,7 @@ Open (each with its figure in `signoff/pending`):
 - flat hold misses in bist and shift modes into the SRAMs' BIST inputs, which the partition's own sign-off run passes in bist mode; the difference is not yet explained;
 - the top has 73 slew misses (worst 5.74 ns against 2.51 ns) and one driver over its capacitance limit, on the long nets between the strips, which the flow reads at about half that slew;
 - three free-list SRAMs are clocked up to 1.06 ns ahead of their registers;
-- the partition's own mutant draw catches 22 of 30;
+- the partition's own mutant draw catches 23 of 30; the survivors and the reason each escapes are in `runs/bench.rst`;
 - the top's whole sign-off run has not been made, because its DRC on the merged 7.7 mm2 GDS would outlast the session; every other check ran, and its LVS passes with each partition judged by the partition's own run (run 010);
 - the equivalence check at the top gives no answer, rather than a difference, on a netlist with one damaged gate (`tools/README.rst`);
 - the locked limits were not compared in the sign-off runs, which were made in a clean checkout outside the project folder.
