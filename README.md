@@ -31,7 +31,7 @@ Unless the last column says otherwise, figures come from `make part-final part-v
 | DRC and LVS | clean, no waiver | partition DRC and LVS pass; top LVS passes, top DRC not run | sign-off `drc`, `lvs` |
 | static IR drop | 1.5% per level | passes sign-off `ir` at both levels (the top with the partitions' power as their views give it) | sign-off `ir` |
 | coverage of lines and branches | 90% | 98.5% and 98.3% (partition), 98.8% and 98.6% (top) | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | top draw passes; partition draw 23 of 30 with the bench of `1efb444` (miss) | sign-off `mutants` |
+| mutants caught | 85% of 30, 70% of 20 control | top draw 26 of 30 and 18 of 20 (`make check` at `1efb444`); partition draw 23 of 30 with the bench of `1efb444` (miss) | sign-off `mutants` |
 | bench run time, nine runs in Verilator | 40 s or less | 34.0 s of CPU time at commit `1efb444`, with the machine loaded | `make check` |
 | partition size | 27,000 cells planned | 30,485 cells, 7,374 flip-flops | synthesis |
 | top size | 24,000 cells planned | 8,958 cells | synthesis |
