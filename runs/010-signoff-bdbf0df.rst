@@ -19,7 +19,6 @@ flow changes between the two commits touch only the top's clock tree.
 
 ::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
   PASS  design       14 of 14 items passed, 2 s
