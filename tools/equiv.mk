@@ -1,5 +1,5 @@
 # equivalence of each level's last netlist with its RTL
-EQUIV_STAGE ?= 5_route
+EQUIV_STAGE ?= 6_final
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 300
 EQUIV_JOBS = $(TOOLS_DIR)/equiv
