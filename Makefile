@@ -5,9 +5,6 @@ SHELL := /bin/bash
 # the top is built from the views of the routed partition
 VIEW_STAGE ?= 6_final
 
-# the equivalence check takes the last netlist that CI builds
-EQUIV_STAGE ?= 6_final
-
 include flow/flow.mk
 -include model/model.mk
 include tools/sim.mk
@@ -28,7 +25,7 @@ floorplan-checks:
 	-$(MAKE) --no-print-directory top-check
 	checks/open_items.sh $(top_WORK)/floorplan_check.log floorplan_icm_top
 
-# the landing test: lock, design and bench checks at both levels
+# the landing test: lock, design, bench and coverage checks at both levels
 check:
 	$(SIGNOFF) run signoff/icm_part.toml --only lock,design,bench,coverage --out build/signoff/check-icm_part
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/check-icm_top
