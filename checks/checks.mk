@@ -29,8 +29,8 @@ $(OWN_WORK)/icm_top.spef: $(top_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_para
 	mkdir -p $(OWN_WORK)
 	$(call own_parasitics,$(top_RESULTS),icm_top,$(call corner_views,slow,icm_part))
 
-# $(call own_timing,level,corner,script,output folder,partition netlist,partition parasitics,netlist,parasitics)
-own_timing = mkdir -p $(4) && OWN_LEVEL=$(1) OWN_CORNER=$(2) OWN_OUT=$(4) OWN_MODES="$(MODES)" \
+# $(call own_timing,level,corner,script,output folder,partition netlist,partition parasitics,netlist,parasitics,modes)
+own_timing = mkdir -p $(4) && OWN_LEVEL=$(1) OWN_CORNER=$(2) OWN_OUT=$(4) OWN_MODES="$(or $(9),$(MODES))" \
   OWN_LIBS="$(call corner_libs,$(2),$(OWN_MEMORIES))" OWN_SDC_DIR=$(CONSTRAINTS) OWN_TREE_BUILT=$(own_tree) \
   OWN_NETLIST=$(or $(7),$(OWN_WORK)/$(1).v) OWN_SPEF=$(or $(8),$(OWN_WORK)/$(1).spef) \
   OWN_PART_NETLIST=$(or $(5),$(OWN_WORK)/icm_part.v) OWN_PART_SPEF=$(or $(6),$(OWN_WORK)/icm_part.spef) \
@@ -45,13 +45,13 @@ own-parasitics: $(OWN_WORK)/icm_part.spef $(OWN_WORK)/icm_top.spef
 	if [ -z "$$own" ] || [ "$$own" != "$$placed" ]; then \
 	  echo "FAIL levels: the partition database gives '$$own', the top placed '$$placed'"; exit 1; fi
 
-# flat timing
+# flat timing, one session a mode and corner, since a scene that a session adds after the first gets no parasitics
 own-flat-timing: own-parasitics
-	status=0; $(foreach corner,$(CORNERS),\
-	  $(call own_timing,icm_top,$(corner),own_flat_timing.tcl,$(OWN_WORK)/flat/$(corner)) || status=1; \
-	  grep -q "^flat timing:" $(OWN_WORK)/flat/$(corner)/session.log || { echo "flat timing at $(corner) did not finish"; status=1; };) \
-	{ $(own_source); for corner in $(CORNERS); do cat $(OWN_WORK)/flat/$$corner/summary.txt; \
-	  echo "session at $$corner: $$(tail -1 $(OWN_WORK)/flat/$$corner/time.txt) s"; done; } > $(OWN_WORK)/flat/summary.txt; \
+	status=0; $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),\
+	  $(call own_timing,icm_top,$(corner),own_flat_timing.tcl,$(OWN_WORK)/flat/$(corner)/$(mode),,,,,$(mode)) || status=1; \
+	  grep -q "^flat timing:" $(OWN_WORK)/flat/$(corner)/$(mode)/session.log || { echo "flat timing of $(mode) at $(corner) did not finish"; status=1; };)) \
+	{ $(own_source); for corner in $(CORNERS); do for mode in $(MODES); do cat $(OWN_WORK)/flat/$$corner/$$mode/summary.txt; \
+	  echo "session of $$mode at $$corner: $$(tail -1 $(OWN_WORK)/flat/$$corner/$$mode/time.txt) s"; done; done; } > $(OWN_WORK)/flat/summary.txt; \
 	cat $(OWN_WORK)/flat/summary.txt; exit $$status
 
 # run record of the last flat timing, for runs/
@@ -60,7 +60,7 @@ OWN_RECORD ?= $(FLOW_ROOT)/runs/flat-timing.txt
 own-flat-timing-record:
 	test -s $(OWN_WORK)/flat/summary.txt
 	{ echo "Flat timing of icm_top with all four icm_part instances, written by make own-flat-timing-record"; \
-	  echo "from the summary of make own-flat-timing OWN_STAGE=$(OWN_STAGE). Worst paths: $(OWN_WORK:$(FLOW_ROOT)/%=%)/flat/CORNER/MODE_CHECK.rpt"; \
+	  echo "from the summary of make own-flat-timing OWN_STAGE=$(OWN_STAGE). Worst paths: $(OWN_WORK:$(FLOW_ROOT)/%=%)/flat/CORNER/MODE/MODE_CHECK.rpt"; \
 	  echo; cat $(OWN_WORK)/flat/summary.txt; } > $(OWN_RECORD)
 
 # SRAM path slack
@@ -115,7 +115,7 @@ own_show = $(1); status=$$?; cat $(2); exit $$status
 own-flat-timing-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py scale_spef $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_heavy.spef --factor 20
-	$(call own_must_fail,$(call own_show,$(call own_timing,icm_top,slow,own_flat_timing.tcl,$(OWN_BAD)/flat,,$(OWN_BAD)/icm_part_heavy.spef),$(OWN_BAD)/flat/summary.txt),$(OWN_BAD)/flat.log,flat timing,^FAIL func_slow_setup: wns -[0-9]{2}[0-9]*\.)
+	$(call own_must_fail,$(call own_show,$(call own_timing,icm_top,slow,own_flat_timing.tcl,$(OWN_BAD)/flat,,$(OWN_BAD)/icm_part_heavy.spef,,,func),$(OWN_BAD)/flat/summary.txt),$(OWN_BAD)/flat.log,flat timing,^FAIL func_slow_setup: wns -[0-9]{2}[0-9]*\.)
 own-sram-slack-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py sram_nets $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_sram.spef --factor 30

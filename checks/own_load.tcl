@@ -40,7 +40,11 @@ proc own_unannotated {} {
 }
 
 # Port delays follow the tree (the SDC reads the mean register clock arrival), so each mode's scene is made ahead of its SDC.
+# Only the first scene takes over the parasitics read so far, so a session times one mode.
 proc own_read_modes {modes corner} {
+  if {[llength $modes] != 1} {
+    own_fail "read: one mode a session, given '$modes'"
+  }
   set ::clock_tree_built $::env(OWN_TREE_BUILT)
   foreach mode $modes {
     set_mode $mode
