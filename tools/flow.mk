@@ -12,3 +12,7 @@ layout = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS) $(1)
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_LIBS="$(4)" SYNTH_LEFS="$(5)" \
   SYNTH_FILES="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_THREADS=$(FLOW_THREADS) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
   $(SYNTH_EXE) --run-record $(2)/run.json $(TOOLS_DIR)/synth.tcl
+
+# hooks of the routed stage
+export ROUTED_EDIT_TCL = $(TOOLS_DIR)/routed_edit.tcl
+export ROUTED_REPAIR_TCL = $(TOOLS_DIR)/routed_repair.tcl
