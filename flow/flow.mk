@@ -65,7 +65,8 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_s
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
 	$$(call orfs,$(2),$(3)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_route.tcl
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl \
+  $(ROUTED_EDIT_TCL) $(ROUTED_REPAIR_TCL)
 	$$(call orfs,$(2),$(3)) do-route
 
 # the final report writes the DEF beside the database, and the GDS merges the macros' own

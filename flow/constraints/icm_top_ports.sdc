@@ -30,6 +30,6 @@ set_input_delay {*}$outside -min 0.1 $south_inputs
 set_output_delay {*}$outside -max 2.7 $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
-# rst_n is asynchronous to clk. Its release reaches the registers only through the reset synchronizer, and in test mode the tester holds it still around every edge, so it has no hold check. Its assertion must clear every register well within the shortest reset of four cycles, so it is bounded to two.
-set_max_delay 13.334 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous to clk. Its release reaches the registers only through the reset synchronizer, and in test mode the tester holds it still around every edge, so it has no hold check. Its assertion must clear every register well within the shortest reset of four cycles of the mode's clock, so it is bounded to two.
+set_max_delay [expr {2 * [get_property [get_clocks clk] period]}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

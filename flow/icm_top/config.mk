@@ -49,6 +49,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export DONT_BUFFER_PORTS = 1
 export SCAN_END_SIDE = south
+# Three of the top's own chains take the west strip's registers and have their pins beneath it, so that no scan net crosses the die.
+export SCAN_WEST_CHAINS = 40 41 42
 export SCAN_MAX_LENGTH = 800
 export SCAN_NO_TAIL = *first_stage*
 export GPL_TIMING_DRIVEN = 1
@@ -78,6 +80,13 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_route.tcl
 # the rows are full once the router starts, so antennas are repaired at global route only
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# repair after routing, on extracted parasitics, with margins for the sign-off extraction
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_route.tcl
+export ROUTED_SETUP_MARGIN = 0.15
+export ROUTED_HOLD_MARGIN = 0.05
+export ROUTED_SLEW_MARGIN = 50
+export ROUTED_CAP_MARGIN = 30
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

@@ -118,9 +118,10 @@ if {[llength [$root getITerms]] > 8 && [llength $on_root] > 1} {
   set shared [llength $on_root]
   detailed_placement
 }
-if {$taps_moved > 0 || $shared > 0} {
-  estimate_parasitics -placement
-}
+# Branches left on the root share its wire across the die, which takes repeaters so that the port does not drive it alone.
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
 utl::report "clock: $taps_moved of [dict size $taps] SRAM branches fed from tree nets near their SRAMs, $shared sharing a buffer at the clock pin"
 
 # A branch that comes too early takes one more delay cell ahead of its buffer in each round, up to eight, sized by how far it is off the middle of the window (about 1.0, 0.5 and 0.25 ns a cell at the slow corner).

@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
   place_span $names east [expr {[$box yMin] + $margin}] [expr {[$box yMax] - $margin}] {Metal3}
 }
 
-# south: clock, reset and BIST under the west strip, scan under the east strip
+# south: clock, reset, BIST and the west strip's own chains under the west strip, the other scan pins under the east strip
 set west_strip [expr {round($::env(WEST_STRIP) * $dbu)}]
-set south_west [list rst_n mbist_start clk mbist_done {*}[bits mbist_fail 0 24]]
+set west_chains [lmap chain $::env(SCAN_WEST_CHAINS) { list "scan_in\[$chain\]" "scan_out\[$chain\]" }]
+set south_west [list rst_n mbist_start clk mbist_done {*}[bits mbist_fail 0 24] {*}[concat {*}$west_chains]]
 place_span $south_west south [expr {[$die xMin] + $margin}] [expr {[$die xMin] + $west_strip - $margin}] {Metal2}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "icm_part"} {
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set south_east [list test_mode scan_en {*}[bits scan_in 0 46] {*}[bits scan_out 0 46]]
+set south_east [list test_mode scan_en {*}[lmap name [concat [bits scan_in 0 46] [bits scan_out 0 46]] { expr {$name in $south_west ? [continue] : $name} }]]
 place_span $south_east south [expr {$east_strip_left + $margin}] [expr {[$die xMax] - $margin}] {Metal2}
 
 # every port must have been named above

@@ -51,11 +51,35 @@ if {$count == 0 || $total > $count * $max_length} {
 set across [expr {$side eq "east" ? 2 : 1}]
 set along [expr {$side eq "east" ? 1 : 2}]
 set flops [lsort -integer -index $across $flops]
+
+# Where chains are named for the west half, each half's chains take the flip-flops of that half of the die.
+set die [$block getDieArea]
+set middle [expr {$side eq "east" ? ([$die yMin] + [$die yMax]) / 2 : ([$die xMin] + [$die xMax]) / 2}]
+set low_chains [llength [lmap entry $chains { expr {[lindex $entry $axis] < $middle ? 1 : [continue]} }]]
+set low_flops [llength [lmap entry $flops { expr {[lindex $entry $across] < $middle ? 1 : [continue]} }]]
+if {[info exists ::env(SCAN_WEST_CHAINS)] && $low_chains > 0 && $low_chains < $count} {
+  set groups [list [list 0 $low_chains 0 $low_flops] [list $low_chains $count $low_flops $total]]
+} else {
+  set groups [list [list 0 $count 0 $total]]
+}
+foreach group $groups {
+  lassign $group chain_low chain_high flop_low flop_high
+  set length [expr {($flop_high - $flop_low + $chain_high - $chain_low - 1) / max(1, $chain_high - $chain_low)}]
+  if {$chain_high == $chain_low || $length > $max_length} {
+    utl::error FLW 905 "scan: [expr {$flop_high - $flop_low}] flip-flops do not fit [expr {$chain_high - $chain_low}] chains of at most $max_length in one half of the die"
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set scan_enable [[$block findBTerm scan_en] getNet]
 for {set chain 0} {$chain < $count} {incr chain} {
-  set first [expr {$chain * $total / $count}]
-  set last [expr {($chain + 1) * $total / $count - 1}]
+  foreach group $groups {
+    lassign $group chain_low chain_high flop_low flop_high
+    if {$chain >= $chain_low && $chain < $chain_high} break
+  }
+  set in_group [expr {$chain_high - $chain_low}]
+  set first [expr {$flop_low + ($chain - $chain_low) * ($flop_high - $flop_low) / $in_group}]
+  set last [expr {$flop_low + ($chain - $chain_low + 1) * ($flop_high - $flop_low) / $in_group - 1}]
   set band [lrange $flops $first $last]
   set half [expr {[llength $band] / 2}]
   set outward [lrange $band 0 [expr {$half - 1}]]
