@@ -6,12 +6,41 @@ set_propagated_clock [all_clocks]
 # repair against the sign-off extraction, which reads the long wires slower than the flow's
 source $::env(ROUTED_REPAIR_TCL)
 
+# The channels between the partitions hold no rows, so a net that crosses the die has no room for a repeater. Where such a net
+# ends with a slow edge, it is routed again at twice the width, since sign-off reads these wires with about twice the flow's slew.
+if {[info exists ::env(ROUTED_WIDE_LENGTH)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set widened {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[[$net getWire] getLength] < $::env(ROUTED_WIDE_LENGTH) * $dbu} continue
+    set slowest 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slowest [expr {max($slowest, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    }
+    if {$slowest > $::env(ROUTED_WIDE_SLEW)} {
+      lappend widened $net
+    }
+  }
+  if {[llength $widened] > 0} {
+    create_ndr -name crossing_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *1}
+    foreach net $widened {
+      assign_ndr -ndr crossing_wide -net [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+    source $::env(ROUTED_EDIT_TCL)
+  }
+  utl::report "routing: [llength $widened] crossing nets widened"
+}
+
 # SRAM branches on extracted parasitics, once the repair has settled the register tree
 set block [ord::get_db_block]
 set db [ord::get_db]
 lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
 set target_early [expr {($least_early + $most_early) / 2}]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 proc routed_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
@@ -21,30 +50,48 @@ proc routed_arrival {pin} {
   expr {($early + $late) / 2}
 }
 
-# The estimates after the tree read the long branch wires slower than they route, so a branch that comes out too early takes one more delay cell ahead of its buffer.
-set registers [mean_clock_arrival clk slow]
-set added 0
-foreach buffer [$block getInsts] {
-  if {![regexp {^memory_clock_[0-9]+$} [$buffer getName]]} continue
-  set memory [[lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { expr {[[$iterm getInst] getMaster] ne [$buffer getMaster] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }] 0] getInst]
-  set pin [get_pins -of_objects [get_cells [$memory getName]] -filter "lib_pin_name == A_CLK"]
-  set early [expr {$registers - [routed_arrival $pin]}]
-  if {$early <= $most_early} continue
-  set excess [expr {$early - $target_early}]
-  set size [expr {$excess > 0.9 ? 3 : ($excess > 0.45 ? 2 : 1)}]
-  set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] "[$buffer getName]_routed_delay"]
-  set net [odb::dbNet_create $block "[$buffer getName]_routed_delay_net"]
-  $net setSigType CLOCK
-  set input [[$buffer findITerm A] getNet]
-  [$buffer findITerm A] disconnect
-  [$delay findITerm A] connect $input
-  [$delay findITerm X] connect $net
-  [$buffer findITerm A] connect $net
-  $delay setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
-  $delay setPlacementStatus PLACED
-  utl::report [format "clock: %s early by %.3f ns after routing, one %s ahead of its buffer" [$memory getName] $early [[$delay getMaster] getName]]
-  incr added
-}
-if {$added > 0} {
+# The estimates after the tree read the long branch wires slower than they route, so a branch that comes out too early takes
+# one more delay cell ahead of its buffer, of about 0.25, 0.5 or 1.0 ns at the slow corner, in up to three rounds. The lead
+# counts from the registers of the SRAM's own bank, or from all registers where the bank has none.
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set bank_arrivals [dict create]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*dfr*"] {
+    if {[regexp {^(.*?g_bank\[[0-9]+\]\.)} [get_full_name $cell] -> bank]} {
+      dict lappend bank_arrivals $bank [routed_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+    }
+  }
+  set added 0
+  foreach buffer [$block getInsts] {
+    if {![regexp {^memory_clock_[0-9]+$} [$buffer getName]]} continue
+    set memory [[lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { expr {[[$iterm getInst] getMaster] ne [$buffer getMaster] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }] 0] getInst]
+    set pin [get_pins -of_objects [get_cells [$memory getName]] -filter "lib_pin_name == A_CLK"]
+    set registers [mean_clock_arrival clk slow]
+    if {[regexp {^(.*?g_bank\[[0-9]+\]\.)} [get_full_name $pin] -> bank] && [dict exists $bank_arrivals $bank]} {
+      set registers [expr {[tcl::mathop::+ {*}[dict get $bank_arrivals $bank]] / [llength [dict get $bank_arrivals $bank]]}]
+    }
+    set early [expr {$registers - [routed_arrival $pin]}]
+    if {$early <= $most_early} continue
+    set excess [expr {$early - $target_early}]
+    set size [expr {$excess > 0.75 ? 3 : ($excess > 0.375 ? 2 : 1)}]
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] "[$buffer getName]_routed_delay_$round"]
+    set net [odb::dbNet_create $block "[$buffer getName]_routed_delay_${round}_net"]
+    $net setSigType CLOCK
+    set input [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm X] connect $net
+    [$buffer findITerm A] connect $net
+    $delay setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+    $delay setPlacementStatus PLACED
+    utl::report [format "clock: %s early by %.3f ns after routing, one %s ahead of its buffer" [$memory getName] $early [[$delay getMaster] getName]]
+    incr added
+  }
+  if {$added == 0} break
   source $::env(ROUTED_EDIT_TCL)
+}
+
+# the later SRAM clocks ask more hold of their inputs
+if {$round > 0} {
+  source $::env(ROUTED_REPAIR_TCL)
 }

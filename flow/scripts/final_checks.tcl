@@ -7,7 +7,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# SRAM clock lead over the register mean at the slow corner, now on extracted parasitics
+# SRAM clock lead over its bank's register mean at the slow corner, now on extracted parasitics
 proc slow_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
@@ -18,12 +18,16 @@ proc slow_arrival {pin} {
 lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
 set total 0.0
 set count 0
+set bank_arrivals [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[regexp {^(RM_IHPSG13_|icm_part$)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set arrival [slow_arrival $pin]
   if {$arrival ne ""} {
     set total [expr {$total + $arrival}]
     incr count
+    if {[regexp {^(.*?g_bank\[[0-9]+\]\.)} [get_full_name $pin] -> bank]} {
+      dict lappend bank_arrivals $bank $arrival
+    }
   }
 }
 set registers [expr {$count ? $total / $count : 0.0}]
@@ -34,7 +38,12 @@ foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
     puts $summary "memory clock [get_full_name $memory] unparsed"
     continue
   }
-  set lead [expr {$registers - $arrival}]
+  # the lead counts from the registers of the SRAM's own bank
+  set mean $registers
+  if {[regexp {^(.*?g_bank\[[0-9]+\]\.)} [get_full_name $memory] -> bank] && [dict exists $bank_arrivals $bank]} {
+    set mean [expr {[tcl::mathop::+ {*}[dict get $bank_arrivals $bank]] / [llength [dict get $bank_arrivals $bank]]}]
+  }
+  set lead [expr {$mean - $arrival}]
   set verdict [expr {$lead >= $least_early && $lead <= $most_early ? "within" : "outside"}]
   puts $summary [format "memory clock %s early by %.3f ns, %s %.1f to %.1f" [get_full_name $memory] $lead $verdict $least_early $most_early]
 }
