@@ -62,6 +62,8 @@
       "tb/icm_test_limits.sv",
       "tb/icm_test_reset.sv",
       "tb/icm_test_parity.sv",
+      "tb/icm_test_slots.sv",
+      "tb/icm_test_hold.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
@@ -77,7 +79,9 @@
       "+test=wheel",
       "+test=timer",
       "+test=limits",
-      "+test=reset"
+      "+test=reset",
+      "+test=slots",
+      "+test=hold"
     ],
     "timescale": "1ns/1ps"
   },
