@@ -84,32 +84,113 @@ Mutant survivors of the partition's draw
 ----------------------------------------
 
 The sign-off mutant check on the partition, at the RTL of ``d94631c`` and the
-bench of ``1efb444``, catches 23 of 30 (85% needed); the control draw passes,
-and so does the top's draw over the same RTL. The ``bist`` run now gives every
-level-0 slot a tag before a pin start and checks that none of them times out a
-new owner afterwards, which caught the slot-clear mutant. The ``wheel`` run
-queues twelve RELEASEs behind middle removals in every bank and then allocates
-each bank until it refuses. The survivors that remain:
+bench of ``1efb444``, caught 23 of 30 (85% needed). The ``bist`` run gives
+every level-0 slot a tag before a pin start and checks that none of them times
+out a new owner afterwards, and the ``wheel`` run queues twelve RELEASEs behind
+middle removals in every bank and then allocates each bank until it refuses.
+
+The bench of ``04ef511`` adds the runs ``slots`` and ``hold`` and a lone
+cascade in ``timer``. ``signoff run signoff/icm_part.toml --only mutants -j 4``
+(output ``build/signoff/mutants-part-bench``) then catches 27 of 30 (90%) and
+18 of 20 in the control draw:
+
+.. code-block:: text
+
+   {'name': 'all', 'status': 'pass', 'text': '90 % (at least 85), 27 of 30 caught (3 others proved equivalent); ...'}
+   {'name': 'control', 'status': 'pass', 'text': '90 % (at least 70), 18 of 20 caught (4 others proved equivalent, 1 set aside); ...'}
+
+=====================================  ===========  ===========  ==========
+mutation                               ``1efb444``  ``04ef511``  caught by
+=====================================  ===========  ===========  ==========
+``key_next_index`` bit 6               survived     caught       ``slots``
+``release_index`` entry 3 address      survived     caught       ``slots``
+``hold_seen`` in ``icm_part``          survived     caught       ``hold``
+``written_target_head_index[6]``       survived     caught       ``timer``
+=====================================  ===========  ===========  ==========
+
+The check itself still ends FAIL, because the row for this miss in
+``signoff/pending`` no longer fails and must be removed. The top's draw over
+the same bench (``build/signoff/bench-top-bench``) stays at 26 of 30 and 18 of
+20.
+
+The lookup mutation sets bit 6 of the successor index that the partition's
+bank 1 reads for the head of wheel slot 54 (level-1 slot 22, reached by
+timeouts of 704 to 735 ticks from tick 0). The earlier record named slot 53.
+The slot need not be walked, because removing a head reads the link word at
+that index. The ``slots`` run gives every level-1 slot from 33 to 63 a head
+and a successor whose index has bit 6 clear, and one level-0 list holds the
+twin of every successor (the same index with bit 6 set) behind another tag.
+The heads are completed first and then the tags behind the twins. With the
+mutation a level-1 slot takes the tag behind the twin as its successor, that
+tag's removal leaves the level-0 list pointing at it, and the walk at tick 2
+times out its next owner early.
+
+The release-queue mutation moves the write port of entry 3, the fourth entry,
+out of the queue in the partition's bank 1. The ``wheel`` run writes that
+entry in bank 4 only twice, during its last release burst, and the mutation
+escaped it. The ``slots`` run builds four-tag lists in eight level-1 slots of
+every bank, sends five middle removals and, four cycles later, eight head
+removals. A head removal reads a link word and writes none, so the middle
+removals' writes drain at one a window while every removal frees a tag. A
+probe of the RTL outside the bench saw four or five entries in every bank.
+Each bank is then allocated until it refuses, which hands out an index twice
+under the mutation.
+
+The ``hold_seen`` mutation changes the partition only when a start packet
+reaches it in the last cycle of a hold. The ``hold`` run measures a pin run,
+starts a second one and sends a start packet that the station samples at the
+edge that raises ``mbist_done``. The run fails if the packet misses that edge,
+which it did with the send moved one or three cycles early and one cycle late
+(edits not committed). The packet starts its own run. A request waits in each
+bank of partition 0, and after the pin run and after the packet's run each
+must be taken within three cycles of the edge that raised ``mbist_done`` (one
+cycle, and one more for the bank whose issue cycle comes second). With the
+mutation bank 4 takes its request four cycles after the packet's run.
+
+After an ordinary packet start the packet's partition stays held until it has
+seen the top's hold low, one edge later than after a pin run. In ``hold`` bank
+0 takes the packet 3 cycles and bank 4 a STATUS 4 cycles after ``mbist_done``
+rises, against 3 and 2 after the pin run. This misses "the banks take requests
+again one cycle later" (interface specification, Memory BIST) by one cycle.
+The RTL is frozen, so the run only reports these two figures and does not
+apply the three-cycle limit to this case. The catch of ``hold_seen`` rests on
+that limit, because the mutation makes the last-cycle case behave like the
+ordinary one. The miss is open.
+
+The target mutation holds bit 6 of the cascade target's registered head index
+at 0 in the partition's bank 0. The ``timer`` run now places one tag with
+index bit 6 set alone in the level-1 slot of bank 0 that tick 32 moves, and
+sends its COMPLETE five cycles after the tick. Sends from three to eight
+cycles after the tick wait in the queue during the cascade step and issue in
+the first window after it. With the mutation the tag stays head of its level-0
+slot, and the walk at tick 40 answers it with DROPPED (requester 15).
+
+The scoreboard holds a start packet that the station samples while another
+start is pending until the end of that run is seen, because ``mbist_done`` is
+seen one edge after it rises. A packet sampled at or after that edge starts
+the next run. One sampled earlier fails the run, because the interface
+specification does not say what a start packet does during a run.
+
+The eleven runs take 27.7 s of CPU time together in
+``signoff run signoff/icm_part.toml --only design,bench,coverage``
+(``build/signoff/bench-part-bench``), of which ``slots`` takes 0.69 s and
+``hold`` 1.00 s. Coverage passes at both levels, and the four-state bench
+passes with the two new runs. The gate-level runs (sign-off ``gatesim``) were
+not repeated with the new bench. The survivors that remain:
 
 =================================================  ===========================================
 mutation                                           why the bench does not see it
 =================================================  ===========================================
-``key_next_index`` bit 6 in the wheel lookup       only in level-1 slot 53, walked after about
-(and ``key_next_valid`` in the control draw)       670 ticks, far beyond the bench's run time
-``release_index`` write address bit 2              needs a fifth release-queue entry; the
-                                                   bench reaches four, because link writes
-                                                   drain one a window
-``release_sequence`` bit 3                         frees an index a few cycles early in the
-                                                   same order, which the specification leaves
-                                                   free
-``hold_seen`` in ``icm_part``                      needs a start packet in the last cycle of a
-                                                   hold; not attempted
+``release_sequence`` bit 3                         frees an index up to eight link writes
+                                                   early, in the same order; the wait is not
+                                                   seen at the ports, because none of those
+                                                   writes is to the freed tag's own word
 ``OP_RELEASE`` bit 0 in ``new_successor_valid``    RELEASE and CONFIG give the same value, so
                                                    by reading no port shows it (not proved)
 ``form[53]`` in ``write_head_index``               a tick decoded as opcode 0 falls to the arm
                                                    that writes nothing (not proved)
-``written_target_head_index[6]``                   needs a COMPLETE in the window after its
-                                                   tag's cascade step; not attempted
-``drained`` stuck at 1 (control draw)              the link write queue never holds more than
-                                                   three writes, which the four-edge wait covers
+``key_next_valid`` stuck at 1 (control draw)       a head with no successor reads a link word
+                                                   that nothing uses; not attempted
+``drained`` stuck at 1 (control draw)              no run starts BIST while a bank's link
+                                                   write queue is full; not attempted
 =================================================  ===========================================
