@@ -30,3 +30,5 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 008-top-routing,2026-12-23,c8dbbb7,icm_top,final,-1.151,-5.268,-0.070,31661,0,7736725,"run O, full tree nets split for four SRAM branches: routed leads 0.24 to 1.03 ns, dropped"
 010-signoff-bdbf0df,2026-12-23,bdbf0df,icm_part,sign-off (whole),-0.257,-1.03,0.093,857,0,1591788,"SIGNOFF OPEN: mutants and slack listed; DRC and LVS pass"
 010-signoff-bdbf0df,2026-12-23,bdbf0df,icm_top,sign-off (all but DRC),-0.238,-2.587,0.080,31054,not run,7736725,"slack and electrical listed, LVS passes, levels open; DRC not run"
+011-routed-repair,2026-12-23,4214091,icm_part,final,0.060,0.000,0.104,1134,0,1591788,"sign-off slack and electrical pass (--only); setup and hold are sign-off's, router violations 0"
+011-routed-repair,2026-12-23,4214091,icm_top,final,0.451,0.000,0.119,17316,0,7736725,"sign-off slack, electrical and clocks pass (--only); 8 crossing nets widened"
