@@ -41,8 +41,13 @@ chains        scan_in, scan_out    where
 10 to 19      bits 10 to 19        u_part1
 20 to 29      bits 20 to 29        u_part2
 30 to 39      bits 30 to 39        u_part3
-40 to 45      bits 40 to 45        top logic
+40 to 42      bits 40 to 42        top logic in the west strip
+43 to 45      bits 43 to 45        top logic in the east strip
 ============  ===================  ========================================
+
+The pins of chains 40 to 42 stand on the south edge under the west strip,
+beside the clock and reset. All other scan pins, ``scan_en`` and
+``test_mode`` stand on the south edge under the east strip.
 
 ``scan_en`` = 1 and ``test_mode`` = 1 select shift at up to 25 MHz. Chains are
 stitched by location after global placement and hold at most 800 flip-flops.

@@ -213,7 +213,7 @@ assertion in each wrapper checks.
 Scan is full. Flip-flops are swapped for scan flip-flops after the floorplan
 and stitched by location after global placement, with at most 800 flip-flops
 in a chain. A partition has ten chains, inside it and the same in all four
-instances, and the top has six. Clock gates are sg13g2_slgcp_1 with the test
+instances, and the top has six, three in each strip with their pins beneath it. Clock gates are sg13g2_slgcp_1 with the test
 enable on ``scan_en``.
 
 Floorplan
