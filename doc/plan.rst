@@ -195,7 +195,11 @@ There is one clock and no asynchronous domain. Timer ticks are enables.
 synchronizer in the top, which ``test_mode`` bypasses. Every SRAM is clocked
 early, from a branch ahead of the register tree, by 0.4 to 0.8 ns at the slow
 corner. The SRAM inputs have a negative setup time and a hold requirement of
-up to 1.05 ns at the slow corner, so the early clock serves both.
+up to 1.05 ns at the slow corner, so the early clock serves both. The lead
+counts from the mean clock arrival of the registers of the SRAM's own bank.
+Each branch has its own buffer, fed from a tree net near the SRAM, or else
+from a repeated wire from the clock pin. After routing the lead is measured
+on extracted parasitics and set with delay cells ahead of the branch buffer.
 
 Test
 ----
