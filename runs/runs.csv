@@ -32,3 +32,5 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 010-signoff-bdbf0df,2026-12-23,bdbf0df,icm_top,sign-off (all but DRC),-0.238,-2.587,0.080,31054,not run,7736725,"slack and electrical listed, LVS passes, levels open; DRC not run"
 011-routed-repair,2026-12-23,4214091,icm_part,final,0.060,0.000,0.104,1134,0,1591788,"sign-off slack and electrical pass (--only); setup and hold are sign-off's, router violations 0"
 011-routed-repair,2026-12-23,4214091,icm_top,final,0.451,0.000,0.119,17316,0,7736725,"sign-off slack, electrical and clocks pass (--only); 8 crossing nets widened"
+012-signoff-b8324e6,2026-12-23,b8324e6,icm_part,sign-off (whole),0.060,0.000,0.104,1134,0,1591788,"SIGNOFF PASS, 27 checks"
+012-signoff-b8324e6,2026-12-23,b8324e6,icm_top,sign-off (whole),0.451,0.000,0.119,17316,0,7736616,"SIGNOFF PASS, 29 checks, DRC on the merged GDS included; die over 7 mm2 (own check)"

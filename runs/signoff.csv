@@ -3,15 +3,32 @@ icm_part,bench_burst_updates_per_kcycle,2692
 icm_part,bench_latency_cycles,9
 icm_part,bench_mbist_cycles,2830
 icm_part,bench_updates_per_kcycle,4000
-icm_part,cell_area_um2,835622
+icm_part,cell_area_um2,848878
 icm_part,core_area_um2,1.59179e+06
 icm_part,die_area_um2,1.59179e+06
 icm_part,excepted_endpoints,0
 icm_part,exceptions,5
-icm_part,hold_slack_ns,0.093126
+icm_part,hold_slack_ns,0.103733
 icm_part,period_ns,6.667
-icm_part,power_mw,53.9651
-icm_part,setup_slack_ns,-0.257252
+icm_part,power_mw,54.3078
+icm_part,setup_slack_ns,0.060415
 icm_part,synth_cells,30485
 icm_part,timed_endpoints,50701
-icm_part,wire_length_um,3.52204e+06
+icm_part,wire_length_um,3.57131e+06
+icm_top,bench_burst_updates_per_kcycle,2692
+icm_top,bench_latency_cycles,9
+icm_top,bench_mbist_cycles,2830
+icm_top,bench_updates_per_kcycle,4000
+icm_top,cell_area_um2,367626
+icm_top,core_area_um2,7.73662e+06
+icm_top,die_area_um2,7.73662e+06
+icm_top,excepted_endpoints,1776
+icm_top,exceptions,10
+icm_top,hold_slack_ns,0.118937
+icm_top,max_delays_ns,93.334
+icm_top,period_ns,6.667
+icm_top,power_mw,251.974
+icm_top,setup_slack_ns,0.4511
+icm_top,synth_cells,8957
+icm_top,timed_endpoints,33852
+icm_top,wire_length_um,3.71915e+06
