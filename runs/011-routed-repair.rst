@@ -15,7 +15,8 @@ Flat hold in bist and shift modes. The flat timing script defined one scene
 for each mode in a single session, after the parasitics had been read. Only
 the first scene takes over those parasitics, so the bist and shift scenes
 were timed with no wires at all (clock latency 1.36 ns at the slow corner,
-against 3.90 ns in func mode). The script now times one mode a session. Hold
+against 3.90 ns in func mode). The script now times one mode a session, and it stops with ``FAIL read: one
+mode a session, given 'func bist'`` when given two (seen on a run by hand). Hold
 then passes in every mode at both corners, and the miss reported in run 010
 was an artefact of the check.
 
