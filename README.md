@@ -61,7 +61,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and coverage checks at both levels and the mutant check at the top, the four-state reset check and bench, the flow of both levels at full size through detailed routing and GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist that must fail, and `signoff run --early` on each level's placed DEF. A clean run took 15 min 10 s at commit `b3ee4df`, with an empty HOME.
+It runs the sign-off command's lock, design, bench and coverage checks at both levels and the mutant check at the top, the four-state reset check and bench, the flow of both levels at full size through detailed routing and GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist that must fail, and `signoff run --early` on each level's placed DEF. A clean run took 15 min 10 s at commit `b2a926b`, with an empty HOME.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`; `make own-checks-damaged` feeds each a bad input that it must fail). `make model` runs the Murphi models.
 
