@@ -155,7 +155,11 @@ again one cycle later" (interface specification, Memory BIST) by one cycle.
 The RTL is frozen, so the run only reports these two figures and does not
 apply the three-cycle limit to this case. The catch of ``hold_seen`` rests on
 that limit, because the mutation makes the last-cycle case behave like the
-ordinary one. The miss is open.
+ordinary one. The miss is open. By reading of ``icm_part``, the packet's hold
+clears one edge after ``hold_seen`` is set once the top's hold has fallen, so
+releasing the banks with the top's hold once it has been seen
+(``mbist_hold || (packet_hold && !hold_seen)``) would remove the extra cycle;
+that change needs an ECO on the frozen RTL and has not been made.
 
 The target mutation holds bit 6 of the cascade target's registered head index
 at 0 in the partition's bank 0. The ``timer`` run now places one tag with
