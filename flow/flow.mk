@@ -62,15 +62,15 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_FLOORPLAN
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/place_repair.tcl
 	$$(call orfs,$(2),$(3)) do-place
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $(SCRIPTS)/memory_clock.tcl
 	$$(call orfs,$(2),$(3)) do-cts
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl \
-  $(ROUTED_EDIT_TCL) $(ROUTED_REPAIR_TCL)
+  $(SCRIPTS)/memory_clock.tcl $(ROUTED_EDIT_TCL) $(ROUTED_REPAIR_TCL)
 	$$(call orfs,$(2),$(3)) do-route
 
 # the final report writes the DEF beside the database, and the GDS merges the macros' own
-$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/final_checks.tcl
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb $(SCRIPTS)/final_checks.tcl $(SCRIPTS)/memory_clock.tcl
 	$$(call orfs,$(2),$(3)) do-finish
 $$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
 	test -s $$@

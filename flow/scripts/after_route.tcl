@@ -1,3 +1,5 @@
+set block [ord::get_db_block]
+
 # constraints against the built tree, as after the tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -10,7 +12,6 @@ source $::env(ROUTED_REPAIR_TCL)
 # ends with a slow edge, it is routed again at twice the width, since sign-off reads these wires with about twice the flow's slew.
 if {[info exists ::env(ROUTED_WIDE_LENGTH)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set widened {}
   foreach net [$block getNets] {
@@ -37,17 +38,16 @@ if {[info exists ::env(ROUTED_WIDE_LENGTH)]} {
 }
 
 # SRAM branches on extracted parasitics, once the repair has settled the register tree
-set block [ord::get_db_block]
-set db [ord::get_db]
 lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
 set target_early [expr {($least_early + $most_early) / 2}]
 
+source [file join [file dirname [info script]] memory_clock.tcl]
 proc routed_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
+  set arrival [clock_arrival $pin slow]
+  if {$arrival eq ""} {
     utl::error FLW 941 "no clock arrival at [get_full_name $pin]"
   }
-  expr {($early + $late) / 2}
+  return $arrival
 }
 
 # The estimates after the tree read the long branch wires slower than they route, so a branch that comes out too early takes
@@ -74,16 +74,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {$early <= $most_early} continue
     set excess [expr {$early - $target_early}]
     set size [expr {$excess > 0.75 ? 3 : ($excess > 0.375 ? 2 : 1)}]
-    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] "[$buffer getName]_routed_delay_$round"]
-    set net [odb::dbNet_create $block "[$buffer getName]_routed_delay_${round}_net"]
-    $net setSigType CLOCK
-    set input [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$delay findITerm A] connect $input
-    [$delay findITerm X] connect $net
-    [$buffer findITerm A] connect $net
-    $delay setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
-    $delay setPlacementStatus PLACED
+    set delay [delay_ahead $buffer $size "[$buffer getName]_routed_delay_$round"]
     utl::report [format "clock: %s early by %.3f ns after routing, one %s ahead of its buffer" [$memory getName] $early [[$delay getMaster] getName]]
     incr added
   }

@@ -37,31 +37,22 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] memory_clock.tcl]
+
 # clock arrival at an SRAM's A_CLK, midway between early and late
 proc memory_arrival {inst corner} {
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == A_CLK"]
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+  set arrival [clock_arrival $pin $corner]
+  if {$arrival eq ""} {
     utl::error FLW 921 "no clock arrival at [get_full_name $pin]"
   }
-  expr {($early + $late) / 2}
+  return $arrival
 }
 
 # Each branch is then fed from the nearest tree net that still has a free load and arrives early enough for the window,
 # so that no root wire runs across the die to the SRAMs and the port keeps its fanout. Taps further out are tried in turn,
 # then taps 0.2 ns later, and a branch with none stays on the root. Root wires read far slower in the estimates than once
 # routed, so a branch left there can come out early by more than the window.
-proc pin_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-    return ""
-  }
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    return ""
-  }
-  expr {($early + $late) / 2}
-}
-
 set registers [mean_clock_arrival clk slow]
 set taps_moved 0
 foreach {name tap margin} [concat {*}[lmap {name tap} $taps {list $name $tap 0.3}] {*}[lmap {name tap} $taps {list $name $tap 0.1}]] {
@@ -80,7 +71,7 @@ foreach {name tap margin} [concat {*}[lmap {name tap} $taps {list $name $tap 0.3
       if {[llength [$tree_net getITerms]] > 8} continue
       lassign [pin_center $output] tap_x tap_y
       if {abs($tap_x - $x) + abs($tap_y - $y) > $reach * $dbu} continue
-      set arrival [pin_arrival [get_pins [$tree_buffer getName]/X] slow]
+      set arrival [clock_arrival [get_pins [$tree_buffer getName]/X] slow]
       if {$arrival eq "" || $arrival > $latest} continue
       if {$best eq "" || $arrival > [lindex $best 1]} {
         set best [list $tree_net $arrival]
@@ -135,16 +126,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {$early > $most_early} {
       set excess [expr {$early - $target_early}]
       set size [expr {$excess > 0.9 ? 3 : ($excess > 0.45 ? 2 : 1)}]
-      set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] "[$buffer getName]_delay_$round"]
-      set net [odb::dbNet_create $block "[$buffer getName]_delay_${round}_net"]
-      $net setSigType CLOCK
-      set input [[$buffer findITerm A] getNet]
-      [$buffer findITerm A] disconnect
-      [$delay findITerm A] connect $input
-      [$delay findITerm X] connect $net
-      [$buffer findITerm A] connect $net
-      $delay setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
-      $delay setPlacementStatus PLACED
+      delay_ahead $buffer $size "[$buffer getName]_delay_$round"
       incr late
     }
   }

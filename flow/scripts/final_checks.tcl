@@ -8,20 +8,14 @@ foreach corner $::env(CORNERS) {
 }
 
 # SRAM clock lead over its bank's register mean at the slow corner, now on extracted parasitics
-proc slow_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
-    return ""
-  }
-  expr {($early + $late) / 2}
-}
+source [file join [file dirname [info script]] memory_clock.tcl]
 lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
 set total 0.0
 set count 0
 set bank_arrivals [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[regexp {^(RM_IHPSG13_|icm_part$)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  set arrival [slow_arrival $pin]
+  set arrival [clock_arrival $pin slow]
   if {$arrival ne ""} {
     set total [expr {$total + $arrival}]
     incr count
@@ -33,7 +27,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set registers [expr {$count ? $total / $count : 0.0}]
 puts $summary [format "register mean latency %.3f ns over %d registers (slow)" $registers $count]
 foreach memory [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
-  set arrival [slow_arrival [get_pins -of_objects $memory -filter "lib_pin_name == A_CLK"]]
+  set arrival [clock_arrival [get_pins -of_objects $memory -filter "lib_pin_name == A_CLK"] slow]
   if {$arrival eq "" || !$count} {
     puts $summary "memory clock [get_full_name $memory] unparsed"
     continue

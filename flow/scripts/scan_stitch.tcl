@@ -64,8 +64,8 @@ if {[info exists ::env(SCAN_WEST_CHAINS)] && $low_chains > 0 && $low_chains < $c
 }
 foreach group $groups {
   lassign $group chain_low chain_high flop_low flop_high
-  set length [expr {($flop_high - $flop_low + $chain_high - $chain_low - 1) / max(1, $chain_high - $chain_low)}]
-  if {$chain_high == $chain_low || $length > $max_length} {
+  set length [expr {($flop_high - $flop_low + $chain_high - $chain_low - 1) / ($chain_high - $chain_low)}]
+  if {$length > $max_length} {
     utl::error FLW 905 "scan: [expr {$flop_high - $flop_low}] flip-flops do not fit [expr {$chain_high - $chain_low}] chains of at most $max_length in one half of the die"
   }
 }
