@@ -12,7 +12,7 @@ The RTL is frozen at commit `d94631c`. Later commits change the testbench, flow,
 
 ## Targets and results
 
-Unless the last column says otherwise, figures come from `make part-final part-views top-final` on a clean checkout of commit `b8324e6` (RTL of `d94631c`, flow of `4214091`), the whole sign-off run of the partition and then of the top on it (run 012), and the project's own checks on layouts of the same content (`make own-checks`, run 011).
+Unless the last column says otherwise, figures come from `make part-final part-views top-final` on a clean checkout of commit `b8324e6` (RTL of `d94631c`, flow of `4214091`), the whole sign-off run of the partition and then of the top on it (run 012), and the project's own checks on layouts of the same content (`make own-checks`, run 011). The flow scripts were reorganized at `64b8474`, and both levels rebuild from it to the same final DEFs (same MD5).
 
 | target | specification | measured | run |
 |---|---|---|---|
