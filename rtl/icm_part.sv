@@ -49,6 +49,7 @@ module icm_part
   logic                            start_packet;
   logic                            packet_hold;
   logic                            hold_seen;
+  logic                            packet_in_hold;
   logic                            bank_hold;
   logic [79:0]                     class_ticks;
 
@@ -160,7 +161,10 @@ module icm_part
   // The top raises mbist_hold two edges after its station sees a BIST start,
   // and a bank could take the packet in between. The target partition holds
   // its banks from the queue write of the packet until the top's hold has
-  // risen and fallen again, so the packet is answered after the run.
+  // risen and fallen again, so the packet is answered after the run. The
+  // banks are released with the top's hold, as after a pin start, except for
+  // a packet that arrived while the previous run's hold was still high: that
+  // hold can drop for one cycle before the packet's own run raises it again.
   assign start_packet = req_valid[8]
                         && req_data[8*REQ_WIDTH+80 +: 4] == OP_CONFIG
                         && req_data[8*REQ_WIDTH+52 +: 8] == ADDR_BIST_CTRL
@@ -170,9 +174,11 @@ module icm_part
     if (!rst_n) begin
       packet_hold <= 1'b0;
       hold_seen <= 1'b0;
+      packet_in_hold <= 1'b0;
     end else if (start_packet) begin
       packet_hold <= 1'b1;
       hold_seen <= mbist_hold;
+      packet_in_hold <= mbist_hold;
     end else if (packet_hold && mbist_hold) begin
       hold_seen <= 1'b1;
     end else if (hold_seen) begin
@@ -181,7 +187,7 @@ module icm_part
     end
   end
 
-  assign bank_hold = mbist_hold || packet_hold;
+  assign bank_hold = mbist_hold || (packet_hold && (!hold_seen || packet_in_hold));
 
   // bist status
   // Drained is sampled only while hold is high, so that a flag taken before
