@@ -32,11 +32,33 @@ Data flow
 ---------
 
 A request enters at the west edge of the top and is registered once, in the
-station, whose registers sit at the west pins. The station decodes the
-target partition from tag bits [1:0] ahead of its register, so it holds 840
-data bits shared by all partitions and 40 valid bits, ten for each partition.
-The data bits run as broadcast nets north and south through the west strip
-to the same pins of all four partitions.
+station, whose registers sit at the west pins. Ahead of its register the
+station decodes the target partition from tag bits [1:0] and packs each
+request into 69 bits, so it holds 690 data bits shared by all partitions and
+40 valid bits, ten for each partition. The data bits run as broadcast nets
+north and south through the west strip to the same pins of all four
+partitions.
+
+The packed request leaves out tag bits [1:0], which only choose the
+partition, and puts the fields that no opcode uses together into the same
+bits:
+
+=========  ===========================================  ===========================================
+bits       NEW                                          every other opcode
+=========  ===========================================  ===========================================
+[68:65]    opcode                                       opcode
+[64]       tag[2]                                       tag[2]
+[63:60]    request id                                   request id
+[59:51]    request [59:51]: timeout class, port,        request [59:51]: register address of
+           device handle [15:13]                        CONFIG and STATUS
+[50:38]    device handle [12:0]                         tag[10:3], generation, epoch
+[37:0]     remaining length, SGL index                  remaining length, SGL index, CONFIG data
+=========  ===========================================  ===========================================
+
+NEW carries no tag index, generation or epoch, and no other opcode reads
+request bits [50:38], so a bank reads every field it uses from the packed
+request. A queue entry holds bits [68:65] and [63:0], 68 bits, since the
+queue itself implies tag[2].
 
 In a partition each requester has one queue for each bank, of D/2 entries (D
 is the number of request-queue entries per requester and partition, 2 in this
@@ -55,7 +77,8 @@ edge    step
 1       SRAMs read
 2       read data in the capture registers
 2..3    new context, link writes, slot flops and response formed
-3       response register, context write data, link write queue entries
+3       response in the output register or FIFO, context write data,
+        link write queue entries
 4       context write lands
 ======  ==================================================================
 
@@ -65,11 +88,15 @@ issued request down the pipeline. It reads the request from its queue entry,
 which the credit loop keeps unchanged until the forming cycle has ended (an
 assertion in the queue checks this).
 
-The two banks share one response register in the merge, which feeds a
-five-entry FIFO that drives the partition's east side. A response is pushed
-four edges after its operation issues, so the banks issue only while the FIFO
-is empty, and the five operations that can then still be in flight always
-find an entry. With ``rsp_ready`` held high the FIFO never holds a response
+The banks form on alternate cycles, so the response merge takes the forming
+bank's response by the window phase. At the end of the forming cycle it loads
+the response into the partition's output register at the east pins, or into
+a four-entry FIFO while the output register is held or the FIFO holds older
+responses. There is no response register in the bank, so the forming logic
+and the wires to the east side share one cycle. A response is stored three
+edges after its operation issues, so the banks issue only while the FIFO is
+empty, and the four operations that can then still be in flight always find
+an entry. With ``rsp_ready`` held high the FIFO never holds a response
 and issue is not slowed. Under back-pressure a partition issues nothing until
 its FIFO has drained, which no bench run measures. The top passes each
 partition's responses through a registered valid/ready stage with a
@@ -86,13 +113,14 @@ Latency
 
 Without contention a request sampled at edge 0 by the station is written into
 its queue at edge 1 and issued at edge 2, or at edge 3 when the bank's issue
-cycle is the other one. Its response register loads three edges after issue,
-the merge FIFO register one edge later, and the egress register one edge
-after that. A NEW is therefore valid at the east pins 7 or 8 cycles after it
-was sampled. The arbiter chooses an unlinking operation (COMPLETE, ABORT) one
-cycle ahead of its issue, so such a request that reaches the head of its queue
-in the bank's issue cycle waits one window, and its response takes 9 or 10
-cycles. The dispatch engine allows 11.
+cycle is the other one. The partition's output register loads three edges
+after issue and the egress register one edge later. A NEW is therefore valid
+at the east pins 6 or 7 cycles after it was sampled. The arbiter chooses an
+unlinking operation (COMPLETE, ABORT) one cycle ahead of its issue, so such a
+request that reaches the head of its queue in the bank's issue cycle waits one
+window, and its response takes 8 or 9 cycles. The dispatch engine allows 11.
+The latency run must send an unlinking request into each phase of its bank's
+window, so that it measures the request that waits.
 
 Credit loop
 ~~~~~~~~~~~
@@ -118,11 +146,17 @@ Timer wheel
 Each bank has 32 level-0 slots of one tick and 32 level-1 slots of 32 ticks,
 which cover 1,023 ticks, or 102 s at the default tick of 100 ms (30 s SCSI
 timeouts need 300). Each slot is a doubly linked list through the link SRAM.
-Each slot keeps in flops its head, the head's successor and, for level 1, the
-head's residual. The head's own link word is not kept up to date. A tag is a
-head only if it equals a slot-head flop, which all 64 are compared against,
-and every tag in a list that is not a head has a valid link word. A new tag
-is inserted at the head.
+Each slot keeps in flops a valid bit, its head, the head's successor and, for
+level 1, the head's residual. The successor has no valid bit. A slot whose
+list holds one tag keeps the head's index in its successor field, so a
+successor equal to the head means that there is none. The index flops have no
+reset, so every reader qualifies them with the slot's valid bit.
+
+The head's own link word is not kept up to date, and every tag in a list that
+is not a head has a valid link word. A tag is the head of a slot if it equals
+the slot's head, and its successor if it equals the slot's successor and not
+its head. A nominated tag is compared against all 64 slots. A new tag is
+inserted at the head.
 
 ==========================================  ===========================
 operation                                   link SRAM accesses
@@ -151,14 +185,60 @@ read and two writes in one window.
 Hazards
 ~~~~~~~
 
-An operation is not issued in the window after an operation on the same tag,
-since that operation's context write lands one edge after its own read. An
-operation is also not issued in the window after one that changes slot flops
-(NEW, an unlinking COMPLETE or ABORT, a timeout or a cascade step) when its
-own tag equals a slot-head or head-successor flop, because its link read
-address depends on flops that are updated only in the forming cycle ahead of
-it. Whether the operation removes a head, a successor or a tag elsewhere is
-decided in the forming cycle against the current flops.
+A bank decides each issue against two operations: the one issued one window
+earlier (the previous operation), which forms during the first cycle of the
+issuing one and writes its slots one edge after that issue, and the one issued
+two windows earlier, whose slot writes land at the edge that ends the lookup
+cycle of a COMPLETE or ABORT.
+
+=====  ==========================================  ==============================================
+rule   operation and effect                        condition
+=====  ==========================================  ==============================================
+1      READ, UPDATE, RELEASE, COMPLETE, ABORT or   the previous operation read the context of the
+       timeout step waits a window                 same tag, whose write lands one edge after the
+                                                   next read
+2      COMPLETE or ABORT has its lookup corrected  the operation two windows earlier wrote slots;
+                                                   its writes replace the flops that the lookup
+                                                   read
+3      COMPLETE or ABORT waits a window            after rule 2, its tag is the head or the
+                                                   successor of a slot that the previous
+                                                   operation changes
+4      timeout or cascade step waits a window      its slot is one that the previous operation
+                                                   changes
+5      COMPLETE or ABORT of a tag that was         the previous operation makes the tag the
+       neither a head nor a successor at issue     successor of a slot, which the first cycle
+       is applied as that slot's successor         checks
+6      NEW waits                                   a walk is in progress or a tick is in the
+                                                   pipeline
+7      COMPLETE, ABORT, NEW or cascade step waits  the link write queue, with the previous
+                                                   operation's writes counted, lacks room for its
+                                                   own (none for a head, one for a successor, a
+                                                   NEW or a cascade step, two elsewhere)
+=====  ==========================================  ==============================================
+
+The slots that an operation changes are the placement slot of a NEW that got
+an index, the slot of a COMPLETE or ABORT of a head or a successor (rule 5
+included), the slot of a timeout step, and both the level-1 slot and the
+level-0 target of a cascade step. A removal elsewhere in a list changes link
+words only, and every link read merges those from the write queue.
+
+Rule 3 is needed because a head removal reads the link word that the
+successor flop names, and a successor removal rewrites the slot that its
+lookup found, while the previous operation may still change either. Whether a
+removal takes a head, a successor or a tag elsewhere is therefore fixed at
+issue, except by rule 5.
+
+For example, slot 5 holds tags 12 (head), 40 and 77, and a COMPLETE of 12
+issues at edge 0. It reads the link word of 40, and at edge 3 it writes slot 5
+with head 40 and successor 77. A COMPLETE of 40 nominated for edge 2 finds 40
+as the successor of slot 5, which the previous operation changes, so it waits
+(rule 3). Nominated again for edge 4, its lookup, corrected by the write of
+edge 3 (rule 2), finds 40 as the head, and it reads the word of 77. If a
+COMPLETE of 77 issues at edge 2 instead, 77 is neither a head nor a successor
+at issue, and it reads its own word. During its first cycle the COMPLETE of 12
+forms 77 as the new successor of slot 5, so 77 is removed as that successor
+(rule 5): slot 5 takes 77's next tag as its successor, and that tag's previous
+link is written as 40.
 
 Memories
 --------
@@ -229,27 +309,43 @@ commit ``2aa35ad``). The partition was 29% above its planned 27,000 cells.
 The request copies along the bank pipeline, three of the response FIFO's eight
 entries and two of the wheel's read ports were then removed (RTL of
 ``d94631c``), which gives 30,485 cells and 7,374 flip-flops for the partition
-and 8,958 cells for the top. The planned sizes are corrected to these figures.
-D = 2 is the smallest queue that keeps a queue for each requester and bank
-(second review, case 4). D = 4 would add 1,680 flip-flops a partition
-(0.17 mm2 at 62%), so D stays at 2.
+and 8,958 cells for the top.
+
+Packed requests, no response register in the partition with one FIFO entry
+fewer, and no successor valid bits then remove 580 flip-flops. A trial
+synthesis of these changes gives 36,950 um2 (5.3%) less cell area than the
+same synthesis of the unchanged RTL, and the eleven bench runs pass on it in
+four states (run ``area-partition``). The partition is therefore planned at about 29,950 cells
+and 6,794 flip-flops, which stay estimates until the RTL is written. D = 2 is
+the smallest queue that keeps a queue for each requester and bank (second
+review, case 4). D = 4 would add 1,360 flip-flops a partition (0.14 mm2 at
+62%), so D stays at 2.
 
 The partition's outline follows from its cells at 62% with scan flip-flops
-counted (0.70 mm2) and its SRAMs (0.285 mm2) at a height of 438.48 um. The
-west strip carries 1,115 request-corridor nets on Metal2 and Metal4 at 70% of
-the tracks, and the routed strip uses 69 to 73% of them (run 007), so it cannot
-narrow. The east strip is one free-list SRAM wide with its keep-outs and the
-egress registers. The die is therefore 7.74 mm2, above the 7 mm2 outline. The
-miss is open: the lookup comparators of the wheel (0.046 mm2 a partition) are
-the largest part that remains, and halving them needs a new hazard rule.
+counted (about 0.665 mm2) and its SRAMs (0.285 mm2), 1.532 mm2, which is
+3,495 um wide at the present height of 438.48 um. The west strip carries the
+request-corridor nets on Metal2 and Metal4 at 70% of the tracks. With 1,115
+nets the routed strip used 69 to 73% of them (run 007). Packed requests leave
+965 nets, and the strip narrows in proportion to about 331 um. The east strip
+is one free-list SRAM wide with its keep-outs and the egress registers. The
+die is then about 4,113 x 1,799.28 um, 7.40 mm2, which is still above the
+7 mm2 outline, so the rest must come from the floorplan. These figures are
+estimates.
+
+The wheel's lookup of a nominated tag takes about 0.055 mm2 a partition and
+stays. Its successor comparisons (0.022 mm2) could move to the forming cycle
+only through a second 64-way slot read, named by the slot in the tag's own
+link word, and that read costs more than the comparisons (run
+``area-partition``). The context holds no slot, and the head's link word is
+not kept, so no cheaper source of a tag's slot exists before issue.
 
 ===========================  ==============================  ==============================
 item                         partition                       top
 ===========================  ==============================  ==============================
-outline                      3,630.24 x 438.48 um, 1.59 mm2  4,299.84 x 1,799.28 um, 7.74 mm2
+outline (estimate)           3,495 x 438.48 um, 1.53 mm2     4,113 x 1,799.28 um, 7.40 mm2
 SRAMs                        4, 0.285 mm2                    8 own, 0.225 mm2, and four partitions
 starting utilization         62%                             set by the strips
-west and east strips         \-                              382.56 um and 287.04 um
+west and east strips         \-                              about 331 um and 287.04 um
 channels between partitions  \-                              15.12 um (30 um at most)
 ===========================  ==============================  ==============================
 
