@@ -6,37 +6,37 @@ module icm_bank
   parameter int   FILL_THRESHOLD = 5,
   parameter int   RELEASE_DEPTH = 6
 ) (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic                            scan_en,
-  input  logic                            window_phase,
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic                               window_phase,
 
-  input  logic [REQUESTERS-1:0]           head_valid,
-  input  logic [REQUESTERS*REQ_WIDTH-1:0] head_data,
-  output logic [REQUESTERS-1:0]           pop,
+  input  logic [REQUESTERS-1:0]              head_valid,
+  input  logic [REQUESTERS*PACKED_WIDTH-1:0] head_data,
+  output logic [REQUESTERS-1:0]              pop,
 
-  input  logic [79:0]                     cfg_class_ticks,
-  input  logic                            cfg_tick,
-  input  logic [1:0]                      cfg_epoch,
-  input  logic [31:0]                     cfg_status,
+  input  logic [79:0]                        cfg_class_ticks,
+  input  logic                               cfg_tick,
+  input  logic [1:0]                         cfg_epoch,
+  input  logic [31:0]                        cfg_status,
 
-  input  logic                            hold,
-  output logic                            drained,
-  input  logic                            bist_run,
-  input  logic [1:0]                      bist_inject,
-  output logic                            bist_done,
-  output logic [1:0]                      bist_fail,
-  output logic                            init_done,
+  input  logic                               hold,
+  output logic                               drained,
+  input  logic                               bist_run,
+  input  logic [1:0]                         bist_inject,
+  output logic                               bist_done,
+  output logic [1:0]                         bist_fail,
+  output logic                               init_done,
 
-  input  logic                            alloc_valid,
-  input  logic [7:0]                      alloc_index,
-  output logic                            alloc_take,
-  output logic                            rel_valid,
-  output logic [7:0]                      rel_index,
+  input  logic                               alloc_valid,
+  input  logic [7:0]                         alloc_index,
+  output logic                               alloc_take,
+  output logic                               rel_valid,
+  output logic [7:0]                         rel_index,
 
-  input  logic                            rsp_allow,
-  output logic                            rsp_valid,
-  output logic [RSP_WIDTH-1:0]            rsp_data
+  input  logic                               rsp_allow,
+  output logic                               rsp_valid,
+  output logic [RSP_WIDTH-1:0]               rsp_data
 );
 
   typedef enum logic [1:0] {
@@ -130,7 +130,7 @@ module icm_bank
   stage_t           second;
   stage_t           form;
   logic [REQUESTERS-1:0] first_pop;
-  logic [REQ_WIDTH-1:0] first_request;
+  logic [PACKED_WIDTH-1:0] first_request;
   logic [63:0]          form_request;
   logic             last_valid;
   logic [7:0]       last_index;
@@ -338,8 +338,8 @@ module icm_bank
 
   // heads
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_head
-    assign head_opcode[r] = head_data[REQ_WIDTH*r + 83 : REQ_WIDTH*r + 80];
-    assign head_index[r] = head_data[REQ_WIDTH*r + 79 : REQ_WIDTH*r + 72];
+    assign head_opcode[r] = head_data[PACKED_WIDTH*r + 68 : PACKED_WIDTH*r + 65];
+    assign head_index[r] = head_data[PACKED_WIDTH*r + 50 : PACKED_WIDTH*r + 43];
     assign head_new[r] = head_opcode[r] == OP_NEW;
     assign head_unlink[r] = head_opcode[r] == OP_COMPLETE || head_opcode[r] == OP_ABORT;
     assign head_tagged[r] = head_opcode[r] == OP_READ || head_opcode[r] == OP_UPDATE || head_opcode[r] == OP_RELEASE;
@@ -529,11 +529,11 @@ module icm_bank
     other_requester = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
       if (nominee[r]) begin
-        nominee_request = nominee_request | head_data[REQ_WIDTH*r + 72 +: 12];
+        nominee_request = nominee_request | {head_data[PACKED_WIDTH*r + 65 +: 4], head_data[PACKED_WIDTH*r + 43 +: 8]};
         nominee_requester = nominee_requester | 4'(r);
       end
       if (pop_other[r]) begin
-        other_request = other_request | head_data[REQ_WIDTH*r + 72 +: 12];
+        other_request = other_request | {head_data[PACKED_WIDTH*r + 65 +: 4], head_data[PACKED_WIDTH*r + 43 +: 8]};
         other_requester = other_requester | 4'(r);
       end
     end
@@ -601,9 +601,9 @@ module icm_bank
     form_request = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
       if (first_pop[r])
-        first_request = first_request | head_data[REQ_WIDTH*r +: REQ_WIDTH];
+        first_request = first_request | head_data[PACKED_WIDTH*r +: PACKED_WIDTH];
       if (form.kind == KIND_REQUEST && form.requester == 4'(r))
-        form_request = form_request | head_data[REQ_WIDTH*r +: 64];
+        form_request = form_request | head_data[PACKED_WIDTH*r +: 64];
     end
   end
 
@@ -613,7 +613,8 @@ module icm_bank
   assign late_successor = first.valid && first.kind == KIND_REQUEST
                           && (first.opcode == OP_COMPLETE || first.opcode == OP_ABORT)
                           && !first.head && !first.successor
-                          && new_successor_valid && new_successor_index == first.index;
+                          && new_successor_valid && new_successor_index == first.index
+                          && new_successor_index != wheel_head_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -638,8 +639,10 @@ module icm_bank
       alloc_take <= issue.allocated;
 
       second <= first;
-      second.generation <= first_request[68:66];
-      second.epoch_bad <= first_request[65:64] != cfg_epoch;
+      // only READ, UPDATE, COMPLETE, ABORT and RELEASE compare these bits, since
+      // a NEW carries device handle bits in them
+      second.generation <= first_request[42:40];
+      second.epoch_bad <= first_request[39:38] != cfg_epoch;
       if (first.kind == KIND_REQUEST && first.opcode == OP_NEW) begin
         second.slot <= place_slot;
         second.residual <= place_residual;
@@ -1225,7 +1228,7 @@ module icm_bank
     end
   end
 
-  // response, registered in the merge
+  // response, taken by the merge at the end of the forming cycle
   assign rsp_valid = form_response;
   assign rsp_data = form_rsp;
 

@@ -1,22 +1,22 @@
 module icm_config
   import icm_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        snoop_valid,
-  input  logic [83:0] snoop_data,
-  output logic [79:0] class_ticks,
-  output logic [31:0] tick_period,
-  output logic        tick_restart,
-  output logic        bist_packet_start,
-  output logic        bist_inject_enable,
-  output logic [4:0]  bist_inject_macro,
-  input  logic [23:0] mbist_fail,
-  input  logic        mbist_done,
-  input  logic        mbist_busy,
-  input  logic        mbist_refused,
-  input  logic [1:0]  epoch,
-  output logic [31:0] status
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    snoop_valid,
+  input  logic [PACKED_WIDTH-1:0] snoop_data,
+  output logic [79:0]             class_ticks,
+  output logic [31:0]             tick_period,
+  output logic                    tick_restart,
+  output logic                    bist_packet_start,
+  output logic                    bist_inject_enable,
+  output logic [4:0]              bist_inject_macro,
+  input  logic [23:0]             mbist_fail,
+  input  logic                    mbist_done,
+  input  logic                    mbist_busy,
+  input  logic                    mbist_refused,
+  input  logic [1:0]              epoch,
+  output logic [31:0]             status
 );
 
   logic [7:0]  address;
@@ -28,7 +28,7 @@ module icm_config
 
   assign address = snoop_data[59:52];
   assign data = snoop_data[31:0];
-  assign config_write = snoop_valid && snoop_data[83:80] == OP_CONFIG;
+  assign config_write = snoop_valid && snoop_data[68:65] == OP_CONFIG;
 
   // refused writes leave the register as it is
   // The checks must give the same result as the code of the bank's

@@ -1,32 +1,32 @@
 module icm_part
   import icm_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic [REQUESTERS-1:0]           req_valid,
-  input  logic [REQUESTERS*REQ_WIDTH-1:0] req_data,
-  output logic [2*REQUESTERS-1:0]         req_credit,
-  input  logic [79:0]                     cfg_class_ticks,
-  input  logic                            cfg_tick,
-  input  logic [1:0]                      cfg_epoch,
-  input  logic [31:0]                     cfg_status,
-  input  logic                            mbist_hold,
-  output logic                            mbist_drained,
-  input  logic                            mbist_run,
-  input  logic [3:0]                      mbist_inject,
-  output logic                            mbist_done,
-  output logic [3:0]                      mbist_fail,
-  output logic                            rsp_valid,
-  output logic [RSP_WIDTH-1:0]            rsp_data,
-  input  logic                            rsp_ready,
-  input  logic [1:0]                      alloc_valid,
-  input  logic [15:0]                     alloc_index,
-  output logic [1:0]                      alloc_take,
-  output logic [1:0]                      rel_valid,
-  output logic [15:0]                     rel_index,
-  input  logic                            scan_en,
-  input  logic [PART_CHAINS-1:0]          scan_in,
-  output logic [PART_CHAINS-1:0]          scan_out
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic [REQUESTERS-1:0]              req_valid,
+  input  logic [REQUESTERS*PACKED_WIDTH-1:0] req_data,
+  output logic [2*REQUESTERS-1:0]            req_credit,
+  input  logic [79:0]                        cfg_class_ticks,
+  input  logic                               cfg_tick,
+  input  logic [1:0]                         cfg_epoch,
+  input  logic [31:0]                        cfg_status,
+  input  logic                               mbist_hold,
+  output logic                               mbist_drained,
+  input  logic                               mbist_run,
+  input  logic [3:0]                         mbist_inject,
+  output logic                               mbist_done,
+  output logic [3:0]                         mbist_fail,
+  output logic                               rsp_valid,
+  output logic [RSP_WIDTH-1:0]               rsp_data,
+  input  logic                               rsp_ready,
+  input  logic [1:0]                         alloc_valid,
+  input  logic [15:0]                        alloc_index,
+  output logic [1:0]                         alloc_take,
+  output logic [1:0]                         rel_valid,
+  output logic [15:0]                        rel_index,
+  input  logic                               scan_en,
+  input  logic [PART_CHAINS-1:0]             scan_in,
+  output logic [PART_CHAINS-1:0]             scan_out
 );
 
   localparam int D = QUEUE_DEPTH;
@@ -34,7 +34,7 @@ module icm_part
   localparam int INIT_WIDTH = $clog2(INIT_CREDITS + 1);
 
   logic [REQUESTERS-1:0]           head_valid [2];
-  logic [REQUESTERS*REQ_WIDTH-1:0] head_data [2];
+  logic [REQUESTERS*PACKED_WIDTH-1:0] head_data [2];
   logic [REQUESTERS-1:0]           pop [2];
   logic [1:0]                      bank_rsp_valid;
   logic [2*RSP_WIDTH-1:0]          bank_rsp_data;
@@ -56,14 +56,14 @@ module icm_part
   // request queues
   for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_queue
     logic [1:0]             queue_head_valid;
-    logic [2*REQ_WIDTH-1:0] queue_head_data;
+    logic [2*PACKED_WIDTH-1:0] queue_head_data;
 
     icm_req_queue u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .in_valid    (req_valid[requester]),
-      .in_data     (req_data[REQ_WIDTH*requester +: REQ_WIDTH]),
+      .in_data     (req_data[PACKED_WIDTH*requester +: PACKED_WIDTH]),
       .credit_init (credit_init),
       .pop         ({pop[1][requester], pop[0][requester]}),
       .head_valid  (queue_head_valid),
@@ -73,7 +73,7 @@ module icm_part
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       assign head_valid[bank][requester] = queue_head_valid[bank];
-      assign head_data[bank][REQ_WIDTH*requester +: REQ_WIDTH] = queue_head_data[REQ_WIDTH*bank +: REQ_WIDTH];
+      assign head_data[bank][PACKED_WIDTH*requester +: PACKED_WIDTH] = queue_head_data[PACKED_WIDTH*bank +: PACKED_WIDTH];
     end
   end
 
@@ -166,9 +166,9 @@ module icm_part
   // a packet that arrived while the previous run's hold was still high: that
   // hold can drop for one cycle before the packet's own run raises it again.
   assign start_packet = req_valid[8]
-                        && req_data[8*REQ_WIDTH+80 +: 4] == OP_CONFIG
-                        && req_data[8*REQ_WIDTH+52 +: 8] == ADDR_BIST_CTRL
-                        && req_data[8*REQ_WIDTH];
+                        && req_data[8*PACKED_WIDTH+65 +: 4] == OP_CONFIG
+                        && req_data[8*PACKED_WIDTH+52 +: 8] == ADDR_BIST_CTRL
+                        && req_data[8*PACKED_WIDTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -5,6 +5,7 @@ package icm_pkg;
 
   localparam int REQUESTERS = 10;
   localparam int REQ_WIDTH = 84;
+  localparam int PACKED_WIDTH = 69;
   localparam int RSP_WIDTH = 96;
   localparam int CONTEXT_WIDTH = 64;
   localparam int LINK_WIDTH = 32;

@@ -3,34 +3,31 @@ module icm_req_queue
 #(
   parameter int D = QUEUE_DEPTH
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
-  input  logic                   in_valid,
-  input  logic [REQ_WIDTH-1:0]   in_data,
-  input  logic                   credit_init,
-  input  logic [1:0]             pop,
-  output logic [1:0]             head_valid,
-  output logic [2*REQ_WIDTH-1:0] head_data,
-  output logic [1:0]             credit
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      in_valid,
+  input  logic [PACKED_WIDTH-1:0]   in_data,
+  input  logic                      credit_init,
+  input  logic [1:0]                pop,
+  output logic [1:0]                head_valid,
+  output logic [2*PACKED_WIDTH-1:0] head_data,
+  output logic [1:0]                credit
 );
 
   localparam int ENTRIES = D / 2;
 
-  request_t request;
-
-  assign request = in_data;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [ENTRIES-1:0]   entry_valid;
-    logic [REQ_WIDTH-1:0] entry_data [ENTRIES];
+    logic [PACKED_WIDTH-1:0] entry_data [ENTRIES];
     logic [ENTRIES-1:0]   write_select;
     logic [ENTRIES-1:0]   read_select;
     logic                 write;
     logic                 full;
-    logic [REQ_WIDTH-1:0] head;
+    logic [PACKED_WIDTH-1:0] head;
 
-    assign write = in_valid && request.tag[2] == bank[0];
+    assign write = in_valid && in_data[64] == bank[0];
 
     // pointers
     if (ENTRIES == 1) begin : g_single
@@ -62,7 +59,7 @@ module icm_req_queue
     // clock gate is the write enable.
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
       logic                 entry_clk;
-      logic [REQ_WIDTH-1:0] data;
+      logic [PACKED_WIDTH-1:0] data;
 
       icm_clock_gate u_gate (
         .clk         (clk),
@@ -114,7 +111,7 @@ module icm_req_queue
 
     assign full = |(entry_valid & write_select);
     assign head_valid[bank] = |(entry_valid & read_select);
-    assign head_data[REQ_WIDTH*bank +: REQ_WIDTH] = head;
+    assign head_data[PACKED_WIDTH*bank +: PACKED_WIDTH] = head;
 
     // credit return
     always_ff @(posedge clk or negedge rst_n) begin

@@ -13,11 +13,11 @@ module icm_rsp_merge
   input  logic                   rsp_ready
 );
 
-  // Issue stops while any response is stored. A response is pushed four
+  // Issue stops while any response is stored. A response is pushed three
   // edges after its op is issued, so the ops issued in the cycle that sees an
-  // empty FIFO and in the four cycles before it can still arrive with
-  // rsp_ready low: five entries.
-  localparam int DEPTH = 5;
+  // empty FIFO and in the three cycles before it can still arrive with
+  // rsp_ready low: four entries.
+  localparam int DEPTH = 4;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   // Tag bits [1:0] are zero in the partition and are not stored, so a
@@ -44,28 +44,12 @@ module icm_rsp_merge
   logic           fifo_push;
   logic           fifo_pop;
   logic           output_clk;
-  logic           incoming_clk;
 
-  // response register
+  // forming bank
   // The banks form on alternate cycles, bank 1 while window_phase is high, so
-  // they share one register and the phase selects the bank.
-  icm_clock_gate u_incoming_gate (
-    .clk         (clk),
-    .enable      (bank_valid[0] || bank_valid[1]),
-    .test_enable (scan_en),
-    .gated_clk   (incoming_clk)
-  );
-
-  always_ff @(posedge incoming_clk) begin
-    incoming <= window_phase ? pack(bank_data[RSP_WIDTH +: RSP_WIDTH]) : pack(bank_data[0 +: RSP_WIDTH]);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      incoming_valid <= 1'b0;
-    else
-      incoming_valid <= bank_valid[0] || bank_valid[1];
-  end
+  // the phase selects the response that goes to the output register or FIFO.
+  assign incoming = window_phase ? pack(bank_data[RSP_WIDTH +: RSP_WIDTH]) : pack(bank_data[0 +: RSP_WIDTH]);
+  assign incoming_valid = bank_valid[0] || bank_valid[1];
 
   // flow control
   assign fifo_empty = count == '0;

@@ -20,7 +20,7 @@ module icm_top
 
   logic                            reset_n;
   logic [4*REQUESTERS-1:0]         station_valid;
-  logic [REQUESTERS*REQ_WIDTH-1:0] station_data;
+  logic [REQUESTERS*PACKED_WIDTH-1:0] station_data;
   logic                            snoop_valid;
   logic [79:0]                     class_ticks;
   logic [31:0]                     tick_period;
@@ -81,7 +81,7 @@ module icm_top
     .clk                (clk),
     .rst_n              (reset_n),
     .snoop_valid        (snoop_valid),
-    .snoop_data         (station_data[REQ_WIDTH*8 +: REQ_WIDTH]),
+    .snoop_data         (station_data[PACKED_WIDTH*8 +: PACKED_WIDTH]),
     .class_ticks        (class_ticks),
     .tick_period        (tick_period),
     .tick_restart       (tick_restart),

@@ -67,7 +67,6 @@ module icm_wheel (
 
   logic       head_valid [SLOTS];
   logic [7:0] head_index [SLOTS];
-  logic       next_valid [SLOTS];
   logic [7:0] next_index [SLOTS];
   logic [4:0] residual [SLOTS/2];
 
@@ -93,6 +92,8 @@ module icm_wheel (
   logic       target_bypass;
 
   // lookup of one tag against every head and successor
+  // A slot without a successor holds its head in the successor field, so a
+  // successor match also needs the head to differ from the key.
   always_comb begin
     key_head = 1'b0;
     key_successor = 1'b0;
@@ -101,16 +102,16 @@ module icm_wheel (
     key_next_index = 8'd0;
     for (int s = 0; s < SLOTS; s++) begin
       head_match[s] = head_valid[s] && head_index[s] == key_index;
-      next_match[s] = next_valid[s] && next_index[s] == key_index;
+      next_match[s] = head_valid[s] && next_index[s] == key_index && head_index[s] != key_index;
       key_head = key_head | head_match[s];
       key_successor = key_successor | next_match[s];
       if (head_match[s] || next_match[s])
         key_slot = key_slot | 6'(s);
       if (head_match[s]) begin
-        key_next_valid = key_next_valid | next_valid[s];
         key_next_index = key_next_index | next_index[s];
       end
     end
+    key_next_valid = key_head && key_next_index != key_index;
   end
 
   // placement of a new tag
@@ -176,7 +177,7 @@ module icm_wheel (
                      : target_read ? {1'b0, read_target} : walk_read_slot;
   assign port_head_valid = head_valid[port_slot];
   assign port_head_index = head_index[port_slot];
-  assign port_next_valid = next_valid[port_slot];
+  assign port_next_valid = head_valid[port_slot] && next_index[port_slot] != head_index[port_slot];
   assign port_next_index = next_index[port_slot];
   assign port_residual = port_slot[5] ? residual[port_slot[4:0]] : 5'd0;
 
@@ -221,7 +222,6 @@ module icm_wheel (
     logic       target_hit;
     logic       stored_head_valid;
     logic [7:0] stored_head_index;
-    logic       stored_next_valid;
     logic [7:0] stored_next_index;
 
     assign target_hit = s < SLOTS/2 && write_target_enable && write_target == 5'(s);
@@ -235,34 +235,30 @@ module icm_wheel (
     );
 
     always_ff @(posedge slot_clk[s] or negedge rst_n) begin
-      if (!rst_n) begin
+      if (!rst_n)
         stored_head_valid <= 1'b0;
-        stored_next_valid <= 1'b0;
-      end else if (clear) begin
+      else if (clear)
         stored_head_valid <= 1'b0;
-        stored_next_valid <= 1'b0;
-      end else if (target_hit) begin
+      else if (target_hit)
         stored_head_valid <= 1'b1;
-        stored_next_valid <= write_target_next_valid;
-      end else begin
+      else
         stored_head_valid <= write_head_valid;
-        stored_next_valid <= write_next_valid;
-      end
     end
 
+    // no reset on the indices: every write sets head, successor and residual
+    // together, and a slot without a successor gets its head in both fields
     always_ff @(posedge slot_clk[s]) begin
       if (target_hit) begin
         stored_head_index <= write_target_head_index;
-        stored_next_index <= write_target_next_index;
+        stored_next_index <= write_target_next_valid ? write_target_next_index : write_target_head_index;
       end else begin
         stored_head_index <= write_head_index;
-        stored_next_index <= write_next_index;
+        stored_next_index <= write_next_valid ? write_next_index : write_head_index;
       end
     end
 
     assign head_valid[s] = stored_head_valid;
     assign head_index[s] = stored_head_index;
-    assign next_valid[s] = stored_next_valid;
     assign next_index[s] = stored_next_index;
 
     if (s >= SLOTS/2) begin : g_residual
