@@ -418,7 +418,8 @@ port             width  dir   side  description
 clk              1      in    west  clock
 rst_n            1      in    west  synchronized reset
 req_valid        10     in    west  request valid of requester r, for this partition
-req_data         840    in    west  request data, shared by all four partitions
+req_data         690    in    west  packed request of requester r at [69r+68:69r], shared
+                                    by all four partitions
 req_credit       20     out   west  credit of requester r, bank b at bit 2r+b (registered)
 cfg_class_ticks  80     in    west  CLASS_TICKS[k] at [10k+9:10k]
 cfg_tick         1      in    west  tick enable, one cycle
@@ -429,7 +430,7 @@ mbist_drained    1      out   west  pipelines and link write queues empty
 mbist_run        1      in    west  start the four BIST controllers, one cycle
 mbist_inject     4      in    west  fail injection per macro
 mbist_done       1      out   west  controllers and sweep done
-mbist_fail       4     out   west  [0] context bank 0, [1] link bank 0, [2] context bank 1, [3] link bank 1
+mbist_fail       4      out   west  [0] context bank 0, [1] link bank 0, [2] context bank 1, [3] link bank 1
 rsp_valid        1      out   east  response valid (registered)
 rsp_data         96     out   east  response (registered), tag bits [1:0] zero
 rsp_ready        1      in    east  response ready
@@ -442,6 +443,28 @@ scan_en          1      in    east  scan shift enable
 scan_in          10     in    east  scan chain inputs
 scan_out         10     out   east  scan chain outputs
 ===============  =====  ====  ====  =================================================
+
+The top's station packs each 84-bit request into the 69 bits that a
+partition takes. It leaves out tag bits [1:0], which name the partition, and
+puts the device handle [12:0] of a NEW into the bits that carry tag[10:3],
+generation and epoch for every other opcode:
+
+=========  ======================================  ======================================
+bits       NEW                                     every other opcode
+=========  ======================================  ======================================
+[68:65]    opcode                                  opcode
+[64]       tag[2]                                  tag[2]
+[63:60]    request id                              request id
+[59:51]    timeout class, port, device handle      register address of CONFIG and STATUS
+           [15:13]                                 at [59:52]
+[50:38]    device handle [12:0]                    tag[10:3] at [50:43], generation at
+                                                   [42:40], epoch at [39:38]
+[37:0]     remaining length, SGL index             remaining length, SGL index, CONFIG
+                                                   data at [31:0]
+=========  ======================================  ======================================
+
+Bits [63:0] of the packed request equal bits [63:0] of the request except
+[50:38] of every opcode other than NEW.
 
 The allocator keeps ``alloc_valid`` low while the bank's free list is empty
 and while a BIST barrier or run holds it, and at no other time. A bank answers NEW with ALLOC_FAIL when ``alloc_valid`` is low in the

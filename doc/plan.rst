@@ -34,31 +34,30 @@ Data flow
 A request enters at the west edge of the top and is registered once, in the
 station, whose registers sit at the west pins. Ahead of its register the
 station decodes the target partition from tag bits [1:0] and packs each
-request into 69 bits, so it holds 690 data bits shared by all partitions and
-40 valid bits, ten for each partition. The data bits run as broadcast nets
-north and south through the west strip to the same pins of all four
-partitions.
+84-bit request into 69 bits, so it holds 690 data bits shared by all
+partitions and 40 valid bits, ten for each partition. The data bits run as
+broadcast nets north and south through the west strip to the same pins of all
+four partitions.
 
 The packed request leaves out tag bits [1:0], which only choose the
-partition, and puts the fields that no opcode uses together into the same
-bits:
+partition. A NEW carries tag[2], which chooses the bank, but no tag[10:3],
+generation or epoch, so its device handle [12:0] takes their bits [50:38].
+The interface specification gives the packed layout (Ports of icm_part).
 
-=========  ===========================================  ===========================================
-bits       NEW                                          every other opcode
-=========  ===========================================  ===========================================
-[68:65]    opcode                                       opcode
-[64]       tag[2]                                       tag[2]
-[63:60]    request id                                   request id
-[59:51]    request [59:51]: timeout class, port,        request [59:51]: register address of
-           device handle [15:13]                        CONFIG and STATUS
-[50:38]    device handle [12:0]                         tag[10:3], generation, epoch
-[37:0]     remaining length, SGL index                  remaining length, SGL index, CONFIG data
-=========  ===========================================  ===========================================
+Only the opcodes that name a tag compare bits [42:40] and [39:38] with the
+context's generation and the current epoch, so the device handle of a NEW is
+never compared:
 
-NEW carries no tag index, generation or epoch, and no other opcode reads
-request bits [50:38], so a bank reads every field it uses from the packed
-request. A queue entry holds bits [68:65] and [63:0], 68 bits, since the
-queue itself implies tag[2].
+==========================================  ============================
+opcode                                      generation and epoch checked
+==========================================  ============================
+READ, UPDATE, COMPLETE, ABORT, RELEASE      yes
+NEW, CONFIG, STATUS, unknown opcodes        no
+timeout and cascade steps                   no (no request)
+==========================================  ============================
+
+A queue entry keeps bits [68:65] and [63:0], 68 flip-flops, because the
+queue itself implies tag[2] and the bank never reads bit 64.
 
 In a partition each requester has one queue for each bank, of D/2 entries (D
 is the number of request-queue entries per requester and partition, 2 in this
@@ -68,19 +67,25 @@ banks issue on alternate cycles, so the partition issues one operation per
 cycle and its response merge receives at most one response per cycle.
 
 A bank is a read-modify-write pipeline on its context SRAM (256x64) and its
-link SRAM (256x32), with a window of two cycles:
+link SRAM (256x32), with a window of two cycles. A COMPLETE or ABORT is
+nominated and looked up on the wheel before its issue:
 
-======  ==================================================================
-edge    step
-======  ==================================================================
-0       operation issued, SRAM address and controls registered
-1       SRAMs read
-2       read data in the capture registers
-2..3    new context, link writes, slot flops and response formed
-3       response in the output register or FIFO, context write data,
-        link write queue entries
-4       context write lands
-======  ==================================================================
+=======  ==================================================================
+edge     step
+=======  ==================================================================
+-2..-1   lookup of a nominated COMPLETE or ABORT against all 64 slots
+-1..0    lookup corrected by the slot writes of edge -1, issue checks
+0        operation issued, SRAM address and controls registered
+0..1     placement slot of a NEW, rule 5 check against the forming
+         operation
+1        SRAMs read
+1..2     slot flops of the operation's slot read through the shared port
+2        read data and the slot copy in the capture registers
+2..3     new context, link writes, slot flops and response formed
+3        slot flops written, response in the output register or FIFO,
+         context write data, link write queue entries
+4        context write lands
+=======  ==================================================================
 
 Context reads fall on odd edges and writes on even edges, so the context SRAM
 serves one read and one write in every window. A bank does not copy the
@@ -92,15 +97,22 @@ The banks form on alternate cycles, so the response merge takes the forming
 bank's response by the window phase. At the end of the forming cycle it loads
 the response into the partition's output register at the east pins, or into
 a four-entry FIFO while the output register is held or the FIFO holds older
-responses. There is no response register in the bank, so the forming logic
-and the wires to the east side share one cycle. A response is stored three
-edges after its operation issues, so the banks issue only while the FIFO is
-empty, and the four operations that can then still be in flight always find
-an entry. With ``rsp_ready`` held high the FIFO never holds a response
-and issue is not slowed. Under back-pressure a partition issues nothing until
-its FIFO has drained, which no bench run measures. The top passes each
-partition's responses through a registered valid/ready stage with a
-two-entry skid buffer to its own east channel.
+responses. No register stands between the forming logic and the output
+register, so the forming logic, the phase select and the wires to the east
+side share one cycle. The synthesis estimate meets the clock with 0.03 ns to
+spare, and no placed timing of these paths exists yet. If they miss, a
+response register can be put back at the cost of one cycle of latency, which
+stays within the 11 cycles of the specification.
+
+A response is stored three edges after its operation issues, so the banks
+issue only while the FIFO is empty, and the four operations that can then
+still be in flight always find an entry. An assertion in the merge fails on
+a push into a full FIFO. With ``rsp_ready`` held high the FIFO never holds a
+response and issue is not slowed. Under back-pressure a partition issues
+nothing until its FIFO has drained, so a stall of one cycle costs about four
+issue cycles. No bench run applies back-pressure to a partition yet. The top
+passes each partition's responses through a registered valid/ready stage with
+a two-entry skid buffer to its own east channel.
 
 The class table (``cfg_class_ticks``) is registered at the partition's west
 pins. The top writes its own table one edge after its station takes the CONFIG
@@ -115,12 +127,20 @@ Without contention a request sampled at edge 0 by the station is written into
 its queue at edge 1 and issued at edge 2, or at edge 3 when the bank's issue
 cycle is the other one. The partition's output register loads three edges
 after issue and the egress register one edge later. A NEW is therefore valid
-at the east pins 6 or 7 cycles after it was sampled. The arbiter chooses an
-unlinking operation (COMPLETE, ABORT) one cycle ahead of its issue, so such a
-request that reaches the head of its queue in the bank's issue cycle waits one
-window, and its response takes 8 or 9 cycles. The dispatch engine allows 11.
-The latency run must send an unlinking request into each phase of its bank's
+at the east pins 6 or 7 cycles after it was sampled. An unlinking operation
+(COMPLETE, ABORT) is looked up in the cycle before its issue cycle. When its
+request reaches the head of its queue in a lookup cycle it issues at edge 3
+and its response takes 7 cycles. When it arrives in the bank's issue cycle it
+waits one window and takes 8 cycles. The dispatch engine allows 11. The
+latency run must send an unlinking request into each phase of its bank's
 window, so that it measures the request that waits.
+
+These figures hold outside a timer walk. A walk holds every NEW to its bank
+until it ends (rule 6 below), and takes two windows a step, since each step
+waits for the slot write of the one before (rule 4). The longest walk moves a
+bank's 256 tags from one level-1 slot into level-0 slot 0 and then times them
+all out at the same tick, 512 steps or about 2,050 cycles, during which NEWs
+to that bank wait. Other requests issue in the windows between the steps.
 
 Credit loop
 ~~~~~~~~~~~
@@ -147,10 +167,18 @@ Each bank has 32 level-0 slots of one tick and 32 level-1 slots of 32 ticks,
 which cover 1,023 ticks, or 102 s at the default tick of 100 ms (30 s SCSI
 timeouts need 300). Each slot is a doubly linked list through the link SRAM.
 Each slot keeps in flops a valid bit, its head, the head's successor and, for
-level 1, the head's residual. The successor has no valid bit. A slot whose
-list holds one tag keeps the head's index in its successor field, so a
-successor equal to the head means that there is none. The index flops have no
-reset, so every reader qualifies them with the slot's valid bit.
+level 1, the head's residual. Only the valid bit has a reset. The head,
+successor and residual flops are index flops without reset, and every reader
+qualifies them with the slot's valid bit.
+
+A tag's link word holds its next tag with a valid bit, its previous tag, and
+its slot and residual. The tail of a list has the next valid bit low. The
+successor flop has no valid bit. A slot whose list holds one tag keeps the
+head's index in its successor field, so a successor equal to the head means
+that there is none. Every write of a slot's flops sets head, successor and
+(level 1) residual together, and one that leaves no successor writes the head
+into the successor field, so a slot that becomes valid never shows an older
+successor.
 
 The head's own link word is not kept up to date, and every tag in a list that
 is not a head has a valid link word. A tag is the head of a slot if it equals
@@ -158,18 +186,33 @@ the slot's head, and its successor if it equals the slot's successor and not
 its head. A nominated tag is compared against all 64 slots. A new tag is
 inserted at the head.
 
-==========================================  ===========================
-operation                                   link SRAM accesses
-==========================================  ===========================
-NEW into an empty slot                      none
-NEW into a non-empty slot                   1 write (old head's word)
-COMPLETE or ABORT of a head                 1 read (successor's word)
-COMPLETE or ABORT of the head's successor   1 read, 1 write
-COMPLETE or ABORT elsewhere                 1 read, 2 writes
-timeout step                                1 read
-cascade step                                1 read, 1 write
-READ, UPDATE, RELEASE, CONFIG, STATUS       none
-==========================================  ===========================
+In the table, H is the head, S the successor, N the tag after S, X the tag
+removed elsewhere with P before it and M after it, and T the new tag. A
+removal reads the link word named in the third column and writes the words
+in the last one.
+
+=================================  ==============================  ==============  ==============================
+operation                          slot result                     link read       link writes
+=================================  ==============================  ==============  ==============================
+NEW into an empty slot             valid, head T, successor T      none            none
+NEW into a one-tag slot {H}        head T, successor H             none            H: next none, previous T
+NEW into a slot {H, S, ...}        head T, successor H             none            H: next S, previous T
+head removal, one tag              invalid                         none            none
+head removal, two tags {H, S}      head S, successor S, level 1    S               none
+                                   residual from S's word
+head removal, {H, S, N, ...}       head S, successor N, level 1    S               none
+                                   residual from S's word
+successor removal, S the tail      successor H                     S               none
+successor removal, N after S       successor N                     S               N: previous H
+removal elsewhere, X the tail      unchanged                       X               P: next none
+removal elsewhere, M after X       unchanged                       X               P: next M, M: previous P
+timeout step                       as head removal                 as head         none
+cascade step                       level-1 slot as head removal,   as head         old target head: next its
+                                   target as NEW of the head                       successor or none, previous
+                                                                                   the moved tag
+READ, UPDATE, RELEASE, CONFIG,     unchanged                       none            none
+STATUS
+=================================  ==============================  ==============  ==============================
 
 The link SRAM serves one access per cycle, two per window. Every link write
 goes through one in-order write queue, and every link read merges the pending
@@ -181,6 +224,21 @@ NEW leaves free are used by the writes of a later completion. A run of
 completions with no NEW between them, longer than the write queue, falls to
 two updates in three windows, because a single-port link SRAM cannot serve a
 read and two writes in one window.
+
+An operation that changes a slot reads that slot's flops in its second cycle
+(edges 1..2), after the slot writes of the operation one window earlier have
+landed at edge 1, and forms from that copy. A NEW therefore sees every
+earlier change of its slot, also a head removal issued one window before it.
+A cascade step reads its level-0 target in its first cycle, with the slot
+write of edge 1 taken in.
+
+The forming cycle checks epoch, generation, parity and state in that order.
+A COMPLETE or ABORT that fails any check, and an ABORT of a timed-out tag,
+writes no slot flop and no link word and pushes nothing into the write queue.
+It only reports, and the queue room that it reserved at issue is free again
+once it has formed. A timeout step removes the walked head in every case, so
+that the walk ends, and reports DROPPED when the context is not ACTIVE or a
+word has bad parity.
 
 Hazards
 ~~~~~~~
@@ -196,7 +254,8 @@ rule   operation and effect                        condition
 =====  ==========================================  ==============================================
 1      READ, UPDATE, RELEASE, COMPLETE, ABORT or   the previous operation read the context of the
        timeout step waits a window                 same tag, whose write lands one edge after the
-                                                   next read
+                                                   next read (a NEW that got an index reads its
+                                                   context)
 2      COMPLETE or ABORT has its lookup corrected  the operation two windows earlier wrote slots;
                                                    its writes replace the flops that the lookup
                                                    read
@@ -205,15 +264,18 @@ rule   operation and effect                        condition
                                                    operation changes
 4      timeout or cascade step waits a window      its slot is one that the previous operation
                                                    changes
-5      COMPLETE or ABORT of a tag that was         the previous operation makes the tag the
-       neither a head nor a successor at issue     successor of a slot, which the first cycle
-       is applied as that slot's successor         checks
+5      COMPLETE or ABORT of a tag that was         the previous operation, in its forming cycle,
+       neither a head nor a successor at issue     makes the tag the successor of a slot, and
+       is applied as that slot's successor         that successor differs from the slot's new
+                                                   head; the first cycle checks this
 6      NEW waits                                   a walk is in progress or a tick is in the
                                                    pipeline
 7      COMPLETE, ABORT, NEW or cascade step waits  the link write queue, with the previous
                                                    operation's writes counted, lacks room for its
                                                    own (none for a head, one for a successor, a
                                                    NEW or a cascade step, two elsewhere)
+8      request waits                               a timeout or cascade step can issue in the
+                                                   same window
 =====  ==========================================  ==============================================
 
 The slots that an operation changes are the placement slot of a NEW that got
@@ -226,19 +288,35 @@ Rule 3 is needed because a head removal reads the link word that the
 successor flop names, and a successor removal rewrites the slot that its
 lookup found, while the previous operation may still change either. Whether a
 removal takes a head, a successor or a tag elsewhere is therefore fixed at
-issue, except by rule 5.
+issue, except by rule 5. Rule 5 never matches a slot left with one tag, whose
+successor field holds its head.
 
-For example, slot 5 holds tags 12 (head), 40 and 77, and a COMPLETE of 12
-issues at edge 0. It reads the link word of 40, and at edge 3 it writes slot 5
-with head 40 and successor 77. A COMPLETE of 40 nominated for edge 2 finds 40
-as the successor of slot 5, which the previous operation changes, so it waits
-(rule 3). Nominated again for edge 4, its lookup, corrected by the write of
-edge 3 (rule 2), finds 40 as the head, and it reads the word of 77. If a
-COMPLETE of 77 issues at edge 2 instead, 77 is neither a head nor a successor
-at issue, and it reads its own word. During its first cycle the COMPLETE of 12
-forms 77 as the new successor of slot 5, so 77 is removed as that successor
-(rule 5): slot 5 takes 77's next tag as its successor, and that tag's previous
-link is written as 40.
+Rule 8 fixes the order of a walk step and a request that meet on one slot.
+When both could issue in a window, the step goes first, and the request
+follows in a later window with its lookup corrected. For a slot {H, S, N}, a
+timeout step of H at edge 0 makes S the head at edge 3. A COMPLETE of S
+nominated for edge 2 waits (rule 3), and so does the next step (rule 4). At
+edge 4 both could issue, and the step takes S. The COMPLETE then finds S's
+context in TIMEOUT and is dropped with code STATE. Bank arrival order is the
+order of issue, so this is the outcome that the interface specification
+gives for a timeout followed by a COMPLETE.
+
+For example, slot 5 holds tags 12 (head), 40 and 77, and 77 is the tail. A
+COMPLETE of 12 issues at edge 0. It reads the link word of 40, and at edge 3
+it writes slot 5 with head 40 and successor 77. A COMPLETE of 40 nominated
+for edge 2 finds 40 as the successor of slot 5, which the previous operation
+changes, so it waits (rule 3). Nominated again for edge 4, its lookup,
+corrected by the write of edge 3 (rule 2), finds 40 as the head. It reads the
+word of 77, whose next valid bit is low, and writes slot 5 with head 77 and
+successor 77, a slot of one tag.
+
+If a COMPLETE of 77 issues at edge 2 instead, 77 is neither a head nor a
+successor at issue, and it reads its own word. During its first cycle the
+COMPLETE of 12 forms 77 as the successor of slot 5, next to head 40, so 77 is
+removed as that successor (rule 5). Its own word has no next tag, so slot 5
+is written at edge 5 with head 40 and successor 40, and no link word is
+written. Had the list held a fourth tag 90 after 77, slot 5 would take 90 as
+its successor and the previous link of 90 would be written as 40.
 
 Memories
 --------
@@ -290,9 +368,12 @@ A BIST run by packet or by ``mbist_start`` passes one barrier (stop taking
 requests and offering tags, drain pipelines, link write queues and free-list
 pushes), then the start is decided, the 24 controllers run together for 2,560
 operation cycles, the banks sweep their 256 contexts and link words, and the
-allocator returns to its counters. A_MEN and A_BIST_MEN are both 0 in the
-cycle before and the cycle after every change of A_BIST_EN, which an
-assertion in each wrapper checks.
+allocator returns to its counters. During the sweep each bank also clears
+every slot valid bit, the walk state, the tick count and the ticks still
+pending, its link write queue and its release queue, so the wheel starts
+empty after every run. Ticks that arrive during the run and the sweep are
+lost. A_MEN and A_BIST_MEN are both 0 in the cycle before and the cycle after
+every change of A_BIST_EN, which an assertion in each wrapper checks.
 
 Scan is full. Flip-flops are swapped for scan flip-flops after the floorplan
 and stitched by location after global placement, with at most 800 flip-flops
@@ -312,25 +393,29 @@ entries and two of the wheel's read ports were then removed (RTL of
 and 8,958 cells for the top.
 
 Packed requests, no response register in the partition with one FIFO entry
-fewer, and no successor valid bits then remove 580 flip-flops. A trial
-synthesis of these changes gives 36,950 um2 (5.3%) less cell area than the
-same synthesis of the unchanged RTL, and the eleven bench runs pass on it in
-four states (run ``area-partition``). The partition is therefore planned at about 29,950 cells
-and 6,794 flip-flops, which stay estimates until the RTL is written. D = 2 is
-the smallest queue that keeps a queue for each requester and bank (second
+fewer, and no successor valid bits then remove 580 flip-flops. They were
+first tried on copies of the RTL of ``3c8e569`` (run ``area-partition``),
+whose bench runs had no back-pressure and none of the hazard cases of the
+timer wheel above. The synthesis of the partition at commit ``ca98c95``, by
+the flow's synthesis script with 4 threads, gives 29,861 cells and 6,795
+flip-flops, and 665,705 um2 of cells with scan flip-flops counted, 34,895 um2
+(5.0%) less than the same synthesis of the RTL of ``3c8e569``. D = 2 is the
+smallest queue that keeps a queue for each requester and bank (second
 review, case 4). D = 4 would add 1,360 flip-flops a partition (0.14 mm2 at
 62%), so D stays at 2.
 
-The partition's outline follows from its cells at 62% with scan flip-flops
-counted (about 0.665 mm2) and its SRAMs (0.285 mm2), 1.532 mm2, which is
-3,495 um wide at the present height of 438.48 um. The west strip carries the
-request-corridor nets on Metal2 and Metal4 at 70% of the tracks. With 1,115
-nets the routed strip used 69 to 73% of them (run 007). Packed requests leave
-965 nets, and the strip narrows in proportion to about 331 um. The east strip
-is one free-list SRAM wide with its keep-outs and the egress registers. The
-die is then about 4,113 x 1,799.28 um, 7.40 mm2, which is still above the
-7 mm2 outline, so the rest must come from the floorplan. These figures are
-estimates.
+The partition's outline follows from these cells and its SRAMs (0.285 mm2)
+at 62%, 1.534 mm2, which is 3,498 um wide at the present height of 438.48
+um. The west strip carries the request-corridor nets on Metal2 and Metal4,
+with a target of 70% of the tracks. With 1,115 nets the routed strip already
+used 69 to 73% of them (run 007). Packed requests leave 965 nets, and the
+strip narrows in proportion to about 331 um. The east strip is one free-list
+SRAM wide with its keep-outs and the egress registers. The die is then about
+4,116 x 1,799.28 um, 7.41 mm2, and still misses the 7 mm2 outline by about
+0.41 mm2. At the present height the outline needs a partition at most 3,272
+um wide, or 0.605 mm2 of cells, 9% below the synthesized figure. The outline
+therefore stays an open miss. These figures are estimates until the layout
+is rebuilt.
 
 The wheel's lookup of a nominated tag takes about 0.055 mm2 a partition and
 stays. Its successor comparisons (0.022 mm2) could move to the forming cycle
@@ -342,7 +427,7 @@ not kept, so no cheaper source of a tag's slot exists before issue.
 ===========================  ==============================  ==============================
 item                         partition                       top
 ===========================  ==============================  ==============================
-outline (estimate)           3,495 x 438.48 um, 1.53 mm2     4,113 x 1,799.28 um, 7.40 mm2
+outline (estimate)           3,498 x 438.48 um, 1.53 mm2     4,116 x 1,799.28 um, 7.41 mm2
 SRAMs                        4, 0.285 mm2                    8 own, 0.225 mm2, and four partitions
 starting utilization         62%                             set by the strips
 west and east strips         \-                              about 331 um and 287.04 um

@@ -42,12 +42,7 @@ output_ns = [0.0, 3.5]
 name = "scan_out*"
 output_ns = [0.0, 3.5]
 
-# tag[1:0] names the partition, so the partition neither reads nor drives it
-[[allow]]
-what = "unread_input"
-names = ["req_data[69]", "req_data[70]", "req_data[153]", "req_data[154]", "req_data[237]", "req_data[238]", "req_data[321]", "req_data[322]", "req_data[405]", "req_data[406]", "req_data[489]", "req_data[490]", "req_data[573]", "req_data[574]", "req_data[657]", "req_data[658]", "req_data[741]", "req_data[742]", "req_data[825]", "req_data[826]"]
-reason = "tag bits [1:0] of each request select the partition, which the top has already done"
-
+# tag[1:0] names the partition, so the partition does not drive it
 [[allow]]
 what = "constant_output"
 names = ["rsp_data[73]", "rsp_data[74]"]
