@@ -93,9 +93,13 @@ First review
      - minor
      - A parity bit per separately written field, and a full-word write of
        every link word in the sweep.
-     - ``parity`` (context and link SRAM bits inverted by a fault injector,
-       run only by the four-state bench target); every bench run checks the
-       parity of returned contexts; the bank's unit bench
+     - ``parity`` (context and link SRAM bits inverted by a fault injector;
+       a previous field rewritten by a neighbour's removal reads clean, and a
+       slot field flipped behind it still gives PARITY); every bench run
+       checks the parity of returned contexts; the bank's unit bench.
+       A parity error cannot be caused at the ports, and the sign-off bench
+       runs may not reach inside the design, which they also run as a
+       netlist, so ``parity`` runs only in the four-state bench target.
    * - R10
      - UPDATE gave no response, yet an UPDATE on an aborted tag must be
        reported.

@@ -198,3 +198,102 @@ mutation                                           why the bench does not see it
 ``drained`` stuck at 1 (control draw)              no run starts BIST while a bank's link
                                                    write queue is full; not attempted
 =================================================  ===========================================
+
+Resume after a packet start, RTL of ``3c8e569``
+-----------------------------------------------
+
+At commit ``3c8e569`` the partition releases the banks that a start packet
+holds together with the top's hold, as after a pin start. Only a packet that
+arrives while the previous run's hold is still high keeps the extra edge,
+because that hold can fall for one cycle before the packet's own run raises it
+again. The ``hold`` run of ``fb1225a`` applies the three-cycle limit after
+the ordinary packet start as well, and notes the resume of every request that
+it measures. The figures below are cycles from the edge that raises
+``mbist_done`` to the take, with a limit of three.
+
+================================  ======  ======  ======
+case in ``hold``, RTL             bank 0  bank 4  result
+================================  ======  ======  ======
+pin start, either                 3       2       pass
+packet in the hold's last cycle,  3       2       pass
+either
+ordinary packet start, old        3       4       fail
+release
+ordinary packet start,            3       2       pass
+``3c8e569``
+================================  ======  ======  ======
+
+The old release (``assign bank_hold = mbist_hold || packet_hold;`` in
+``icm_part``) was run once in a copy of the RTL outside the repository, with
+the same bench, and fails the run:
+
+.. code-block:: text
+
+   note cycle 11725: after an ordinary packet start: bank 4 took its request 4 cycles after mbist_done rose
+   BENCH FAIL cycle 11725: after an ordinary packet start: STATUS #29 requester 2 bank 4 address 0x00 data 0x00000000 taken at cycle 11719, 4 cycles after mbist_done rose
+
+The late resume recorded above is therefore closed on the RTL of
+``3c8e569``. The partition's draw on a clean copy of ``fb1225a``
+(``signoff run signoff/icm_part.toml --only mutants -j 4``) catches 27 of 30
+and 18 of 20 in the control draw, with the same five survivors as before. The draw now
+takes its ``icm_part`` mutation from the condition that sets ``hold_seen``
+(``start_packet`` inverted), which ``hold`` catches.
+
+Parity errors in the top-level bench
+------------------------------------
+
+Design review R9 is about link words whose fields are written separately. The
+``parity`` run now builds a list of five tags in bank 0, flips a bit of the
+previous field of the third tag and of the slot field of the fourth, and
+removes the head's successor twice. The first removal rewrites the third
+tag's previous field, so its own removal must complete. The second rewrites
+the fourth tag's previous field, and its slot field must still give PARITY.
+
+``parity`` reaches into the SRAM models, which the sign-off bench runs may
+not do, and a parity error cannot be caused at the ports, so it stays in the
+four-state bench target. Its run time is not the limit: in Verilator, with
+the fault injector bound in, it passes in 1,281 cycles and 0.08 s of CPU
+time. That build needed the stale-event helper of the run to pass its
+generation and epoch through locals, because Verilator passed the sums to the
+constructor unmasked and a generation of 8 spilled into the tag. Two bad
+inputs were run once in Verilator: with no fault injected the run fails, and
+with the previous field's write enable tied off in a copy of the RTL the
+removal of the third tag is dropped with PARITY and the run fails.
+
+Early release of a freed index
+------------------------------
+
+The surviving mutation of ``release_sequence`` lowers the recorded sequence
+of a release by eight when bit 3 of the partial sum is set, so that index
+goes back to the allocator at once instead of after the link writes ahead of
+it have landed. The link write queue is in order and every link read merges
+the pending writes, newest first, so a write that lands late is never read in
+place of a newer one. A reused tag's own link word is read only once another
+tag has been inserted ahead of it, and that insertion writes the whole word
+behind the late writes. No response, state or context at the ports changes.
+
+What changes is when the index can be handed out. A probe outside the bench,
+with the mutation in a copy of the RTL, sent eight middle removals to the full
+bank 4 with NEW requests waiting. The first removal was taken at cycle 935.
+Its index was handed out at cycle 941 with the mutation and at 947 without.
+In a second probe with seven removals two indices were handed out in the
+other order, so the survivors' table above is wrong to say that the order is
+kept. The specification gives no cycle bound and no order for this,
+and the earliest landing that one link access per cycle allows for that index
+is cycle 937, before both. A bench limit that sees the mutation would have to
+take the release and allocator latency from the RTL, so none is added and the
+mutation stays a survivor. The bank's unit bench counts the link SRAM writes
+inside the bank and fails five of its twelve runs on the same mutation
+("released before its link writes landed"), but the partition's draw counts
+only benches of ``icm_part``.
+
+The eleven runs, run one after another from the build of
+``signoff run signoff/icm_top.toml --only design,bench``, take 25.3 s of CPU
+time with the bench of ``fb1225a`` and 25.1 s with the bench before it. The
+same command gives 23.7 s. The partition's run
+(``signoff run signoff/icm_part.toml --only design,bench,coverage``) gave
+43.6 s for the same cycle counts while the machine was loaded, above the 40 s
+that the sign-off command asks for, and 29.1 s when repeated on a clean copy
+of ``fb1225a`` with ``--only design,bench``. Coverage passes at both levels (98.8% of
+lines and 98.6% of branches at the top, 98.5% and 98.3% in the partition),
+and ``make four-state-bench`` passes every run, ``parity`` included.
