@@ -64,6 +64,9 @@
       "tb/icm_test_parity.sv",
       "tb/icm_test_slots.sv",
       "tb/icm_test_hold.sv",
+      "tb/icm_test_lists.sv",
+      "tb/icm_test_backpressure.sv",
+      "tb/icm_test_bistwheel.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
@@ -80,7 +83,10 @@
       "+test=limits",
       "+test=reset",
       "+test=slots",
-      "+test=hold"
+      "+test=hold",
+      "+test=lists",
+      "+test=backpressure",
+      "+test=bistwheel"
     ],
     "timescale": "1ns/1ps"
   },
