@@ -6,6 +6,7 @@ SHELL := /bin/bash
 VIEW_STAGE ?= 6_final
 
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 include tools/sim.mk
 include tools/equiv.mk
