@@ -1,57 +1,374 @@
 Integration notes
 =================
 
-Batticaloa-ICM is delivered as the top ``icm_top`` with four placed instances
-of the hardened partition ``icm_part``. This page gives what a chip
-integration team needs beyond the interface specification: the pin sides, the
-reset and credit rules that the neighbours must keep, and the scan and BIST
-maps.
+Batticaloa-ICM is delivered as the hardened top ``icm_top``, which holds four
+placed instances of the hardened partition ``icm_part`` and eight free-list
+SRAMs. This page gives what a chip integration team needs beyond the interface
+specification: the views of the release, the outline and supplies, the clock,
+reset and modes, the port budgets, the test pins with the scan and BIST maps,
+and the items that are still open.
 
-Pins
-----
+The design is not signed off. Both levels pass the sign-off command, but the
+die exceeds the outline that the specification allows (see Open items).
 
-Requests enter on the west edge and responses leave on the east edge. Clock,
-reset, scan and BIST pins are on the south edge. The partition takes its
-requests, configuration, BIST controls and credits on its west side and drives
-responses, allocator ports and scan on its east side, in the same order in all
-four instances. The pin order is written by ``flow/scripts/pins_top.tcl`` and
-``flow/scripts/pins_part.tcl`` and can be read from the placed DEF of each
-level.
+Tables that carry measured figures are written by
+``checks/integration_tables.py`` between the ``begin`` and ``end`` comments
+of this page, and each says which run and commit it comes from. The pin order
+is in a page of its own (Pin order), written by ``checks/pin_order.py``.
+``make handoff-docs`` rebuilds the views and rewrites both from the final
+databases.
 
-Neighbours
-----------
+Hand-off views
+--------------
 
-- The requesters and the dispatch and completion engine share ``rst_n`` with
-  the block. The requesters clear their credit counters while it is low, and
-  the block returns the credits once after each reset.
-- A requester may use a credit in the cycle it arrives, so the path from
-  ``req_credit`` to the requester's request register is part of the
-  requester's timing (2.7 ns budget on the west edge).
-- A BIST run started by ``mbist_start`` destroys every context and allocation
-  without waiting for the tags to be released. It serves boot and the tester.
-  A run started by a CONFIG packet is refused while any tag is allocated.
+``make handoff`` writes every view into ``build/handoff`` from the final
+databases of both levels (``6_final.odb`` and the GDS that the flow merges
+from it), and ends with ``manifest.txt``, which lists each file with its size
+and MD5 and names the commit and the databases it was made from. The views
+are not committed.
 
-Scan chains
------------
+=================================  ====================  ==============================  ================================================
+view                               make target           file                            checked by
+=================================  ====================  ==============================  ================================================
+partition GDS                      ``handoff``           ``gds/icm_part.gds``            sign-off ``drc`` and ``lvs`` of ``icm_part``
+top GDS, partitions and SRAMs      ``handoff``           ``gds/icm_top.gds``             sign-off ``drc`` and ``lvs`` of ``icm_top`` on
+merged in                                                                                the merged GDS
+partition abstract                 ``handoff``           ``lef/icm_part.lef``            ``make pin-order-check`` (pins against the
+                                                                                         routed partition), sign-off ``macros`` of the top
+top abstract                       ``handoff``           ``lef/icm_top.lef``             not checked
+partition Liberty, slow, fast,     ``handoff``           ``lib/icm_part_<corner>.lib``   sign-off timing of the top, which reads them,
+typical                                                                                  beside ``make own-flat-timing`` on both netlists
+top Liberty, slow, fast, typical   ``handoff``           ``lib/icm_top_<corner>.lib``    not checked
+netlists without supplies          ``handoff``           ``verilog/<level>.v``           written from the database that sign-off
+                                                                                         ``lvs`` compares with the GDS
+netlists with supplies             ``handoff``           ``verilog/<level>.pg.v``        as above
+parasitics, slow, fast, typical    ``handoff``           ``spef/<level>_<corner>.spef``  not compared with the sign-off extraction
+constraints of each mode           ``handoff``           ``sdc/<level>_<mode>.sdc``      the files that the flow and sign-off read
+pin order                          ``pin-order``         ``doc/pin_order.rst``           ``make pin-order-check``
+partition budgets at the top       ``handoff-budgets``   ``work/budgets/icm_top_*.txt``  the table under Port budgets
+=================================  ====================  ==============================  ================================================
 
-============  ===================  ========================================
-chains        scan_in, scan_out    where
-============  ===================  ========================================
-0 to 9        bits 0 to 9          u_part0, chains 0 to 9 of the partition
-10 to 19      bits 10 to 19        u_part1
-20 to 29      bits 20 to 29        u_part2
-30 to 39      bits 30 to 39        u_part3
-40 to 42      bits 40 to 42        top logic in the west strip
-43 to 45      bits 43 to 45        top logic in the east strip
-============  ===================  ========================================
+Files are in ``build/handoff`` unless a folder of the repository is named.
+Corners are ``slow`` (1.08 V, 125 C), ``fast`` (1.32 V, -40 C; SRAMs at
+-55 C) and ``typ`` (1.20 V, 25 C).
 
-The pins of chains 40 to 42 stand on the south edge under the west strip,
-beside the clock and reset. All other scan pins, ``scan_en`` and
-``test_mode`` stand on the south edge under the east strip.
+- The partition's abstract and Liberty views are copied from
+  ``build/flow-part/views``, where ``flow/scripts/views.tcl`` writes them for
+  the top's own flow. The top's views are written by the same script, one
+  session a corner, with the partition's view of that corner loaded. Both read
+  the flow constraints with ``timing_view`` set, which leaves out the input
+  drivers, so no arc carries the slow driving cell's delay. Each is timed on
+  the nominal extraction of its level.
+- The abstracts block every metal layer over the whole outline
+  (``write_abstract_lef -bloat_occupied_layers``).
+- The netlists are written by ``flow/scripts/handoff_netlist.tcl``. The
+  netlist without supplies leaves out every cell without a signal pin. The one
+  with supplies keeps all cells but the fillers, which hold no device.
+- The parasitics are written by ``flow/scripts/handoff_spef.tcl``, which
+  extracts with the platform's rules. The typical file is that extraction.
+  Sign-off reads the slow corner with the maximum RC and the fast corner with
+  the minimum RC, so the slow and fast files carry the same values with the
+  capacitance unit scaled by 1.12 and 0.88. Resistance is not scaled. Sign-off
+  takes the PDK's via resistances in its own extraction, so its figures can
+  differ from these. The partition's file serves every instance, read with
+  ``read_spef -path u_part<p>``.
+- The mode files are ``func``, ``bist`` and ``shift``. Each sources
+  ``<level>_ports.sdc`` from its own folder and the sign-off command's
+  ``sdc.tcl``, whose ``at_mean_arrival`` places the port budgets at the
+  mean clock arrival of the level's registers. ``<level>_flow.sdc`` is the
+  one the flow repairs with, all modes at once.
 
-``scan_en`` = 1 and ``test_mode`` = 1 select shift at up to 25 MHz. Chains are
-stitched by location after global placement and hold at most 800 flip-flops.
-The chain lengths of a build are in the flow's ``scan_chains.rpt``.
+The last runs of the checks named above are the whole sign-off runs of both
+levels at commit ``b8324e6`` (run 012), which ended SIGNOFF PASS, and the
+project's own checks on layouts of the same content (run 011). A release is
+made from the databases of its own sign-off run, and the manifest names the
+databases that its views came from. The top's sign-off slack on the
+partition's views (+0.451 ns setup, +0.119 ns hold) and flat timing between
+registers on both netlists (+0.182 ns setup, +0.100 ns hold) are not figures
+of the same paths, so the views were not compared with flat timing path by
+path. The top's abstract and Liberty views and the hand-off parasitics have
+not been compared with anything.
+
+Outline and keep-outs
+---------------------
+
+The partitions are stacked from ``u_part0`` in the south to ``u_part3`` in
+the north, all in one orientation, between a west strip that holds the
+request station and an east strip that holds the free-list SRAMs, the
+allocator and the egress.
+
+.. begin outline, generated by checks/integration_tables.py
+
+Read from the routed DEFs of both levels and the top's hand-off abstract by ``checks/integration_tables.py`` at commit ``1147f80``.
+
+========================================  ================================
+item                                      value
+========================================  ================================
+``icm_top`` die                           4,299.84 x 1,799.28 um, 7.74 mm2
+``icm_part`` outline                      3,630.24 x 438.48 um, 1.592 mm2
+partition orientation                     N
+west strip, east strip                    382.56 um, 287.04 um
+channels between partitions               15.12 um, 15.12 um, 15.12 um
+abstract obstructions beyond the outline  0.63 um at most
+``u_part0`` origin                        382.56, 0.00 um
+``u_part1`` origin                        382.56, 453.60 um
+``u_part2`` origin                        382.56, 907.20 um
+``u_part3`` origin                        382.56, 1,360.80 um
+========================================  ================================
+
+.. end outline
+
+No halo is defined around the block. Nothing may be routed over it on any
+layer, and the obstructions of its abstract reach past the outline by the
+figure given above, which a neighbour that abuts the block must keep clear.
+Inside, each SRAM has a keep-out of 2 um on its pin edge and 10 um on its other
+sides, and the SRAM power grids a halo of 1 um.
+
+Power
+-----
+
+There is one supply, VDD at 1.20 V nominal, with ground VSS.
+
+==============  =========  ================================================================
+level           layer      supply pins
+==============  =========  ================================================================
+``icm_part``    TopMetal1  north-south stripes, 2.2 um wide, pitch 37.8 um, offset 13.6 um
+``icm_top``     TopMetal2  east-west stripes, 4.0 um wide, in VDD and VSS pairs 2.0 um
+                           apart, across the whole die
+==============  =========  ================================================================
+
+The partition has Metal1 rails and TopMetal1 stripes, and Metal5 straps that
+cross its SRAMs' Metal4 supply columns. The top has its own Metal1 rails, a
+TopMetal1 mesh whose stripes line up with the partitions' and join them in
+the channels, and the TopMetal2 stripes. Their pitch is one twelfth of the
+partition pitch, so that one VDD and VSS pair runs along every channel. The
+TopMetal2 stripes cross the partitions' TopMetal1 pins and join them there.
+
+The chip's grid must join the top's TopMetal2 stripes. TopMetal2 is the
+highest layer of the PDK, so the supply is brought onto the stripes at the
+west and east edges, where they end, or by connections placed on them. The
+sign-off command feeds a block's supply over its pins on their highest layer,
+so the top's measured drop assumes that every TopMetal2 stripe is held at the
+supply along its whole length. The chip's own drop up to the stripes is not
+part of the block's share.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add:
+
+=============  =====  =========  ====================================
+level          limit  measured   run
+=============  =====  =========  ====================================
+``icm_part``   1.5%   0.06%      sign-off ``ir``, commit ``b8324e6``,
+                                 run 012
+``icm_top``    1.5%   0.15%      sign-off ``ir``, commit ``b8324e6``,
+                                 run 012
+=============  =====  =========  ====================================
+
+Clock
+-----
+
+``clk`` enters on the south edge under the west strip and clocks every
+register and SRAM. The chip must deliver it at 150 MHz in the functional and
+BIST modes and at up to 25 MHz in shift mode. The top's views carry the
+block's insertion delay in their arcs, and every port budget counts from the
+mean clock arrival at the level's registers, so the chip's tree should
+balance the block at that mean.
+
+Every SRAM is clocked from an early branch, 0.4 to 0.8 ns ahead of the mean
+arrival at the registers of its own bank, because its inputs need up to
+1.05 ns of hold at the slow corner. These branches are inside the block and
+need nothing from the chip.
+
+.. begin clock, generated by checks/integration_tables.py
+
+Figures at the slow corner from ``make own-clock-tree`` (``checks/own_clock_tree.tcl``), in ns from the level's clock pin, gathered by ``checks/integration_tables.py`` at commit ``1147f80``. The SRAM lead counts from the mean arrival at the registers of the SRAM's own bank. The layouts were:
+
+- icm_part: 6_final.odb of 2026-12-24 00:26, parasitics: the flow's 6_final.spef
+- icm_top: 6_final.odb of 2026-12-24 00:28, parasitics: the flow's 6_final.spef
+
+======================  =====  =====  =====  =====  =====  =====  ==============
+registers of            count  min    mean   max    skew   SRAMs  SRAM lead
+======================  =====  =====  =====  =====  =====  =====  ==============
+icm_part                7374   1.968  2.081  2.220  0.251  4      0.616 to 0.711
+icm_top                 2914   3.339  3.606  3.789  0.450  8      0.566 to 0.706
+``u_part0`` in icm_top  7374   3.180  3.293  3.432  0.251  4      0.616 to 0.711
+``u_part1`` in icm_top  7374   3.172  3.284  3.423  0.251  4      0.616 to 0.711
+``u_part2`` in icm_top  7374   3.182  3.294  3.433  0.251  4      0.616 to 0.711
+``u_part3`` in icm_top  7374   3.175  3.288  3.427  0.251  4      0.616 to 0.711
+======================  =====  =====  =====  =====  =====  =====  ==============
+
+.. end clock
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously and released through a
+two-stage synchronizer in the top, which ``test_mode`` bypasses. It must be
+held low for at least four cycles of a running ``clk`` (interface
+specification, Reset section). After its release the banks clear their
+contexts and links, and the credits return about 260 cycles later.
+
+The requesters and the dispatch and completion engine share ``rst_n`` with
+the block. The requesters clear their credit counters while it is low, and
+the block returns the credits once after each reset. A requester may use a
+credit in the cycle it arrives, so the path from ``req_credit`` to the
+requester's request register is part of the requester's timing, within the
+west edge budget below.
+
+Modes
+-----
+
+=======  ===========  =============  ========  ===============================================
+mode     ``scan_en``  ``test_mode``  period    entered by
+=======  ===========  =============  ========  ===============================================
+func     0            0              6.667 ns  reset
+bist     0            0              6.667 ns  a rising level on ``mbist_start``, or a CONFIG
+                                               write of 1 to BIST_CTRL[0]
+shift    1            1              40 ns     the tester
+=======  ===========  =============  ========  ===============================================
+
+A BIST run started by ``mbist_start`` destroys every context and allocation
+without waiting for the tags to be released. It serves boot and the tester.
+A run started by a CONFIG packet is refused while any tag is allocated.
+Outside the tester, ``test_mode`` and ``scan_en`` must be held at 0.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers of its own
+level. Input budgets are the latest (``max``) and earliest (``min``) arrival
+that the level allows at its pins. Output budgets are the delay that the
+paths beyond the pins may take before the next edge (``max``), and the delay
+below which they must not fall (``min``). The top's own budgets are the
+specification's, by edge, and the same in all three modes:
+
+=====  ==================================================  ================  ================
+edge   ports                                               input max, min    output max, min
+=====  ==================================================  ================  ================
+west   ``req_valid``, ``req_data`` in, ``req_credit`` out  2.7 ns, 0.1 ns    2.7 ns, 0.0 ns
+east   ``rsp_ready`` in, ``rsp_valid``, ``rsp_data`` out   3.3 ns, 0.1 ns    3.3 ns, 0.0 ns
+south  clock aside, all test, BIST and reset pins          2.7 ns, 0.1 ns    2.7 ns, 0.0 ns
+=====  ==================================================  ================  ================
+
+The west figure is set by the adjacent engines and the east figure by the
+crossing of a top channel. The south pins take the west figure. The locked
+limits bind the west and east figures in the functional and BIST modes, and
+the sign-off configuration binds the west figure for every other port and
+mode. ``rst_n`` also has a bound of two cycles of the mode's clock on its
+assertion, and no hold check.
+
+The partition has one set of budgets for all four positions. Each maximum is
+set by the farthest position and each minimum by the nearest one, as the
+partition's port constraints state. Input budgets allow 3.5 ns and 0.1 ns on
+both sides, which leaves 2.967 ns of the cycle inside the partition after the
+setup uncertainty. Output budgets allow 3.0 ns on the west side (credits and
+BIST status, which still cross the west strip to the top's registers or pins)
+and 3.5 ns on the east side (responses, allocator ports and scan), with a
+minimum of 0.0 ns on both. The table gives the figure that the routed top
+presents at each position, the margin at the worst position, and the pin
+where the budget binds. A positive margin means that the budget holds there.
+
+Where the table shows a miss, the partition's sign-off assumed a budget that
+the routed top does not keep. The top's own sign-off reads the partition's
+views, which carry the real delays behind each pin, so a miss shows in the
+top's slack only once those delays use up the rest of the cycle. A changed
+partition must not count on a budget that is missed here.
+
+.. begin budgets, generated by checks/integration_tables.py
+
+Measured on the routed top in the functional mode, with the partition's views and the top's hand-off parasitics of each corner (``make handoff-budgets``, ``flow/scripts/handoff_budgets.tcl``), and gathered by ``checks/integration_tables.py`` at commit ``1147f80``. Figures are in ns from the mean clock arrival at the partition's registers at that position. It is taken as the arrival at the instance's clock pin and the partition's own mean insertion delay (2.048 ns at the slow corner and 0.901 ns at the fast one, from the routed partition), which gives 3.513, 3.517, 3.529, 3.522 ns at the slow corner and 1.549, 1.552, 1.556, 1.555 ns at the fast corner for ``u_part0``, ``u_part1``, ``u_part2``, ``u_part3``.
+
+============  ======================  ===========  ===========  ===========  ===========  ===========  ===============  ===============================
+ports         figure                  budget (ns)  ``u_part0``  ``u_part1``  ``u_part2``  ``u_part3``  margin           binds at
+============  ======================  ===========  ===========  ===========  ===========  ===========  ===============  ===============================
+west inputs   latest arrival, slow    max 3.5      4.193        3.949        4.150        4.271        missed by 0.771  ``u_part3/req_data[37]``
+west inputs   earliest arrival, fast  min 0.1      -0.015       0.059        -0.011       -0.048       missed by 0.148  ``u_part3/cfg_class_ticks[49]``
+west outputs  output delay, slow      max 3        5.961        5.867        5.984        5.775        missed by 2.984  ``u_part2/req_credit[4]``
+west outputs  hold delay, fast        min 0        0.317        0.330        0.299        0.353        +0.299           ``u_part2/mbist_fail[2]``
+east inputs   latest arrival, slow    max 3.5      2.762        3.311        3.120        3.424        +0.076           ``u_part3/scan_in[4]``
+east inputs   earliest arrival, fast  min 0.1      -0.085       -0.026       0.011        0.100        missed by 0.185  ``u_part0/scan_in[8]``
+east outputs  output delay, slow      max 3.5      5.873        5.480        5.959        6.063        missed by 2.563  ``u_part3/scan_out[8]``
+east outputs  hold delay, fast        min 0        0.142        0.145        0.130        0.093        +0.093           ``u_part3/rsp_valid``
+============  ======================  ===========  ===========  ===========  ===========  ===========  ===============  ===============================
+
+5 of 8 budget figures are missed at one position or more.
+
+Pins that no path of the functional mode reaches at the top are left out: 12 pin figures of west inputs (max); 12 pin figures of west inputs (min); 4 pin figures of east inputs (max); 4 pin figures of east inputs (min); 8 pin figures of east outputs (max); 8 pin figures of east outputs (min).
+
+.. end budgets
+
+Test pins and scan chains
+-------------------------
+
+All test pins are on the south edge: ``scan_en``, ``test_mode``, the 46
+``scan_in`` and ``scan_out`` bits, ``mbist_start``, ``mbist_done`` and the 24
+``mbist_fail`` bits. The pins of chains 40 to 42, which hold the west strip's
+registers, stand under the west strip beside ``clk``, ``rst_n`` and the BIST
+pins. All other scan pins, ``scan_en`` and ``test_mode`` stand under the east
+strip. Their places are in the pin order.
+
+``scan_en`` = 1 and ``test_mode`` = 1 select shift. Chains are stitched by
+location after global placement and hold at most 800 flip-flops. Chain
+``10p + c`` of the top is chain ``c`` of partition ``u_part<p>``, which is
+the same in all four instances. A chain shifts without inversion from its
+``scan_in`` to its ``scan_out`` bit.
+
+.. begin chains, generated by checks/integration_tables.py
+
+Lengths are read from the flow's chain reports (``scan_chains.rpt``) of both levels by ``checks/integration_tables.py`` at commit ``1147f80``. The longest chain holds 738 flip-flops, against 800 at most. Every chain traced through the routed netlists by ``make own-scan-chains`` has the same length and no inversion.
+
+=====  =================================  ========  ===========  ===============================  ==========
+chain  top pins                           level     instance     partition pins                   flip-flops
+=====  =================================  ========  ===========  ===============================  ==========
+0      ``scan_in[0]``, ``scan_out[0]``    icm_part  ``u_part0``  ``scan_in[0]``, ``scan_out[0]``  737
+1      ``scan_in[1]``, ``scan_out[1]``    icm_part  ``u_part0``  ``scan_in[1]``, ``scan_out[1]``  737
+2      ``scan_in[2]``, ``scan_out[2]``    icm_part  ``u_part0``  ``scan_in[2]``, ``scan_out[2]``  738
+3      ``scan_in[3]``, ``scan_out[3]``    icm_part  ``u_part0``  ``scan_in[3]``, ``scan_out[3]``  737
+4      ``scan_in[4]``, ``scan_out[4]``    icm_part  ``u_part0``  ``scan_in[4]``, ``scan_out[4]``  738
+5      ``scan_in[5]``, ``scan_out[5]``    icm_part  ``u_part0``  ``scan_in[5]``, ``scan_out[5]``  737
+6      ``scan_in[6]``, ``scan_out[6]``    icm_part  ``u_part0``  ``scan_in[6]``, ``scan_out[6]``  737
+7      ``scan_in[7]``, ``scan_out[7]``    icm_part  ``u_part0``  ``scan_in[7]``, ``scan_out[7]``  738
+8      ``scan_in[8]``, ``scan_out[8]``    icm_part  ``u_part0``  ``scan_in[8]``, ``scan_out[8]``  737
+9      ``scan_in[9]``, ``scan_out[9]``    icm_part  ``u_part0``  ``scan_in[9]``, ``scan_out[9]``  738
+10     ``scan_in[10]``, ``scan_out[10]``  icm_part  ``u_part1``  ``scan_in[0]``, ``scan_out[0]``  737
+11     ``scan_in[11]``, ``scan_out[11]``  icm_part  ``u_part1``  ``scan_in[1]``, ``scan_out[1]``  737
+12     ``scan_in[12]``, ``scan_out[12]``  icm_part  ``u_part1``  ``scan_in[2]``, ``scan_out[2]``  738
+13     ``scan_in[13]``, ``scan_out[13]``  icm_part  ``u_part1``  ``scan_in[3]``, ``scan_out[3]``  737
+14     ``scan_in[14]``, ``scan_out[14]``  icm_part  ``u_part1``  ``scan_in[4]``, ``scan_out[4]``  738
+15     ``scan_in[15]``, ``scan_out[15]``  icm_part  ``u_part1``  ``scan_in[5]``, ``scan_out[5]``  737
+16     ``scan_in[16]``, ``scan_out[16]``  icm_part  ``u_part1``  ``scan_in[6]``, ``scan_out[6]``  737
+17     ``scan_in[17]``, ``scan_out[17]``  icm_part  ``u_part1``  ``scan_in[7]``, ``scan_out[7]``  738
+18     ``scan_in[18]``, ``scan_out[18]``  icm_part  ``u_part1``  ``scan_in[8]``, ``scan_out[8]``  737
+19     ``scan_in[19]``, ``scan_out[19]``  icm_part  ``u_part1``  ``scan_in[9]``, ``scan_out[9]``  738
+20     ``scan_in[20]``, ``scan_out[20]``  icm_part  ``u_part2``  ``scan_in[0]``, ``scan_out[0]``  737
+21     ``scan_in[21]``, ``scan_out[21]``  icm_part  ``u_part2``  ``scan_in[1]``, ``scan_out[1]``  737
+22     ``scan_in[22]``, ``scan_out[22]``  icm_part  ``u_part2``  ``scan_in[2]``, ``scan_out[2]``  738
+23     ``scan_in[23]``, ``scan_out[23]``  icm_part  ``u_part2``  ``scan_in[3]``, ``scan_out[3]``  737
+24     ``scan_in[24]``, ``scan_out[24]``  icm_part  ``u_part2``  ``scan_in[4]``, ``scan_out[4]``  738
+25     ``scan_in[25]``, ``scan_out[25]``  icm_part  ``u_part2``  ``scan_in[5]``, ``scan_out[5]``  737
+26     ``scan_in[26]``, ``scan_out[26]``  icm_part  ``u_part2``  ``scan_in[6]``, ``scan_out[6]``  737
+27     ``scan_in[27]``, ``scan_out[27]``  icm_part  ``u_part2``  ``scan_in[7]``, ``scan_out[7]``  738
+28     ``scan_in[28]``, ``scan_out[28]``  icm_part  ``u_part2``  ``scan_in[8]``, ``scan_out[8]``  737
+29     ``scan_in[29]``, ``scan_out[29]``  icm_part  ``u_part2``  ``scan_in[9]``, ``scan_out[9]``  738
+30     ``scan_in[30]``, ``scan_out[30]``  icm_part  ``u_part3``  ``scan_in[0]``, ``scan_out[0]``  737
+31     ``scan_in[31]``, ``scan_out[31]``  icm_part  ``u_part3``  ``scan_in[1]``, ``scan_out[1]``  737
+32     ``scan_in[32]``, ``scan_out[32]``  icm_part  ``u_part3``  ``scan_in[2]``, ``scan_out[2]``  738
+33     ``scan_in[33]``, ``scan_out[33]``  icm_part  ``u_part3``  ``scan_in[3]``, ``scan_out[3]``  737
+34     ``scan_in[34]``, ``scan_out[34]``  icm_part  ``u_part3``  ``scan_in[4]``, ``scan_out[4]``  738
+35     ``scan_in[35]``, ``scan_out[35]``  icm_part  ``u_part3``  ``scan_in[5]``, ``scan_out[5]``  737
+36     ``scan_in[36]``, ``scan_out[36]``  icm_part  ``u_part3``  ``scan_in[6]``, ``scan_out[6]``  737
+37     ``scan_in[37]``, ``scan_out[37]``  icm_part  ``u_part3``  ``scan_in[7]``, ``scan_out[7]``  738
+38     ``scan_in[38]``, ``scan_out[38]``  icm_part  ``u_part3``  ``scan_in[8]``, ``scan_out[8]``  737
+39     ``scan_in[39]``, ``scan_out[39]``  icm_part  ``u_part3``  ``scan_in[9]``, ``scan_out[9]``  738
+40     ``scan_in[40]``, ``scan_out[40]``  icm_top   top logic    \-                               373
+41     ``scan_in[41]``, ``scan_out[41]``  icm_top   top logic    \-                               373
+42     ``scan_in[42]``, ``scan_out[42]``  icm_top   top logic    \-                               373
+43     ``scan_in[43]``, ``scan_out[43]``  icm_top   top logic    \-                               598
+44     ``scan_in[44]``, ``scan_out[44]``  icm_top   top logic    \-                               598
+45     ``scan_in[45]``, ``scan_out[45]``  icm_top   top logic    \-                               599
+=====  =================================  ========  ===========  ===============================  ==========
+
+.. end chains
 
 BIST map
 --------
@@ -69,3 +386,43 @@ mbist_fail bit     SRAM instance                                          macro
 Partition ``p`` is 0 to 3, and ``g`` is the global bank, 4b + p for bank
 ``b`` of partition ``p``. The fail-injection macro number of BIST_CTRL uses the
 same numbering.
+
+A run must end within 4,000 cycles, the boot self-test budget. On the RTL the
+bench run ``bist`` measures 2,830 cycles from a start by ``mbist_start`` and
+2,831 from a start by packet, each counted from the start decision to
+``mbist_done`` (interface specification, Memory BIST section).
+
+.. begin bist, generated by checks/integration_tables.py
+
+On the routed netlists of both levels, a run started by ``mbist_start`` raises ``mbist_done`` 2,831 cycles after the edge that samples ``mbist_start``, with ``mbist_fail`` = 000000 (``make own-bist``, read by ``checks/integration_tables.py`` at commit ``1147f80``), on these layouts:
+
+- icm_part: 6_final.odb of 2026-12-24 00:26, parasitics: the flow's 6_final.spef
+- icm_top: 6_final.odb of 2026-12-24 00:28, parasitics: the flow's 6_final.spef
+
+.. end bist
+
+Open items
+----------
+
+Each item that is not met stands in ``signoff/pending`` with its figure.
+
+.. begin pending, generated by checks/integration_tables.py
+
+These are the rows of ``signoff/pending``, copied by ``checks/integration_tables.py`` at commit ``1147f80``.
+
+- ``icm_top:goals:die_area_um2``: 7.74 mm2 (7,736,600 um2, 4,299.84 x 1,799.28 um) against at most 7,000,000 um2, on the final top of the flow of 4214091 and the RTL of d94631c; the partition at 62% is 3,630 um wide and 438 um high, and the west strip is held by the 1,115 corridor nets
+- ``floorplan_icm_top_die_area``: 7.74 mm2 (4,299.84 x 1,799.28 um) against the 7 mm2 outline, RTL of d94631c: the partition at 62% is 3,630 um wide (30,485 cells, 7,374 flip-flops), and the west strip is held by the 1,115 corridor nets
+- ``flow_icm_part_overflow``: 1,134 tracks over the adjusted global-route capacity (30% held back) on 758 gcell edges before detailed routing, run 011, none over the raw capacity; the router finishes with no violation
+- ``flow_icm_top_overflow``: 17,316 tracks over the adjusted global-route capacity on 8,534 gcell edges before detailed routing, run 011, mostly in the west strip and the 15 um channels; the router clears it with no violation
+- ``bench_packet_resume``: after a BIST run started by packet, the packet's partition takes requests again two cycles after mbist_done rises (bank 0 takes the packet 3 cycles and bank 4 a STATUS 4 cycles after the rise in the bench run hold at 04ef511), one cycle later than the interface specification states; the RTL is frozen, so the run reports the figures and applies the limit only after pin runs
+
+.. end pending
+
+Three further items are not in that list:
+
+- the partition's port budgets are missed at the routed top, as the table
+  under Port budgets shows;
+- the equivalence check of the top gives no answer, rather than a
+  difference, on a netlist with one damaged gate;
+- in flat timing the port paths are listed and judged only by each level's
+  own sign-off run.
