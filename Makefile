@@ -26,9 +26,9 @@ floorplan-checks:
 	-$(MAKE) --no-print-directory top-check
 	checks/open_items.sh $(top_WORK)/floorplan_check.log floorplan_icm_top
 
-# the landing test: lock, design, bench and coverage checks at both levels
+# the landing test: lock, design, bench, mutant and coverage checks at both levels
 check:
-	$(SIGNOFF) run signoff/icm_part.toml --only lock,design,bench,coverage --out build/signoff/check-icm_part
+	$(SIGNOFF) run signoff/icm_part.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/check-icm_part
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/check-icm_top
 
 # what CI runs on every landing
