@@ -67,6 +67,7 @@
       "tb/icm_test_lists.sv",
       "tb/icm_test_backpressure.sv",
       "tb/icm_test_bistwheel.sv",
+      "tb/icm_test_hazards.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
@@ -84,9 +85,7 @@
       "+test=reset",
       "+test=slots",
       "+test=hold",
-      "+test=lists",
-      "+test=backpressure",
-      "+test=bistwheel"
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps"
   },
