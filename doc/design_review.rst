@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and
-a second review of the plan followed. Each finding is kept below with its
+The plan was reviewed against the requirements before design work began, a
+second review of the plan followed, and a third review took the partition's
+area change before its RTL was written. Each finding is kept below with its
 failing case, severity, the fix that the plan and the specification now
 carry, and the testbench run or flow run that covers it. Testbench runs are
 named by their ``+test`` plusarg.
@@ -174,3 +175,139 @@ Second review
        bits at the west edge. At D = 2 this is one entry per bank and needs
        no more storage.
      - ``workload`` (rate checked)
+
+Third review
+------------
+
+The partition's area change (packed 69-bit requests, no response register in
+the partition with a four-entry FIFO, no successor valid bit) was reviewed
+against the requirements and the plan before its RTL was written, working
+concrete cases cycle by cycle. Each finding below was then resolved in the
+plan or the RTL of ``ca98c95`` and ``aec34eb``. The ``hazards`` run holds the
+``lists``, ``backpressure`` and ``bistwheel`` cases one after the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The plan did not say how a list ends. Its own example removed the head
+       of a three-tag slot and then its tail two cycles later, and gave the
+       slot the tail's next tag as successor, although the tail has none;
+       logic that followed the text would put a completed tag back at the
+       head.
+     - serious
+     - The plan gives the end-of-list encoding (the next-valid bit of a link
+       word) and the slot and link results of every removal class with and
+       without a next tag, and the example is corrected. The RTL already
+       behaved so.
+     - ``hazards`` (every ordered pair of positions in lists of two to four
+       tags, by COMPLETE and ABORT, two and four cycles apart; the example
+       with the tail as third of three and of four); a successor removal
+       that ignores the end of the list fails it
+   * - 2
+     - With a successor equal to the head meaning none, a stale ABORT of a
+       reused index could match the successor rule on a one-tag slot that a
+       NEW had just formed.
+     - serious
+     - The successor rule matches only a formed successor that differs from
+       the formed head.
+     - ``hazards`` (release, reuse by NEW, stale ABORT and COMPLETE two, four
+       and six cycles later). With the guard removed the run still passes,
+       because the first hazard rule holds the stale operation behind the
+       NEW; the guard is left as a survivor of that probe.
+   * - 3
+     - The plan did not say that a dropped COMPLETE, ABORT or timeout step
+       leaves the slots and link words alone, so a stale removal could empty
+       a slot or rewrite live neighbours.
+     - serious
+     - The forming-cycle check of liveness, generation and epoch gates every
+       slot write, link write and write-queue entry; a dropped operation
+       only reports. The RTL already behaved so, and the plan says it.
+     - ``hazards`` (COMPLETE after timeout, after ABORT, ABORT after
+       COMPLETE, double COMPLETE, stale generation after reuse)
+   * - 4
+     - At 62% the smaller partition still leaves the die over 7 mm2, so the
+       floorplan alone cannot close the outline.
+     - serious
+     - The outline stays an open item with its best figure, and the floor
+       is derived in the plan's Floorplan section.
+     - floorplan check; run ``013-outline``
+   * - 5
+     - Index flops without reset: a slot made valid again could keep an old
+       successor.
+     - moderate
+     - Every write of a slot sets head, successor and residual together.
+     - read in the RTL; the four-state bench and reset check start from
+       unknown values. A run from random known values, which the review
+       asks for, was not written.
+   * - 6
+     - The plan did not say what BIST leaves in the wheel.
+     - moderate
+     - The sweep at the end of a run clears the slot valid bits, the walk
+       state, the pending ticks and both write queues.
+     - ``hazards`` (a tag in every slot of two banks, BIST by pin with
+       responses held back, eight ticks after it, NEWs into every level-0
+       slot); a wheel left uncleared fails it. The 1,023 ticks that the
+       review asks for ran once by hand (130 s of CPU) and are not part of
+       the bench.
+   * - 7
+     - A packed NEW carries its device handle in the bits where other
+       opcodes carry generation and epoch.
+     - moderate
+     - Only READ, UPDATE, COMPLETE, ABORT and RELEASE compare generation and
+       epoch; the plan has the table.
+     - ``ordering`` and ``bist`` (epoch across BIST); ``workload`` (random
+       device handles). No run walks every field bit by bit.
+   * - 8
+     - A timeout step and a COMPLETE of the same slot had no stated order.
+     - moderate
+     - A walk step goes ahead of any request in the same window (plan,
+       rule 8).
+     - ``hazards`` (removals from two cycles before to four after the
+       head's timeout step)
+   * - 9
+     - A long walk holds NEWs to its bank, which the latency figure did not
+       say.
+     - moderate
+     - The plan states the bound of about 2,050 cycles and that the 11-cycle
+       latency holds outside a walk.
+     - not measured by a run
+   * - 10
+     - The plan did not say when a NEW reads its slot.
+     - moderate
+     - A NEW reads its slot in its second cycle, after the previous
+       operation's slot write.
+     - ``hazards`` (removal of a slot's only tag, then a NEW into it two and
+       four cycles later; NEWs into one slot in consecutive windows)
+   * - 11
+     - The four-entry FIFO has no spare entry.
+     - moderate
+     - An assertion in the merge stops the simulation on overflow.
+     - ``hazards`` (every channel not ready for 1, 2 and 8 cycles in both
+       phases during walks); a three-entry FIFO fails it
+   * - 12
+     - The forming logic now drives the partition's output register at the
+       east pins within one cycle.
+     - moderate
+     - Placement and routing judge it. A response register, one cycle more,
+       is the fallback.
+     - the partition's routed timing and sign-off (run ``013-outline``)
+   * - 13
+     - The latency count missed the lookup cycle.
+     - minor
+     - The pipeline table names the lookup cycle; NEW 6 or 7 cycles, an
+       unlinking request 7 or 8.
+     - ``latency`` (COMPLETE and ABORT in both phases of every bank's
+       window; 8 cycles at most)
+   * - 14
+     - Wording of the request table, the access table and the trial's
+       figures.
+     - minor
+     - Corrected in the plan.
+     - \-
