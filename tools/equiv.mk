@@ -30,7 +30,7 @@ equiv_run = cd $(1) || exit 1; start=$$SECONDS; \
   sed -n 's/.*Verdict: //p' run.log | cut -c1-200; \
   test $$status -eq $(3)
 
-.PHONY: equiv equiv-part equiv-top equiv-damaged
+.PHONY: equiv equiv-part equiv-top equiv-damaged equiv-damaged-top
 equiv: equiv-part equiv-top
 
 equiv-part: $(part_RESULTS)/$(EQUIV_STAGE).def
@@ -49,3 +49,47 @@ equiv-damaged: $(part_RESULTS)/$(EQUIV_STAGE).def
 	cp -r $(part_WORK)/synth/stages $(EQUIV_DIR)/icm_part-damaged/in/stages
 	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_part-damaged/in/netlist.v $(EQUIV_DIR)/icm_part-damaged/in/netlist.v
 	$(call equiv_run,$(EQUIV_DIR)/icm_part-damaged,icm_part $(EQUIV_STAGE) damaged,1)
+
+# At the top an AND gate of the station's partition decode becomes an OR. Its register drives a partition
+# pin one edge later, so the difference is seen at a compared pin and only exit 1 passes.
+EQUIV_TOP_DAMAGE ?= --scope u_station. --from-cell sg13g2_and3_1 --to-cell sg13g2_or3_1
+
+equiv-damaged-top: $(top_RESULTS)/$(EQUIV_STAGE).def
+	$(call equiv_inputs,$(EQUIV_DIR)/icm_top-damaged,icm_top,$<,$(EQUIV_TOP_LIBS),--blackbox icm_part)
+	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_top-damaged/in/netlist.v $(EQUIV_DIR)/icm_top-damaged/in/netlist.v $(EQUIV_TOP_DAMAGE)
+	$(call equiv_run,$(EQUIV_DIR)/icm_top-damaged,icm_top $(EQUIV_STAGE) damaged,1)
+
+# Mutants of the partition's draw that the bench lets through, each a patch of a copy of the RTL. The
+# mutant's synthesis is proved equal to the mutant's RTL, then compared with the unchanged RTL from the
+# reset. Each entry names the exit that this second proof gave. The patch of mutant 11 is kept, but its
+# proof has no answer yet.
+EQUIV_MUTANTS ?= mutant15:0
+EQUIV_MUTANT_WALL ?= 900
+
+# one mutant: $(call equiv_mutant,folder,patch)
+define equiv_mutant
+rm -rf $(1) && mkdir -p $(1)/rtl $(1)/in $(1)/synth $(1)/self/in
+cp $(RTL_FILES) $(1)/rtl
+patch -s -d $(1) -p1 < $(2)
+$(call synthesize,icm_part,$(1)/synth,$(CONSTRAINTS)/icm_part_flow.sdc,$(EQUIV_PART_LIBS),$(TECH_LEFS) $(foreach m,$(PART_MEMORIES),$(SRAM_DIR)/lef/$(m).lef),$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),) > $(1)/synth.log 2>&1
+cp $(1)/synth/icm_part.v $(1)/in/netlist.v
+cp $(1)/synth/icm_part.v $(1)/self/in/netlist.v
+cp -r $(1)/synth/stages $(1)/in/stages
+cp -r $(1)/synth/stages $(1)/self/in/stages
+$(SYNTH_EXE) ref --top icm_part $(addprefix --lib ,$(EQUIV_PART_LIBS)) --findings $(1)/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+$(SYNTH_EXE) ref --top icm_part $(addprefix --lib ,$(EQUIV_PART_LIBS)) --findings $(1)/self/ref.findings -o $(1)/self/in/ref.v $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) > $(1)/self/ref.log 2>&1
+sed -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_PART_LIBS))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" $(EQUIV_JOBS)/icm_part-mutant.yaml > $(1)/job.yaml
+sed -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_PART_LIBS))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" $(EQUIV_JOBS)/icm_part.yaml > $(1)/self/job.yaml
+endef
+
+equiv_mutant_targets = $(foreach m,$(EQUIV_MUTANTS),equiv-$(firstword $(subst :, ,$(m))))
+
+.PHONY: equiv-mutants $(equiv_mutant_targets)
+equiv-mutants: $(equiv_mutant_targets)
+
+$(equiv_mutant_targets): FLOW_THREADS = $(EQUIV_THREADS)
+$(equiv_mutant_targets): EQUIV_WALL = $(EQUIV_MUTANT_WALL)
+$(equiv_mutant_targets): equiv-mutant%: $(EQUIV_JOBS)/mutant%.patch $(RTL_FILES)
+	$(call equiv_mutant,$(EQUIV_DIR)/icm_part-mutant$*,$<)
+	$(call equiv_run,$(EQUIV_DIR)/icm_part-mutant$*/self,icm_part mutant $* against its own RTL,0)
+	$(call equiv_run,$(EQUIV_DIR)/icm_part-mutant$*,icm_part mutant $*,$(lastword $(subst :, ,$(filter mutant$*:%,$(EQUIV_MUTANTS)))))

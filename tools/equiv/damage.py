@@ -9,6 +9,7 @@ parser.add_argument("output")
 parser.add_argument("--from-cell", default="sg13g2_and2_1")
 parser.add_argument("--to-cell", default="sg13g2_or2_1")
 parser.add_argument("--register", default=r"sg13g2_s?dfrbpq?_\d")
+parser.add_argument("--scope", default="", help="start of the hierarchical name of the gate")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -25,10 +26,13 @@ for match in instance.finditer(text):
 
 # first gate of the kind that drives a register's data pin
 for match, pins in cells:
+    name = match.group(2).strip().lstrip("\\")
+    if not name.startswith(args.scope):
+        continue
     if match.group(1) == args.from_cell and pins.get("X") in register_inputs:
         start, end = match.span(1)
         open(args.output, "w").write(text[:start] + args.to_cell + text[end:])
         print(f"damage: {match.group(2).strip()} changed from {args.from_cell} to {args.to_cell}, driving {pins['X']}")
         break
 else:
-    sys.exit(f"damage: no {args.from_cell} drives a register's data pin in {args.netlist}")
+    sys.exit(f"damage: no {args.from_cell} under '{args.scope}' drives a register's data pin in {args.netlist}")
