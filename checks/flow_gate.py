@@ -89,12 +89,14 @@ if memory_clock is not None:
         verdict("memory_clock", not outside,
                 f"{len(branches)} branches early by {min(float(e) for e, _ in branches):.3f} to {max(float(e) for e, _ in branches):.3f} ns")
 
-# overflow left by the last incremental global route, before detailed routing
-congestion = read(reports / "congestion_post_recover_power.rpt")
+# overflow left by the last global route, before detailed routing
+congestion = read(reports / "congestion_final.rpt")
 if congestion is not None:
     edges = re.findall(r"congestion:(\d+)", congestion)
-    if congestion.count("violation type") != len(edges):
-        verdict("overflow", None, "unparsed entries in congestion_post_recover_power.rpt")
+    if not edges and congestion.strip() != "no gcell edge over the adjusted capacity":
+        verdict("overflow", None, "congestion_final.rpt holds neither entries nor the line of a clean route")
+    elif congestion.count("violation type") != len(edges):
+        verdict("overflow", None, "unparsed entries in congestion_final.rpt")
     else:
         tracks = sum(int(value) for value in edges)
         verdict("overflow", tracks == 0, f"{tracks} tracks over the adjusted capacity on {len(edges)} gcell edges")

@@ -38,7 +38,7 @@ define level
 $(1)_WORK = $(FLOW_ROOT)/build/$(3)
 $(1)_RESULTS = $$($(1)_WORK)/results/ihp-sg13g2/$(2)/base
 $(1)_FLOORPLAN = $(FLOW_ROOT)/flow/$(2)/config.mk $(FLOW_ROOT)/flow/kit.mk $$(wildcard $(SCRIPTS)/floorplan*.tcl $(SCRIPTS)/macros_*.tcl \
-  $(SCRIPTS)/fences_*.tcl $(SCRIPTS)/pins_*.tcl $(SCRIPTS)/pdn_*.tcl) $(addprefix $(SCRIPTS)/,after_floorplan.tcl scan_swap.tcl capture.tcl tracks.tcl fastroute.tcl)
+  $(SCRIPTS)/fences_*.tcl $(SCRIPTS)/pins_*.tcl $(SCRIPTS)/pdn_*.tcl) $(addprefix $(SCRIPTS)/,after_floorplan.tcl scan_swap.tcl capture.tcl tracks.tcl fastroute.tcl tapcell.tcl)
 $(1)_SDCS = $$(wildcard $(CONSTRAINTS)/$(2)_*.sdc)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views
@@ -65,7 +65,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_s
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $(SCRIPTS)/memory_clock.tcl
 	$$(call orfs,$(2),$(3)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl \
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/route_regions.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl \
   $(SCRIPTS)/memory_clock.tcl $(ROUTED_EDIT_TCL) $(ROUTED_REPAIR_TCL)
 	$$(call orfs,$(2),$(3)) do-route
 

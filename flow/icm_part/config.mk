@@ -26,20 +26,23 @@ export FLOORPLAN_HEIGHT = 440
 export FLOORPLAN_MARGIN = 0
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+# Metal4 and Metal5 reach no cell pin, so they keep back less room for the router than the layers that do.
+export ROUTE_LAYER_ADJUSTMENTS = Metal4 0.2 Metal5 0.05
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/after_floorplan.tcl
 export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_part.tcl $(FLOW_DIR)/scripts/scan_swap.tcl $(FLOW_DIR)/scripts/capture.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/pins_part.tcl
 # a free-list SRAM of the top (118.78 um) with its keep-outs, and 5 um more
 export PINS_EAST_CLEAR = 136
 export MACRO_GAP = 20
-export MACRO_ROW_OFFSET = 0.2
+# bank 0's row west of the middle and bank 1's east of it, each by a share of the width; the west end keeps room for the request pins
+export MACRO_ROW_OFFSETS = 0.2 0.3
 export MACRO_HALO_PIN = 2
 export MACRO_HALO_SIDE = 10
 export MACRO_PLACE_HALO = $(MACRO_HALO_PIN) $(MACRO_HALO_PIN)
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_part.tcl
 
 # placement and scan
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.66
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_END_SIDE = east
@@ -64,6 +67,8 @@ export MEMORY_CLOCK_EARLY = 0.4 0.8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_edges.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_global_route.tcl
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 export ANTENNA_EDGES = ports
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_route.tcl

@@ -38,7 +38,7 @@ foreach {bank orient} {0 R0 1 MX} {
     incr row_width [[$inst getMaster] getWidth]
   }
   # The rows are offset from the middle, bank 0 to the west and bank 1 to the east, so that no stretch of the core has both rows closing its tracks.
-  set offset [expr {$bank == 0 ? -$::env(MACRO_ROW_OFFSET) : $::env(MACRO_ROW_OFFSET)}]
+  set offset [expr {$bank == 0 ? -[lindex $::env(MACRO_ROW_OFFSETS) 0] : [lindex $::env(MACRO_ROW_OFFSETS) 1]}]
   set x [snap [expr {round(($core_left + $core_right - $row_width) / 2 + $offset * ($core_right - $core_left))}] $x_grid]
   foreach inst $memories {
     set master [$inst getMaster]
