@@ -23,15 +23,26 @@ export CORNERS = slow fast
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_top.tcl
 export FLOORPLAN_CORRIDOR_LAYERS = Metal2 Metal4
-export FLOORPLAN_TRACK_USE = 0.7
-export FLOORPLAN_EGRESS_WIDTH = 30
+export FLOORPLAN_TRACK_USE = 0.72
+export FLOORPLAN_BESIDE_PORTS = req_credit*
+export FLOORPLAN_EAST_UTILIZATION = 0.7
+# The egress column beside the SRAMs is wide enough for a VDD and a VSS TopMetal1 stripe at any alignment.
+export FLOORPLAN_EGRESS_WIDTH = 42
 export FLOORPLAN_MAX_AREA = 7.0
-export PARTITION_CHANNEL = 15.12
+export PARTITION_CHANNEL = 7.56
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
+# The top's wiring runs mostly through the corridor and the channels, which hold few or no pins, so every layer keeps back
+# little room, and the strips' cell areas hold back more on Metal2 (route_regions.tcl).
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.15 Metal4 0.1 Metal5 0.05
+export ROUTE_STATION_WIDTH = 100
+export ROUTE_CELL_LAYERS = Metal2
+export ROUTE_CELL_ADJUSTMENT = 0.1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/after_floorplan.tcl
 export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_top.tcl $(FLOW_DIR)/scripts/fences_top.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
 # Rows that hold a fixed cell are not cut, so the capture registers are fixed only once the rows across the partitions are gone.
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export ROW_MIN_WIDTH = 20
 export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/capture.tcl
 export FLOORPLAN_WEST_MODULES = u_station u_config u_tick u_mbist_seq u_reset_sync
 export FLOORPLAN_EAST_MODULES = u_alloc u_egress
@@ -68,12 +79,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export MEMORY_CLOCK_EARLY = 0.4 0.8
+export PARTITION_CLOCK = $(PARTITION_VIEWS)/icm_part_slow_clock.txt
 
 # routing and fill
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_edges.tcl
-# The west strip and the channels stay over the adjusted capacity after repair, and the router clears what is left, so global route goes on past its overflow.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_global_route.tcl
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+# Global route goes on past an overflow, so that the run reaches detailed routing and the flow gate reports the overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ANTENNA_EDGES = blocks
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -11,7 +11,10 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 set partitions {}
 set memory_width 0.0
+set memory_height 0.0
+set memory_count 0
 set cell_area 0.0
+set east_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -24,6 +27,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master isBlock]} {
     set memory_width [expr {max($memory_width, double([$master getWidth]) / $dbu)}]
+    set memory_height [expr {max($memory_height, double([$master getHeight]) / $dbu)}]
+    incr memory_count
     set macro_area [expr {$macro_area + $area}]
   } else {
     if {[regexp {^sg13g2_dfrbp(q?)_([12])$} $name -> q size]} {
@@ -31,6 +36,12 @@ foreach inst [$block getInsts] {
       set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
     }
     set cell_area [expr {$cell_area + $area}]
+    foreach module $::env(FLOORPLAN_EAST_MODULES) {
+      if {[string match "${module}.*" [$inst getName]]} {
+        set east_area [expr {$east_area + $area}]
+        break
+      }
+    }
   }
 }
 if {[llength $partitions] != 4} {
@@ -51,11 +62,24 @@ foreach mterm [$master getMTerms] {
   }
 }
 set west_terms [lsort -unique $west_terms]
+# Nets that join a top port placed beside its partition, such as the credits, cross the strip straight and are not counted.
 set corridor {}
+set beside 0
 foreach inst $partitions {
   foreach term $west_terms {
     set net [[$inst findITerm $term] getNet]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL"} continue
+    set straight 0
+    foreach bterm [$net getBTerms] {
+      foreach pattern $::env(FLOORPLAN_BESIDE_PORTS) {
+        if {[string match $pattern [$bterm getName]]} {
+          set straight 1
+        }
+      }
+    }
+    if {$straight} {
+      incr beside
+    } else {
       lappend corridor [$net getName]
     }
   }
@@ -66,13 +90,16 @@ set pitch 0.48
 set west [expr {$corridor * $pitch / $layers / $::env(FLOORPLAN_TRACK_USE)}]
 set west [expr {ceil($west / $site_width) * $site_width}]
 
-# The east strip holds a free-list SRAM's width, its halos and the egress registers at the pins.
-set east [expr {$memory_width + 2 * $::env(MACRO_HALO_SIDE) + $::env(FLOORPLAN_EGRESS_WIDTH)}]
-set east [expr {ceil($east / $site_width) * $site_width}]
-
 set channel [expr {round($::env(PARTITION_CHANNEL) / $row_height) * $row_height}]
-set core_width [expr {$west + $partition_width + $east}]
 set core_height [expr {4 * $partition_height + 3 * $channel}]
+
+# The east strip holds a free-list SRAM's width, its halos and the egress registers at the pins, and is widened
+# where a lower die leaves too little room beside the SRAMs for the allocator and egress cells.
+set east [expr {$memory_width + 2 * $::env(MACRO_HALO_SIDE) + $::env(FLOORPLAN_EGRESS_WIDTH)}]
+set kept_out [expr {$memory_count * ($memory_width + 2 * $::env(MACRO_HALO_SIDE)) * ($memory_height + $::env(MACRO_HALO_SIDE) + $::env(MACRO_HALO_PIN))}]
+set east [expr {max($east, ($east_area / $::env(FLOORPLAN_EAST_UTILIZATION) + $kept_out) / $core_height)}]
+set east [expr {ceil($east / $site_width) * $site_width}]
+set core_width [expr {$west + $partition_width + $east}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $core_width $core_height]
 set ::env(CORE_AREA) [format "0 0 %.3f %.3f" $core_width $core_height]
 set ::env(WEST_STRIP) $west
@@ -80,7 +107,7 @@ set ::env(PARTITION_CHANNEL) $channel
 
 set die_area [expr {$core_width * $core_height / 1e6}]
 set strip_area [expr {$core_width * $core_height - 4 * $partition_width * $partition_height}]
-utl::report [format "floorplan: corridor of %d nets on %d layers, west strip %.2f um, east strip %.2f um, channels %.2f um" $corridor $layers $west $east $channel]
+utl::report [format "floorplan: corridor of %d nets on %d layers (%d more beside their partitions), west strip %.2f um, east strip %.2f um (cells %.0f um2), channels %.2f um" $corridor $layers $beside $west $east $east_area $channel]
 set strip_memories [expr {$macro_area - 4 * $partition_width * $partition_height}]
 utl::report [format "floorplan: die %.2f x %.2f um, %.3f mm2, %.1f%% utilization; strips %.1f%% (top cells %.0f um2 with scan flip-flops, free-list SRAMs %.0f um2)" $core_width $core_height $die_area [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] [expr {100.0 * ($cell_area + $strip_memories) / $strip_area}] $cell_area $strip_memories]
 # An outline over the limit still goes on through the flow, so that its timing can be read; the floorplan check fails it.

@@ -33,12 +33,45 @@ proc place_span {names side low high layers} {
 }
 
 # west: each requester's request and its eight credits together
-set west {}
-for {set r 0} {$r < 10} {incr r} {
-  lappend west "req_valid\[$r\]" {*}[bits req_data [expr {84 * $r}] 84] {*}[bits req_credit [expr {8 * $r}] 8]
-}
+# credits beside their partition
+# Each credit pin stands level with the partition pin that drives it, so that its net crosses the west strip
+# straight and stays out of the request corridor. Credit 8r + 2p + b is bank b of requester r in partition p.
 set margin [expr {5 * $dbu}]
-place_span $west west [expr {[$die yMin] + $margin}] [expr {[$die yMax] - $margin}] {Metal3}
+set taken {}
+set west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "icm_part"} continue
+  regexp {([0-9]+)$} [$inst getName] -> part
+  for {set r 0} {$r < 10} {incr r} {
+    for {set b 0} {$b < 2} {incr b} {
+      set box [[$inst findITerm "req_credit\[[expr {2 * $r + $b}]\]"] getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2 / 420 * 420}]
+      set name "req_credit\[[expr {8 * $r + 2 * $part + $b}]\]"
+      place_pin -pin_name $name -layer Metal3 -location [list [expr {double([$die xMin]) / $dbu}] [expr {double($y) / $dbu}]] -pin_size {0.8 0.2} -force_to_die_boundary
+      lappend taken [expr {$y / 420}]
+      lappend west $name
+    }
+  }
+}
+
+# requests on the tracks left between the credits
+set free {}
+for {set track [expr {([$die yMin] + $margin) / 420 + 1}]} {$track * 420 < [$die yMax] - $margin} {incr track} {
+  if {$track in $taken || $track - 1 in $taken || $track + 1 in $taken} continue
+  lappend free $track
+}
+set requests {}
+for {set r 0} {$r < 10} {incr r} {
+  lappend requests "req_valid\[$r\]" {*}[bits req_data [expr {84 * $r}] 84]
+}
+set step [expr {double([llength $free]) / [llength $requests]}]
+set index 0
+foreach name $requests {
+  set y [expr {[lindex $free [expr {int(($index + 0.5) * $step)}]] * 420}]
+  place_pin -pin_name $name -layer Metal3 -location [list [expr {double([$die xMin]) / $dbu}] [expr {double($y) / $dbu}]] -pin_size {0.8 0.2} -force_to_die_boundary
+  lappend west $name
+  incr index
+}
 
 # east: each channel beside its own partition
 foreach inst [$block getInsts] {
