@@ -11,8 +11,7 @@ if {$unannotated > 0} {
   puts $summary "FAIL parasitics_$corner: $unannotated drivers without parasitics besides tie cells"
   incr failed
 }
-# Port budgets count from the mean register clock arrival, which here the partitions' registers set, while each level's own
-# sign-off counts it over that level's registers alone. Port paths are therefore listed and left to those runs.
+# Port paths count from the mean clock arrival of all registers, the partitions' included, and are judged as such.
 foreach mode $modes {
   set scene ${mode}_$corner
   foreach side {max min} check {setup hold} {
@@ -22,10 +21,18 @@ foreach mode $modes {
       own_fail "${mode}_${corner}_$check: no timed port path"
     }
     set worst [lindex [lsort -real -command {apply {{a b} { expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1} }}} $paths] 0]
-    puts $summary [format "PORTS %s: wns %.3f ns, worst %s to %s, judged by the level's own sign-off" ${mode}_${corner}_$check \
-      [get_property $worst slack] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    set slack [get_property $worst slack]
+    set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+    if {$slack < 0.0} {
+      incr failed
+    }
+    puts $summary [format "%s ports_%s: wns %.3f ns, worst %s to %s" $verdict ${mode}_${corner}_$check \
+      $slack [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    report_checks -path_delay $side -scenes $scene -from [all_inputs -no_clocks] -group_path_count 5 -digits 3 > $out/${mode}_${check}_inputs.rpt
+    report_checks -path_delay $side -scenes $scene -to [all_outputs] -group_path_count 5 -digits 3 > $out/${mode}_${check}_outputs.rpt
   }
 }
+# register paths on their own, so that their worst is not hidden behind a port's
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 

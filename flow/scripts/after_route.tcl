@@ -37,11 +37,28 @@ if {[info exists ::env(ROUTED_WIDE_LENGTH)]} {
   utl::report "routing: [llength $widened] crossing nets widened"
 }
 
+source [file join [file dirname [info script]] memory_clock.tcl]
+
+# partition clocks on extracted parasitics, where the top's long tree wires come out faster than estimated
+if {[info exists ::env(PARTITION_CLOCK)]} {
+  set report [open $::env(REPORTS_DIR)/5_route_partition_clock.rpt w]
+  set balanced 0
+  for {set round 0} {$round < 3} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    if {[partition_clock_delays "routed_clock_delay_$round" $report] == 0} break
+    source $::env(ROUTED_EDIT_TCL)
+    incr balanced
+  }
+  close $report
+  if {$balanced > 0} {
+    source $::env(ROUTED_REPAIR_TCL)
+  }
+}
+
 # SRAM branches on extracted parasitics, once the repair has settled the register tree
 lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
 set target_early [expr {($least_early + $most_early) / 2}]
 
-source [file join [file dirname [info script]] memory_clock.tcl]
 proc routed_arrival {pin} {
   set arrival [clock_arrival $pin slow]
   if {$arrival eq ""} {
@@ -85,4 +102,25 @@ for {set round 0} {$round < 3} {incr round} {
 # the later SRAM clocks ask more hold of their inputs
 if {$round > 0} {
   source $::env(ROUTED_REPAIR_TCL)
+}
+
+# A repair round can move every load off a buffer that an earlier round put in. Such a buffer drives nothing and goes.
+set dangling 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+  set net [$output getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+  incr dangling
+}
+utl::report "routing: $dangling buffers without a load removed"
+if {$dangling > 0} {
+  source $::env(ROUTED_EDIT_TCL)
 }

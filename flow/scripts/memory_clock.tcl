@@ -22,3 +22,54 @@ proc delay_ahead {buffer size name} {
   $delay setPlacementStatus PLACED
   return $delay
 }
+
+# partition clocks
+# The tree sees a partition only through its view, and its estimates of the top's long tree wires differ from the
+# extracted ones by up to half a nanosecond, so the partitions' registers are balanced against the top's after routing. A partition whose registers, by the mean that its views step writes, run ahead of the mean of the
+# top's registers by more than half the smallest delay cell takes one delay cell of about 0.25, 0.5 or 1.0 ns at the slow
+# corner ahead of its clock pin. Returns the number of cells added.
+proc partition_clock_delays {suffix report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $::env(PARTITION_CLOCK)]
+  if {![regexp {mean register clock arrival ([0-9.]+) ns} [read $stream] -> inside]} {
+    utl::error FLW 932 "no mean clock arrival in $::env(PARTITION_CLOCK)"
+  }
+  close $stream
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_* $ref] || $ref eq "icm_part"} continue
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set own [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "icm_part"} continue
+    set arrival [clock_arrival [get_pins [$inst getName]/clk] slow]
+    if {$arrival eq ""} {
+      utl::error FLW 933 "no clock arrival at [$inst getName]/clk"
+    }
+    set ahead [expr {$own - ($arrival + $inside)}]
+    puts $report [format "%s: registers %.3f ns ahead of the mean of the top's %d registers, %.3f ns" [$inst getName] $ahead [llength $arrivals] $own]
+    if {$ahead <= 0.125} continue
+    set size [expr {$ahead > 0.75 ? 3 : ($ahead > 0.375 ? 2 : 1)}]
+    set iterm [$inst findITerm clk]
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] "[$inst getName]_$suffix"]
+    set net [odb::dbNet_create $block "[$inst getName]_${suffix}_net"]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$delay findITerm X] connect $net
+    set box [$iterm getBBox]
+    $delay setLocation [expr {[$box xMin] - 10 * $dbu}] [$box yMin]
+    $delay setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}

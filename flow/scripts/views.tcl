@@ -28,3 +28,18 @@ write_timing_model -library_name ${top}_${corner} $out/${top}_${corner}.lib
 if {$corner eq [lindex $::env(VIEW_CORNERS) 0]} {
   write_abstract_lef -bloat_occupied_layers $out/${top}.lef
 }
+
+# Mean clock arrival at the level's own registers, SRAMs left out, which the top balances its own registers against.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    utl::error FLW 931 "no clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals [expr {($early + $late) / 2}]
+}
+set clock_file [open $out/${top}_${corner}_clock.txt w]
+puts $clock_file [format "mean register clock arrival %.4f ns over %d registers" [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}] [llength $arrivals]]
+close $clock_file
