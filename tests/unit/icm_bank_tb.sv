@@ -17,7 +17,7 @@ module icm_bank_tb;
   logic                  scan_en = 1'b0;
   logic                  window_phase = 1'b0;
   logic [9:0]            head_valid = '0;
-  logic [839:0]          head_data = '0;
+  logic [689:0]          head_data = '0;
   logic [9:0]            pop;
   logic [79:0]           cfg_class_ticks;
   logic                  cfg_tick = 1'b0;
@@ -408,7 +408,7 @@ module icm_bank_tb;
           if (pop[k]) begin
             records[slot].popped = 1'b1;
             records[slot].requester = k;
-            records[slot].request = request_t'(head_data[84*k +: 84]);
+            records[slot].request = unpack(head_data[69*k +: 69]);
             pop_edge[k] = cycle;
           end
         end
@@ -493,7 +493,7 @@ module icm_bank_tb;
                             || (waiting[slot].after >= 0 && waiting[slot].after < 10
                                 && pop[waiting[slot].after]))) begin
             head_valid[k] <= 1'b1;
-            head_data[84*k +: 84] <= waiting[slot].request;
+            head_data[69*k +: 69] <= pack(waiting[slot].request);
             waiting.delete(slot);
           end
         end
@@ -505,6 +505,33 @@ module icm_bank_tb;
     end
     cycle++;
   end
+
+  // request packing as in the station
+  // A NEW carries its device handle [12:0] where the others carry tag[10:3],
+  // generation and epoch, so an unpacked NEW has these fields zero.
+  function automatic logic [68:0] pack(request_t q);
+    logic [83:0] raw;
+    logic [12:0] shared;
+
+    raw = q;
+    shared = q.opcode == OP_NEW ? raw[50:38] : {q.tag[10:3], q.generation, q.epoch};
+    return {q.opcode, q.tag[2], raw[63:51], shared, raw[37:0]};
+  endfunction
+
+  function automatic request_t unpack(logic [68:0] data);
+    logic [83:0] raw;
+
+    raw = '0;
+    raw[83:80] = data[68:65];
+    raw[71] = data[64];
+    raw[63:51] = data[63:51];
+    raw[37:0] = data[37:0];
+    if (data[68:65] == OP_NEW)
+      raw[50:38] = data[50:38];
+    else
+      raw[79:64] = {data[50:43], data[64], 2'b00, data[42:38]};
+    return request_t'(raw);
+  endfunction
 
   // request builders
   function automatic request_t make_new(int tick_class);
@@ -726,11 +753,8 @@ module icm_bank_tb;
     for (int k = 0; k < 256; k++)
       seen[k] = 1'b0;
     for (int s = 0; s < 64; s++) begin
-      if (!dut.u_wheel.head_valid[s]) begin
-        if (dut.u_wheel.next_valid[s])
-          fail($sformatf("%s: slot %0d has a successor and no head", where, s));
+      if (!dut.u_wheel.head_valid[s])
         continue;
-      end
       index = int'(dut.u_wheel.head_index[s]);
       if (s >= 32 && int'(dut.u_wheel.residual[s-32]) != tags[index].expiry % 32)
         fail($sformatf("%s: slot %0d residual %0d, head %0d due at %0d", where, s,
@@ -749,7 +773,7 @@ module icm_bank_tb;
         else if (expected_slot(index) != s)
           fail($sformatf("%s: tag %0d on slot %0d, expected on %0d", where, index, s, expected_slot(index)));
         if (previous < 0) begin
-          done = !dut.u_wheel.next_valid[s];
+          done = dut.u_wheel.next_index[s] == dut.u_wheel.head_index[s];
           previous = index;
           index = int'(dut.u_wheel.next_index[s]);
         end else begin

@@ -6,7 +6,7 @@ module icm_control_config_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        snoop_valid = 1'b0;
-  logic [83:0] snoop_data = '0;
+  logic [68:0] snoop_data = '0;
   logic [79:0] class_ticks;
   logic [31:0] tick_period;
   logic        tick_restart;
@@ -43,10 +43,11 @@ module icm_control_config_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
-  function automatic logic [83:0] packet(logic [3:0] opcode, logic [7:0] address, logic [31:0] data);
-    logic [83:0] value;
-    value = 84'({$urandom, $urandom, $urandom});
-    value[83:80] = opcode;
+  // packed request as the station forwards it
+  function automatic logic [68:0] packet(logic [3:0] opcode, logic [7:0] address, logic [31:0] data);
+    logic [68:0] value;
+    value = 69'({$urandom, $urandom, $urandom});
+    value[68:65] = opcode;
     value[59:52] = address;
     value[31:0] = data;
     return value;
@@ -68,7 +69,7 @@ module icm_control_config_tb;
     bit          write;
     address = snoop_data[59:52];
     data = snoop_data[31:0];
-    write = snoop_valid && snoop_data[83:80] == 4'd7;
+    write = snoop_valid && snoop_data[68:65] == 4'd7;
     expect_restart = 1'b0;
     expect_start = 1'b0;
     if (write && refused_write(address, data))

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/unit-control
+out=${CONTROL_BENCH_OUT:-build/unit-control}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 config=tests/unit/icm_control_lint.vlt
 passed=0

@@ -10,8 +10,8 @@ lint_off -rule UNUSEDPARAM -file "*/icm_pkg.sv"
 // assertions are disabled during reset
 lint_off -rule SYNCASYNCNET -file "*/icm_*.sv" -match "*'*rst_n'*"
 
-// the queue steers on tag bit 2 alone
-lint_off -rule UNUSEDSIGNAL -file "*/icm_req_queue.sv" -match "*'request'*"
+// the station packs the fields below the epoch from the raw request word
+lint_off -rule UNUSEDSIGNAL -file "*/icm_station.sv" -match "*'request'[63:0]*"
 
 // tag bits [1:0] arrive as zero and are replaced by the channel number
 lint_off -rule UNUSEDSIGNAL -file "*/icm_rsp_merge.sv" -match "*'response'[74:73]*"

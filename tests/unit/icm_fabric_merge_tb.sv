@@ -28,7 +28,7 @@ module icm_fabric_merge_tb;
 
   // bank model
   // An op enters the bank at its issue edge and forms its response two edges
-  // later, and the merge registers it at the third, so four ops can be in flight.
+  // later, and the merge takes it into its output register or FIFO at the third.
   logic [2:0]           stage_valid [2];
   logic [RSP_WIDTH-1:0] stage_data [2][3];
   int                   issue_percent = 0;
@@ -147,13 +147,13 @@ module icm_fabric_merge_tb;
     rst_n <= 1'b1;
     wait_cycles(4);
 
-    // full rate with rsp_ready high: two edges through, never stalls issue
+    // full rate with rsp_ready high: one edge through, never stalls issue
     issue_percent = 100;
     response_percent = 100;
     wait_cycles(500);
     drain();
-    if (max_latency != 2) begin
-      $display("ERROR latency %0d edges with rsp_ready high, expected 2", max_latency);
+    if (max_latency != 1) begin
+      $display("ERROR latency %0d edges with rsp_ready high, expected 1", max_latency);
       errors++;
     end
     if (allow_low_cycles != 0) begin
@@ -166,9 +166,9 @@ module icm_fabric_merge_tb;
     issue_percent = 100;
     ready_percent = 0;
     wait_cycles(300);
-    // five in the fifo and one in the output register
-    if (expected.size() != 6) begin
-      $display("ERROR %0d responses held with rsp_ready low, expected 6", expected.size());
+    // four in the fifo and one in the output register
+    if (expected.size() != 5) begin
+      $display("ERROR %0d responses held with rsp_ready low, expected 5", expected.size());
       errors++;
     end
     $display("rsp_ready low: %0d responses held", expected.size());

@@ -6,19 +6,19 @@ module icm_fabric_queue_tb;
   localparam int FAST_POPS = 40;
   localparam int RANDOM_CYCLES = 4000;
 
-  logic                   clk = 1'b0;
-  logic                   rst_n = 1'b0;
-  logic                   credit_init = 1'b0;
-  logic [1:0]             pop;
-  logic [1:0]             head_valid;
-  logic [2*REQ_WIDTH-1:0] head_data;
-  logic [1:0]             credit;
+  logic                      clk = 1'b0;
+  logic                      rst_n = 1'b0;
+  logic                      credit_init = 1'b0;
+  logic [1:0]                pop;
+  logic [1:0]                head_valid;
+  logic [2*PACKED_WIDTH-1:0] head_data;
+  logic [1:0]                credit;
 
   // requester output register and station register
-  logic                 req_valid = 1'b0;
-  logic [REQ_WIDTH-1:0] req_data = '0;
-  logic                 station_valid = 1'b0;
-  logic [REQ_WIDTH-1:0] station_data = '0;
+  logic                    req_valid = 1'b0;
+  logic [PACKED_WIDTH-1:0] req_data = '0;
+  logic                    station_valid = 1'b0;
+  logic [PACKED_WIDTH-1:0] station_data = '0;
 
   always #3.333 clk = !clk;
 
@@ -38,28 +38,29 @@ module icm_fabric_queue_tb;
   );
 
   // stimulus state
-  int                   cycle = 0;
-  int                   credits [2];
-  logic [REQ_WIDTH-1:0] expected [2][$];
-  int                   serial = 0;
-  int                   send_percent = 0;
-  int                   pop_percent = 0;
-  logic [1:0]           pop_enable = 2'b00;
-  bit                   send_without_credit = 1'b0;
-  int                   pop_cycles [2][$];
-  int                   popped [2];
-  logic [1:0]           last_pop = 2'b00;
-  logic                 last_credit_init = 1'b0;
-  int                   errors = 0;
+  int                      cycle = 0;
+  int                      credits [2];
+  logic [PACKED_WIDTH-1:0] expected [2][$];
+  int                      serial = 0;
+  int                      send_percent = 0;
+  int                      pop_percent = 0;
+  logic [1:0]              pop_enable = 2'b00;
+  bit                      send_without_credit = 1'b0;
+  int                      pop_cycles [2][$];
+  int                      popped [2];
+  logic [1:0]              last_pop = 2'b00;
+  logic                    last_credit_init = 1'b0;
+  int                      errors = 0;
 
   assign pop = head_valid & pop_enable;
 
-  function automatic logic [REQ_WIDTH-1:0] make_request(input int bank);
-    request_t request;
-    request = {$urandom, $urandom, $urandom};
-    request.tag[2] = bank[0];
-    request.request_id = serial[3:0];
-    request.sgl_index = serial[13:0];
+  // packed request: tag[2] at bit 64, request_id at [63:60], sgl_index at [13:0]
+  function automatic logic [PACKED_WIDTH-1:0] make_request(input int bank);
+    logic [PACKED_WIDTH-1:0] request;
+    request = PACKED_WIDTH'({$urandom, $urandom, $urandom});
+    request[64] = bank[0];
+    request[63:60] = serial[3:0];
+    request[13:0] = serial[13:0];
     return request;
   endfunction
 
@@ -81,9 +82,9 @@ module icm_fabric_queue_tb;
       // pops take the oldest request of the bank
       for (int b = 0; b < 2; b++) begin
         if (pop[b]) begin
-          logic [REQ_WIDTH-1:0] want;
-          logic [REQ_WIDTH-1:0] got;
-          got = head_data[REQ_WIDTH*b +: REQ_WIDTH];
+          logic [PACKED_WIDTH-1:0] want;
+          logic [PACKED_WIDTH-1:0] got;
+          got = head_data[PACKED_WIDTH*b +: PACKED_WIDTH];
           if (expected[b].size() == 0) begin
             $display("ERROR cycle %0d bank %0d: pop with no request sent", cycle, b);
             errors++;
@@ -112,7 +113,7 @@ module icm_fabric_queue_tb;
       req_data <= make_request(0);
       send_without_credit <= 1'b0;
     end else if (credits[bank] > 0 && $urandom_range(99) < send_percent) begin
-      logic [REQ_WIDTH-1:0] request;
+      logic [PACKED_WIDTH-1:0] request;
       request = make_request(bank);
       credits[bank]--;
       req_valid <= 1'b1;

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/unit-fabric
+out=${FABRIC_BENCH_OUT:-$root/build/unit-fabric}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/unit-leaf
+out=${LEAF_BENCH_OUT:-build/unit-leaf}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 cells=$kit/sg13g2_stdcell/verilog
