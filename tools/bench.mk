@@ -30,3 +30,33 @@ four-state-bench: $(RTL_FILES) $(BENCH_FILES) tb/icm_fault_injector.sv tb/icm_in
 	   { $(call four_state_passed,$(FOUR_STATE_DIR)/input_check_probe); }; then echo "input check missed an unknown input"; failed=1; fi; \
 	test $$failed = 0
 	@echo "four-state-bench: every run passes in four states, a parity run with no fault and an unknown input both fail"
+
+# unit benches: lint, synthesis front end and directed runs of every unit, one script a group
+UNIT_BENCH_DIR = build/unit-bench
+UNIT_BENCH_SECONDS ?= 1200
+UNIT_BENCH_GROUPS = leaf control bank fabric
+
+# a group passes on exit 0 with a last line of passes and no failure; a time-out exits 124
+unit_bench_passed = test "$$(cat $(1).exit)" = 0 && tail -n 1 $(1).log | grep -Eq '^(unit-[a-z]+: )?[1-9][0-9]* passed, 0 failed$$'
+
+.PHONY: unit-bench
+unit-bench:
+	rm -rf $(UNIT_BENCH_DIR)
+	mkdir -p $(UNIT_BENCH_DIR)
+	for group in $(UNIT_BENCH_GROUPS); do \
+	  start=$$(date +%s%N); \
+	  BANK_BENCH_OUT=$(CURDIR)/$(UNIT_BENCH_DIR)/bank CONTROL_BENCH_OUT=$(CURDIR)/$(UNIT_BENCH_DIR)/control \
+	  FABRIC_BENCH_OUT=$(CURDIR)/$(UNIT_BENCH_DIR)/fabric LEAF_BENCH_OUT=$(CURDIR)/$(UNIT_BENCH_DIR)/leaf \
+	    timeout $(UNIT_BENCH_SECONDS) tests/unit/icm_$${group}_run.sh > $(UNIT_BENCH_DIR)/$$group.log 2>&1; \
+	  echo $$? > $(UNIT_BENCH_DIR)/$$group.exit; \
+	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(UNIT_BENCH_DIR)/$$group.ms; \
+	done
+	failed=0; \
+	for group in $(UNIT_BENCH_GROUPS); do \
+	  if $(call unit_bench_passed,$(UNIT_BENCH_DIR)/$$group); then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-5s %-8s %6.1f s  %s\n' $$verdict $$group $$(awk "BEGIN { print $$(cat $(UNIT_BENCH_DIR)/$$group.ms) / 1000 }") \
+	    "$$(tail -n 1 $(UNIT_BENCH_DIR)/$$group.log)"; \
+	  grep '^FAIL' $(UNIT_BENCH_DIR)/$$group.log || true; \
+	done; \
+	test $$failed = 0
+	@echo "unit-bench: every unit bench passes"
