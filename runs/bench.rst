@@ -297,3 +297,120 @@ that the sign-off command asks for, and 29.1 s when repeated on a clean copy
 of ``fb1225a`` with ``--only design,bench``. Coverage passes at both levels (98.8% of
 lines and 98.6% of branches at the top, 98.5% and 98.3% in the partition),
 and ``make four-state-bench`` passes every run, ``parity`` included.
+
+Unit benches on the RTL of ``ca98c95``
+--------------------------------------
+
+The unit benches were written for the RTL before ``ca98c95`` and did not
+follow its 69-bit packed requests, its merge without a response register or
+its slots without a successor valid bit. They were brought to
+that RTL at ``8c5d854``, and ``make unit-bench`` now runs the four groups of
+``tests/unit`` one after the other. Each group lints its units, reads them
+with the synthesis front end and runs its benches in Verilator. The fabric
+group also builds five broken copies of its units, which its benches must
+reject. The target fails if any group fails or times out.
+
+================================  ==============================================
+bench                             change
+================================  ==============================================
+``icm_bank_tb``                   queue heads are packed as the station packs
+                                  them, and the scoreboard unpacks the popped
+                                  head, so a NEW is modelled from its device
+                                  handle alone; a slot's list ends where its
+                                  successor equals its head
+``icm_control_config_tb``         the snoop word is the packed request, with the
+                                  opcode at bits [68:65]
+``icm_fabric_queue_tb``           entries are packed requests, steered on tag[2]
+                                  at bit 64
+``icm_fabric_merge_tb``           a response leaves one edge after its bank
+                                  forms it (two before), and with ``rsp_ready``
+                                  held low five responses are held, four in the
+                                  FIFO and one in the output register (six
+                                  before)
+fabric lint waivers               the waiver on the queue's request struct goes
+                                  with the struct, and the station's request
+                                  struct is waived below bit 64, because the
+                                  packing takes those fields from the raw word
+================================  ==============================================
+
+One check of the bank bench is gone. It failed a slot that had a successor and
+no head, a state that the slot registers can no longer hold, since every read
+of a successor is qualified by the slot's head valid bit. The end of a slot's
+list is still checked when the bench walks every list at rest, and the walk
+fails on a tag met twice, a tag on the wrong slot and a wrong back pointer.
+The top unit bench drives the top's 84-bit ports and needed no change. Its
+largest latency from the station edge to the east sample is 9 cycles.
+
+``make unit-bench UNIT_BENCH_DIR=build/unit-bench/target`` at ``26683c1``:
+
+=======  ======  ========
+group    items   run time
+=======  ======  ========
+leaf     42      37.0 s
+control  16      29.1 s
+bank     15      30.1 s
+fabric   29      74.8 s
+=======  ======  ========
+
+Every item passes. The target took 2 min 52 s of wall time and 341 s of user
+CPU time, since each bench build uses four threads.
+
+The target was run once on a copy of the project outside ``rtl/`` in which
+``icm_wheel`` stores the successor index of a write as it is, rather than the
+head, when the slot is left without a successor. The bank group failed nine of
+its twelve runs, and the target failed. The first failure of ``r3`` is the
+list walk:
+
+.. code-block:: text
+
+   BENCH FAIL r3 old head: tag 0 twice on the wheel at cycle 424
+
+Bench runs for the third design review
+--------------------------------------
+
+The third design review (Design review, Third review) added cases that the
+bench must reach. They are held in the twelfth run, ``hazards``, whose three
+parts run one after the other so that the bench keeps to twelve runs.
+
+- ``lists`` removes every ordered pair of positions in lists of one to four
+  tags, by COMPLETE and ABORT two and four cycles apart, reuses a released tag
+  under stale ABORT and COMPLETE, and meets timeout steps with removals. It
+  notes each of its 23 cases as reached, with the closest spacing that it
+  issued.
+- ``backpressure`` holds every response channel not ready for 1, 2 and 8
+  cycles in both phases while walks run (36 pulses, 480 tags timed out by the
+  walks and 24,287 requests of traffic).
+- ``bistwheel`` puts a tag in every slot of two banks, runs BIST by pin with
+  the responses held back and checks that no slot fires in the 8 ticks after
+  it.
+
+The ``latency`` run now sends COMPLETE and ABORT into both cycles of every
+bank's window and notes the worst removal for each sampling parity. Both give
+8 cycles.
+
+``signoff run signoff/icm_top.toml --only design,bench -j 4 --out
+build/unit-bench/top`` at ``eaa4b1b`` (bench of ``6140ba0``, RTL of
+``ca98c95``):
+
+===========  =========  ========  ======================================
+run          cycles     CPU time  figures
+===========  =========  ========  ======================================
+workload     5,344      0.73 s    updates_per_kcycle 4,000
+newcomplete  7,163      0.66 s    updates_per_kcycle 3,994, burst 2,702
+latency      4,284      0.39 s    latency_cycles 8
+bist         95,980     6.13 s    mbist_cycles 2,830 and 2,831
+ordering     13,943     1.25 s
+wheel        131,552    11.71 s
+timer        137,878    8.40 s
+limits       8,997      0.71 s
+reset        5,330      0.50 s    credits back 259 cycles after release
+slots        11,394     1.06 s
+hold         11,741     0.81 s
+hazards      63,933     4.26 s
+===========  =========  ========  ======================================
+
+All twelve runs pass and take 36.6 s of CPU time together (36.98 s in a first
+run of the same command), within the 40 s that the sign-off command allows
+but 11 s more than the eleven runs of ``fb1225a``. The 1,023 ticks after BIST
+that the review asks for, the coverage, the mutant draws and the four-state
+bench were not run with these figures.
