@@ -10,12 +10,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] icm_top_ports.sdc]
 
-# Flat timing counts the port budgets from the mean clock arrival of all registers, the partitions' included, whose tree
-# shares less with the port registers than the top's own reference does, so about 0.15 ns of clock pessimism that the top
-# does not see comes back there. The flow repairs port hold with that much in hand; the mode constraints keep the budgets.
-set_input_delay {*}$outside -min -0.05 [get_ports {req_valid* req_data* rsp_ready*}]
-set_output_delay {*}$outside -min -0.15 [get_ports {req_credit* rsp_valid* rsp_data*}]
-
 # scan_en is held at 0 in the functional and BIST modes and changes only between shift and capture, at the 40 ns tester clock of shift mode.
 # Its paths get six functional cycles to settle, with the hold check left at the launching edge.
 set_multicycle_path 6 -setup -from [get_ports scan_en]

@@ -103,6 +103,7 @@ export ROUTED_SLEW_MARGIN = 50
 export ROUTED_CAP_MARGIN = 30
 export ROUTED_WIDE_LENGTH = 3000
 export ROUTED_WIDE_SLEW = 1.2
+export ROUTED_PORT_HOLD = 0.15
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

@@ -104,6 +104,20 @@ if {$round > 0} {
   source $::env(ROUTED_REPAIR_TCL)
 }
 
+# port hold with the partitions balanced
+# Flat timing counts the port budgets from the mean clock arrival of all registers, the partitions' included, whose tree
+# shares less with the port registers than the level's own reference does, so about 0.15 ns of clock pessimism that the
+# level does not see comes back there. Once the partitions' clocks are balanced, port hold is repaired with that much in
+# hand, and the constraints are then read again as they stand.
+if {[info exists ::env(ROUTED_PORT_HOLD)]} {
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -min [expr {0.1 - $::env(ROUTED_PORT_HOLD)}] [get_ports {req_valid* req_data* rsp_ready*}]
+  set_output_delay {*}$outside -min [expr {-$::env(ROUTED_PORT_HOLD)}] [get_ports {req_credit* rsp_valid* rsp_data*}]
+  source $::env(ROUTED_REPAIR_TCL)
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # A repair round can move every load off a buffer that an earlier round put in. Such a buffer drives nothing and goes.
 set dangling 0
 foreach inst [$block getInsts] {
