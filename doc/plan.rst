@@ -405,17 +405,42 @@ review, case 4). D = 4 would add 1,360 flip-flops a partition (0.14 mm2 at
 62%), so D stays at 2.
 
 The partition's outline follows from these cells and its SRAMs (0.285 mm2)
-at 62%, 1.534 mm2, which is 3,498 um wide at the present height of 438.48
-um. The west strip carries the request-corridor nets on Metal2 and Metal4,
-with a target of 70% of the tracks. With 1,115 nets the routed strip already
-used 69 to 73% of them (run 007). Packed requests leave 965 nets, and the
-strip narrows in proportion to about 331 um. The east strip is one free-list
-SRAM wide with its keep-outs and the egress registers. The die is then about
-4,116 x 1,799.28 um, 7.41 mm2, and still misses the 7 mm2 outline by about
-0.41 mm2. At the present height the outline needs a partition at most 3,272
-um wide, or 0.605 mm2 of cells, 9% below the synthesized figure. The outline
-therefore stays an open miss. These figures are estimates until the layout
-is rebuilt.
+at 62%, 1.533 mm2, which is 3,496.32 um wide at a height of 438.48 um.
+
+The outline has a floor that no floorplan can go under at 62%. Counting
+every cell with its scan flip-flop and every SRAM at 62%, with no strip,
+corridor or channel beyond them, the synthesized netlists need
+
+===========================  =====================  =====================
+part                         RTL of ``d94631c``     RTL of ``ca98c95``
+===========================  =====================  =====================
+partition cells              701,520 um2            665,065 um2
+partition SRAMs              285,338 um2            285,338 um2
+top cells                    238,425 um2            231,194 um2
+top SRAMs                    225,017 um2            225,017 um2
+all at 62%                   7.11 mm2               6.87 mm2
+===========================  =====================  =====================
+
+(figures from the floorplan step of each build). With the RTL of
+``d94631c`` the floor alone is above 7 mm2, and with the smaller partition
+it leaves 0.13 mm2 for everything that is not cells at 62%. The request
+corridor alone takes more than that, because it is sized by its wires and
+not by its cells, and the channels take 0.08 mm2.
+
+The west strip carries the request corridor: every net that reaches a
+partition's west side, except the credit nets, whose top pins stand level
+with the partition pins that drive them, so that they cross the strip
+straight. With packed requests 885 nets remain. They run on Metal2 and
+Metal4, and the strip is sized for 72% of those tracks, 295.20 um. The
+global router keeps back 10% of Metal2 and Metal4 there, since the corridor
+holds few pins, and 20% of Metal2 in the strips' cell areas. The east strip
+is a free-list SRAM wide with its keep-outs and a 42 um column for the
+egress registers, which also holds a VDD and a VSS TopMetal1 stripe at any
+alignment of the partitions' grid; it would widen where the allocator's and
+egress cells needed more than 70% of the room beside the SRAMs. The channels
+between the partitions carry only the nets between the strips and are 7.56
+um. The die is 4,090.56 x 1,776.60 um, 7.27 mm2, and misses the outline by
+0.27 mm2.
 
 The wheel's lookup of a nominated tag takes about 0.055 mm2 a partition and
 stays. Its successor comparisons (0.022 mm2) could move to the forming cycle
@@ -424,25 +449,36 @@ link word, and that read costs more than the comparisons (run
 ``area-partition``). The context holds no slot, and the head's link word is
 not kept, so no cheaper source of a tag's slot exists before issue.
 
+A lower and wider partition was tried with the RTL of ``3c8e569``: at a height
+of 330 um (4,834 um wide) placement missed setup by 0.67 ns from the west pins
+to bank 1, and global routing left 7,810 tracks over capacity at the waist
+between the SRAM rows, so the height stays at 438.48 um. Removing the rows
+from the corridor took its rails' via stacks off Metal2 and Metal4, but the
+station's hold cells then had too little room and the top missed setup by
+1.5 ns. These trials are in run ``013-outline``.
+
 ===========================  ==============================  ==============================
 item                         partition                       top
 ===========================  ==============================  ==============================
-outline (estimate)           3,498 x 438.48 um, 1.53 mm2     4,116 x 1,799.28 um, 7.41 mm2
+outline                      3,496.32 x 438.48 um, 1.53 mm2  4,090.56 x 1,776.60 um, 7.27 mm2
 SRAMs                        4, 0.285 mm2                    8 own, 0.225 mm2, and four partitions
 starting utilization         62%                             set by the strips
-west and east strips         \-                              about 331 um and 287.04 um
-channels between partitions  \-                              15.12 um (30 um at most)
+west and east strips         \-                              295.20 um and 299.04 um
+channels between partitions  \-                              7.56 um (30 um at most)
 ===========================  ==============================  ==============================
 
 In a partition, bank 0's two SRAMs sit along the north edge with their pins
 facing south (R0) and bank 1's along the south edge facing north (MX), so each
-bank's logic lies in the band between its SRAMs' pin edges. The queues and
+bank's logic lies in the band between its SRAMs' pin edges. Bank 0's row is
+centred 0.2 of the width west of the middle and bank 1's 0.3 east of it, so
+that the waist between the rows, where the horizontal wires between the west
+and east parts pass at full height, is about 530 um wide. The queues and
 arbiters are in the west part, near the request pins, and the response merge
 and allocator ports in the east part. In the top the four partitions are
-stacked in one orientation between a west strip, which holds the station at
-the west pins and is sized by the request wires, and an east strip, which
-holds two free-list SRAMs beside each partition with their pins facing a
-shared allocator band, and the egress at the east pins.
+stacked in one orientation between the west strip, which holds the station
+at the west pins, and the east strip, which holds two free-list SRAMs beside
+each partition with their pins facing a shared allocator band, and the
+egress at the east pins.
 
 Power grid
 ----------
