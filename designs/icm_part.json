@@ -64,6 +64,10 @@
       "tb/icm_test_parity.sv",
       "tb/icm_test_slots.sv",
       "tb/icm_test_hold.sv",
+      "tb/icm_test_lists.sv",
+      "tb/icm_test_backpressure.sv",
+      "tb/icm_test_bistwheel.sv",
+      "tb/icm_test_hazards.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
@@ -81,7 +85,8 @@
       "+test=limits",
       "+test=reset",
       "+test=slots",
-      "+test=hold"
+      "+test=hold",
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps"
   },
