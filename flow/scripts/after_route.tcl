@@ -104,6 +104,25 @@ if {$round > 0} {
   source $::env(ROUTED_REPAIR_TCL)
 }
 
+# clock-gate enables
+# A clock gate's enable meets about 0.5 ns of setup against the gate's own clock, and sign-off reads a slow edge there with up
+# to twice the slew of the flow's extraction, which the repair above does not count against it. An enable whose edge is slow
+# gets a buffer after its driver.
+if {[info exists ::env(ROUTED_GATE_SLEW)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set buffered 0
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"] {
+    if {[get_property $pin slew_max] <= $::env(ROUTED_GATE_SLEW)} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] -buffer_name gate_enable -net_name gate_enable
+    incr buffered
+  }
+  utl::report "routing: $buffered clock-gate enables buffered"
+  if {$buffered > 0} {
+    source $::env(ROUTED_EDIT_TCL)
+    source $::env(ROUTED_REPAIR_TCL)
+  }
+}
+
 # port hold with the partitions balanced
 # Flat timing counts the port budgets from the mean clock arrival of all registers, the partitions' included, whose tree
 # shares less with the port registers than the level's own reference does, so about 0.15 ns of clock pessimism that the
