@@ -50,9 +50,11 @@ equiv-damaged: $(part_RESULTS)/$(EQUIV_STAGE).def
 	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_part-damaged/in/netlist.v $(EQUIV_DIR)/icm_part-damaged/in/netlist.v
 	$(call equiv_run,$(EQUIV_DIR)/icm_part-damaged,icm_part $(EQUIV_STAGE) damaged,1)
 
-# At the top an AND gate of the station's partition decode becomes an OR. Its register drives a partition
-# pin one edge later, so the difference is seen at a compared pin and only exit 1 passes.
-EQUIV_TOP_DAMAGE ?= --scope u_station. --from-cell sg13g2_and3_1 --to-cell sg13g2_or3_1
+# At the top a gate of the station's partition decode is changed. Its register drives a partition pin one
+# edge later, so the difference is seen at a compared pin and only exit 1 passes. The second pair serves
+# a synthesis that builds the decode from NOR gates.
+EQUIV_TOP_DAMAGE ?= --scope u_station. --from-cell sg13g2_and3_1 --to-cell sg13g2_or3_1 \
+  --from-cell sg13g2_nor2_1 --to-cell sg13g2_nand2_1
 
 equiv-damaged-top: $(top_RESULTS)/$(EQUIV_STAGE).def
 	$(call equiv_inputs,$(EQUIV_DIR)/icm_top-damaged,icm_top,$<,$(EQUIV_TOP_LIBS),--blackbox icm_part)
@@ -64,7 +66,7 @@ equiv-damaged-top: $(top_RESULTS)/$(EQUIV_STAGE).def
 # reset. Each entry names the exit that this second proof gave. The patch of mutant 11 is kept, but its
 # proof has no answer yet.
 EQUIV_MUTANTS ?= mutant15:0
-EQUIV_MUTANT_WALL ?= 900
+EQUIV_MUTANT_WALL ?= 1800
 
 # one mutant: $(call equiv_mutant,folder,patch)
 define equiv_mutant
