@@ -414,3 +414,87 @@ run of the same command), within the 40 s that the sign-off command allows
 but 11 s more than the eleven runs of ``fb1225a``. The 1,023 ticks after BIST
 that the review asks for, the coverage, the mutant draws and the four-state
 bench were not run with these figures.
+
+Survivors of the partition's draw on the RTL of ``ca98c95``
+------------------------------------------------------------
+
+``signoff run signoff/icm_part.toml --only design,bench,mutants -j 6`` on the
+RTL of ``ca98c95`` and the bench of ``e13d2a5`` caught 27 of 30 and 19 of 20
+in the control draw. Two survivors were new to this RTL.
+
+==========  =====================================================  ============
+mutant      mutation                                               ``e13d2a5``
+==========  =====================================================  ============
+16          ``form[53]`` stuck at 0 in the decode that sets the    survived
+            wheel's ``write_head_index``, bank instance 1
+17          ``write_head_valid`` inverted into slot 54 of the      survived
+            wheel, bank instance 0
+23          ``release_sequence`` bit 3, bank instance 1            survived
+105         ``drained`` stuck at 1, bank instance 1 (control)      survived
+==========  =====================================================  ============
+
+Mutant 17 stores the inverse of every head valid bit that bank instance 0
+writes into wheel slot 54, the level-1 slot that tick 704 moves. After a NEW
+the slot looks empty, so the next NEW links nothing behind it, and a COMPLETE
+of a tag in that slot is taken as a removal from the middle of some list. That
+removal rewrites the neighbours that the tag's own link word names. No run
+reaches tick 704, which is 1.4 million cycles away at the shortest tick
+period, and no run saw the stray link writes.
+
+The ``timer`` run now ends with a case in banks 0 and 4, one bank of each
+instance. A level-0 list of four tags (H, P, X, Z from head to tail) is built
+in one tick, and X and then Z are completed from behind the successor P. X is
+then freed with a link word that still names Z after P. The bank is allocated
+into slot 54 until the free list offers X again, X is completed there, and
+the list is walked at the next tick. With the mutation the removal of X
+writes its stale word back, the walk goes on from P to the freed Z, and the
+bank answers with DROPPED for a tag that has no request. The run fails with
+the mutation switched on in the draw's netlist (``+signoff_mutant=17``):
+
+.. code-block:: text
+
+   note cycle 138514: bank 0: tag 0x228 placed in level 1 again at cycle 138514, tick 65, after 248 others
+   BENCH FAIL cycle 139806: response of bank 0 with no request taken: type 7 requester 15 id 0 tag 0x220 generation 1 epoch 0 code 3 data 0x83f6e3b10837cdc7
+
+Mutant 16 changes no port. Bit 53 of a pipeline stage is bit 0 of its kind,
+and the mutated input is the compare for KIND_REQUEST in the mux that forms
+``write_head_index`` alone. Only a tick (kind 1) changes its decode there, and
+it then takes the request arm's value. A tick is issued with opcode 0 and no
+stage changes its opcode on the way to the forming stage, so the request arm
+falls through to its default and leaves the index at ``slot_head_index``,
+which is also the tick's value. The tick does not write the wheel in either
+case, so no test at the ports can catch the mutant.
+
+The draw's own proof finds no difference in eight frames and then runs out of
+time, because the argument needs that invariant of the pipeline. A k-induction
+proof of ``icm_bank`` (depth 2, from reset, with the SRAM outputs free and the
+wheel's clock gates replaced by wires) shows that every tick in the first,
+second and forming stages carries opcode 0. The same proof on a copy that
+issues ticks with opcode NEW fails its induction step. The proof was run
+outside the repository and is not part of the bench, and the step from the
+request arm's default to ``slot_head_index`` rests on reading the RTL.
+
+Mutants 23 and 105 stay as recorded above (see "Early release of a freed
+index" and the survivors' table).
+
+``signoff run signoff/icm_part.toml --only design,bench,mutants -j 4`` with
+the bench that adds this case gives:
+
+.. code-block:: text
+
+   93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (4 others proved equivalent, 1 set aside)
+
+Mutant 17 is caught by ``timer``, and 16, 23 and 105 survive. The ``timer``
+run grows from 137,919 to 139,897 cycles, and the bench keeps its twelve runs.
+``signoff run signoff/icm_top.toml --only design,bench -j 4`` passes all
+twelve in 27.6 s of CPU time, of which ``timer`` takes 7.27 s. The bench step
+of the draw above gave 38.2 s with the draw's own jobs running beside it.
+The ``timer`` run also passes in four states, run alone with the command of
+``make four-state-bench``. The other four-state runs, the coverage and the
+gate-level runs were not repeated with this bench.
+
+The new case covers one level-1 slot in one bank of each instance. A fault of
+the same kind in another slot is caught only if some run reuses a tag there,
+and the case leaves banks 0 and 4 without a free index for the rest of the
+run.
