@@ -34,3 +34,9 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 011-routed-repair,2026-12-23,4214091,icm_top,final,0.451,0.000,0.119,17316,0,7736725,"sign-off slack, electrical and clocks pass (--only); 8 crossing nets widened"
 012-signoff-b8324e6,2026-12-23,b8324e6,icm_part,sign-off (whole),0.060,0.000,0.104,1134,0,1591788,"SIGNOFF PASS, 27 checks"
 012-signoff-b8324e6,2026-12-23,b8324e6,icm_top,sign-off (whole),0.451,0.000,0.119,17316,0,7736616,"SIGNOFF PASS, 29 checks, DRC on the merged GDS included; die over 7 mm2 (own check)"
+013-outline,2026-12-24,3c8e569,icm_part,global route,-0.665,-83.758,-0.702,7810,not run,1589726,"trial on uncommitted settings: 330 um high, 4,834 um wide; placed WNS (mbist_hold to bank 1); not kept"
+013-outline,2026-12-24,3c8e569,icm_part,global route,0.018,0.000,0.100,25,not run,1589683,"trial: SRAM rows offset 0.27 both ways, Metal5 15%; placed WNS -0.588 ns (rst_n); not kept"
+013-outline,2026-12-24,3c8e569,icm_top,global route,0.109,0.000,0.098,6232,not run,7538469,"trial: credits beside their partitions, corridor at 78%, channels 7.56 um"
+013-outline,2026-12-24,ca98c95,icm_top,final,-1.532,-305.826,0.083,526,0,7267289,"trial: corridor at 72% without rows from 100 um; station hold cells crowd the rows; not kept"
+013-outline,2026-12-24,acb4729,icm_part,final,0.183,0.000,0.095,1,0,1533067,"flow gate of the kept settings, clean clone"
+013-outline,2026-12-24,acb4729,icm_top,final,0.142,0.000,0.117,653,0,7267289,"flow gate of the kept settings, clean clone; corridor at 72% with rows"
