@@ -1,20 +1,20 @@
 name,figure,value
-icm_part,bench_burst_updates_per_kcycle,2692
-icm_part,bench_latency_cycles,9
+icm_part,bench_burst_updates_per_kcycle,2702
+icm_part,bench_latency_cycles,8
 icm_part,bench_mbist_cycles,2830
 icm_part,bench_updates_per_kcycle,4000
-icm_part,cell_area_um2,848878
-icm_part,core_area_um2,1.59179e+06
-icm_part,die_area_um2,1.59179e+06
+icm_part,cell_area_um2,782197
+icm_part,core_area_um2,1.53307e+06
+icm_part,die_area_um2,1.53307e+06
 icm_part,excepted_endpoints,0
 icm_part,exceptions,5
-icm_part,hold_slack_ns,0.103733
+icm_part,hold_slack_ns,0.103065
 icm_part,period_ns,6.667
-icm_part,power_mw,54.3078
-icm_part,setup_slack_ns,0.060415
-icm_part,synth_cells,30485
-icm_part,timed_endpoints,50701
-icm_part,wire_length_um,3.57131e+06
+icm_part,power_mw,53.7847
+icm_part,setup_slack_ns,0.015452
+icm_part,synth_cells,29861
+icm_part,timed_endpoints,46816
+icm_part,wire_length_um,3.40144e+06
 icm_top,bench_burst_updates_per_kcycle,2692
 icm_top,bench_latency_cycles,9
 icm_top,bench_mbist_cycles,2830
