@@ -79,15 +79,17 @@ Corners are ``slow`` (1.08 V, 125 C), ``fast`` (1.32 V, -40 C; SRAMs at
   one the flow repairs with, all modes at once.
 
 The last runs of the checks named above are the whole sign-off runs of both
-levels at commit ``b8324e6`` (run 012), which ended SIGNOFF PASS, and the
-project's own checks on layouts of the same content (run 011). A release is
-made from the databases of its own sign-off run, and the manifest names the
-databases that its views came from. The top's sign-off slack on the
-partition's views (+0.451 ns setup, +0.119 ns hold) and flat timing between
-registers on both netlists (+0.182 ns setup, +0.100 ns hold) are not figures
-of the same paths, so the views were not compared with flat timing path by
-path. The top's abstract and Liberty views and the hand-off parasitics have
-not been compared with anything.
+levels made by ``make signoff`` on a clean clone of commit ``acb4729`` (run
+014): the partition ends SIGNOFF PASS, and the top passes every check but its
+mutant draw and the open outline goal. The project's own checks ran on the
+same layouts. A release is made from the databases of its own sign-off run,
+and the manifest names the databases that its views came from. The top's
+sign-off slack on the partition's views (+0.100 ns setup, +0.113 ns hold)
+and flat timing on both netlists (registers +0.163 ns setup and +0.095 ns
+hold, ports +0.160 ns and +0.068 ns) are not figures of the same paths, so
+the views were not compared with flat timing path by path. The top's
+abstract and Liberty views and the hand-off parasitics have not been
+compared with anything.
 
 Outline and keep-outs
 ---------------------
@@ -158,10 +160,10 @@ their drops add:
 =============  =====  =========  ====================================
 level          limit  measured   run
 =============  =====  =========  ====================================
-``icm_part``   1.5%   0.06%      sign-off ``ir``, commit ``b8324e6``,
-                                 run 012
-``icm_top``    1.5%   0.15%      sign-off ``ir``, commit ``b8324e6``,
-                                 run 012
+``icm_part``   1.5%   0.06%      sign-off ``ir``, commit ``acb4729``,
+                                 run 014
+``icm_top``    1.5%   0.11%      sign-off ``ir``, commit ``acb4729``,
+                                 run 014
 =============  =====  =========  ====================================
 
 Clock
