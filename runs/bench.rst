@@ -498,3 +498,93 @@ The new case covers one level-1 slot in one bank of each instance. A fault of
 the same kind in another slot is caught only if some run reuses a tag there,
 and the case leaves banks 0 and 4 without a free index for the rest of the
 run.
+
+Survivors of the top's draw on the RTL of ``acb4729``
+-----------------------------------------------------
+
+``signoff run signoff/icm_top.toml --only design,bench,mutants -j 6`` on a
+clean clone of ``acb4729`` caught 24 of 30 in the top's main draw (85%
+needed). Six mutants survived:
+
+======  =================================================  ==========================================
+mutant  mutation                                           outcome with this bench
+======  =================================================  ==========================================
+5       ``hold_copy`` of allocator bank 4 stuck at 0       survives, changes only which free index
+                                                           is offered (see below)
+9       ``pop != '0`` stuck at 1 in the arbiter's          survives, changes only the order among
+        ``grant_above``, ``u_part3`` bank 0                requesters
+12      ``raw[83]`` of requester 9 stuck at 0 in the       caught by ``ordering``
+        station's NEW decode
+14      ``read_pending`` of free-list SRAM 5 stuck at 1    survives, changes no port
+21      bit 0 of ``issue.writes`` stuck at 0 for           survives, changes the order and the write
+        requests, ``u_part0`` bank 0                       queue's fill (see below)
+25      ``form.kind == KIND_REQUEST`` stuck at 1 in        survives, changes no port
+        ``form_request``, ``u_part0`` bank 0
+======  =================================================  ==========================================
+
+Opcode 9 differs from NEW only in bit 3. With mutant 12 the station packs an
+opcode 9 from requester 9 as a NEW, with device handle bits [12:0] in place of
+tag[10:3], generation and epoch. The bank still drops it with code OPCODE, but
+the response then carries device handle bits [12:5] as tag[10:3]. The
+reference model now checks tag[10:3] of an OPCODE drop against the request's
+tag, as the response format gives it (interface specification, Responses),
+and ``ordering`` sends opcode 9 from each of the ten requesters with a device
+handle whose bits [12:5] are the inverse of the tag's index. The generation
+field of an OPCODE drop stays unchecked, because no context is read for it.
+On the draw's netlist with ``+signoff_mutant=12`` the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 569: opcode 9 #29 requester 9 tag 0x003 generation 1 epoch 0: got type 7 requester 9 id 13 tag 0x7fb generation 0 epoch 0 code 5 data 0x0000000000000000, expected type 7 requester 9 id 13 tag 0x003 generation 1 epoch 0 code 5 data 0x0000000000000000 (mask fffffe3fffffffffffffffff)
+
+Mutant 25 lets the forming stage read a queue head also for a walk step.
+Every step is issued with requester 15, no stage changes the kind or the
+requester on its way to forming, and an empty stage is all zero and so already
+of kind REQUEST. Requester 15 matches none of the ten queue heads, so
+``form_request`` is zero in both designs and no port changes. This rests on
+reading the RTL, and the draw's own proof ends undecided.
+
+Mutant 14 reloads the capture register of free-list SRAM 5 in every cycle.
+The slice and the BIST controller use that register only in the cycle after
+the edge that captures a read, where both designs load the same macro output,
+so no port changes (read from the RTL, not proved).
+
+Mutant 5 leaves allocator bank 4 without the barrier's hold. The partitions'
+hold rises one edge before the allocator's copy and falls with it, so no bank
+can take a NEW while only the allocator holds, and a BIST run restarts the
+slice in both designs. What remains is a free-list read after the last take
+of a barrier, which can change which free index bank 4 offers next after a
+refused packet start. Mutant 9 restarts the arbiter's rotation after a window
+without a pop, which changes only the order among requesters. The
+specification fixes neither choice (Events that meet on one tag, and the NEW
+row of the state table), so no check at the ports can hold these two without
+pinning behaviour that the design is free to change.
+
+Mutant 21 makes a NEW or a successor removal in bank 0 of ``u_part0`` reserve
+no write-queue entry at issue instead of one. The room check of the next issue
+then counts one write too few, which changes the arbiter's choice between NEW
+and other requests. It could overfill the eight-entry queue by one entry, but
+only when the room check is at its limit with a 1-write operation in the
+second stage and two stored writes still in flight to the SRAM. A scratch copy
+of the RTL with the change in every bank and the RTL's assertions compiled in
+passed all twelve runs without an assertion. So did two trial phases of 3,000
+cycles on bank 0 alone in ``newcomplete``, one with NEW and COMPLETE at equal
+weight and one that fills toward 200 tags and then completes at three times
+the NEW weight. The trial phases were not kept, and the fault is not proved
+harmless.
+
+``signoff run signoff/icm_top.toml --only design,bench,mutants -j 6`` with
+this bench gives:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 726 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The control draw passes with 18 of 20 (90%, at least 70). Mutant 12 is now
+caught by ``ordering``, and the top's draw stays below its bar with five
+survivors. Its bench step passes all twelve runs in 32.7 s of CPU time. A
+separate ``--only design,bench`` run of the top, made while the draw ran
+beside it, passed in 39.5 s, and the same run of the partition passed in
+32.8 s. ``make four-state-bench`` passes every run, ``parity`` included. The
+coverage and the gate-level runs were not repeated with this bench.
