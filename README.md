@@ -4,66 +4,78 @@ Batticaloa-ICM is the I/O context manager and timeout array of an 8-port 6 Gb/s 
 
 <img src="doc/layout_top.png" width="640" alt="routed top">
 
-The picture is the routed top of commit `4214091`, drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west request strip and the east strip with the eight free-list SRAMs.
+The picture is the routed top of release 1.0 (commit `6129cdc`), drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip, which holds the request station and corridor, and the east strip with the eight free-list SRAMs and the egress.
 
-**Status: SIGNOFF PASS at both levels; the design is not signed off**, because the die is 7.74 mm2 against the 7 mm2 outline, which the project's floorplan check holds and `signoff/pending` lists. Both levels are routed to GDS from a clean checkout, and the whole sign-off run of the partition and then of the top, DRC of the top's merged GDS included, ends SIGNOFF PASS (run 012). The project's own checks pass.
+**Status: not signed off.** Two items stay open: the die is 7.27 mm2 against the 7 mm2 outline, which the locked limits hold as a goal, and the top's mutant draw catches 25 of 30 against the 26 needed. Both levels are built from a clean clone beside the project's checkout, so that the sign-off command compares the locked limits. The partition's whole sign-off run and its release run end SIGNOFF PASS. The top's whole run, DRC of its merged GDS included, passes every other check and ends SIGNOFF OPEN on those two items (runs `014-signoff` and `015-release`).
 
-The RTL is frozen at commit `d94631c`. Later commits change the testbench, flow, checks and documents only.
+The RTL is frozen at commit `ca98c95`, after the partition's area change that the outline called for (run `013-outline`, design review, third review). Release 1.0 is commit `6129cdc`.
+
+## Exit criteria
+
+| criterion | state | run |
+|---|---|---|
+| SIGNOFF PASS at both levels, flat timing met in every mode | not met: the partition passes; the top is open on the outline and its mutant draw (25 of 30, 26 needed); flat timing passes in every mode at both corners, ports included | `014-signoff`, `015-release`, `make own-flat-timing` |
+| BIST of all 24 SRAMs on the routed netlists within 4,000 cycles, functional SRAM paths at 0.4 ns of slack or more | met: 2,831 cycles with no failing bit; SRAM paths 0.850 ns at the least (from a free-list SRAM's DOUT at the top); into the SRAMs 2.668 ns | `make own-bist`, `make own-sram-slack` |
+| hand-off: GDS of both levels, budgets, pin order, chain and BIST maps | delivered by `make handoff` and `doc/integration.rst`; the partition's port budgets are missed at some positions on the routed top (listed there) | `make handoff`, `doc/pin_order.rst` |
 
 ## Targets and results
 
-Unless the last column says otherwise, figures come from `make part-final part-views top-final` on a clean checkout of commit `b8324e6` (RTL of `d94631c`, flow of `4214091`), the whole sign-off run of the partition and then of the top on it (run 012), and the project's own checks on layouts of the same content (`make own-checks`, run 011). The flow scripts were reorganized at `64b8474`, and both levels rebuild from it to the same final DEFs (same MD5).
+Figures come from `make signoff` on a clean clone of commit `acb4729` beside the project's checkout, so that the lock item compares the locked limits (run `014-signoff`), unless the last column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at slow, 1.08 V, 125 C | met | partition +0.060 ns, top +0.451 ns (partitions by their views) | sign-off `slack` |
-| hold, slow and fast | met | partition +0.104 ns, top +0.119 ns | sign-off `slack` |
+| setup at slow, 1.08 V, 125 C | met | partition +0.015 ns, top +0.100 ns (partitions by their views) | sign-off `slack` |
+| hold, slow and fast | met | partition +0.103 ns, top +0.113 ns | sign-off `slack` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at both levels | sign-off `electrical` |
-| flat timing, every mode, slow and fast | met | register paths: setup +0.182 ns (slow), hold +0.100 ns (fast); port paths are listed and left to each level's run | `make own-flat-timing`, `runs/flat-timing.txt` |
+| flat timing, every mode, slow and fast | met | register paths: setup +0.163 ns (slow), hold +0.095 ns (fast); port paths: setup +0.160 ns (slow), hold +0.068 ns (fast) | `make own-flat-timing`, `runs/flat-timing.txt` |
 | updates per 1,000 cycles, workload | 3,960 or more | 4,000 | bench `+test=workload` |
 | updates per 1,000 cycles, NEW and COMPLETE alone | 3,960 or more | 3,994 | bench `+test=newcomplete` |
-| latency, west sample to east response | 11 cycles or fewer | 9 | bench `+test=latency` |
+| latency, west sample to east response | 11 cycles or fewer | 8 | bench `+test=latency` |
 | BIST of all 24 SRAMs | 4,000 cycles or fewer | 2,830 by pin and 2,831 by packet on the RTL; 2,831 on the routed netlists | bench `+test=bist`, `make own-bist` |
-| setup slack of functional SRAM paths in func | 0.4 ns | 0.880 ns at the least (from a free-list SRAM's DOUT at the top); into the SRAMs 3.405 ns | `make own-sram-slack` |
-| SRAM clock 0.4 to 0.8 ns ahead of its bank's registers | every SRAM | all 32 instances | `make own-clock-tree` |
-| die area | 7 mm2 or less | 7.74 mm2, 4,299.84 x 1,799.28 um (miss) | floorplan |
-| channels between partitions | 30 um or less | 15.12 um | `make own-channels` |
-| scan chains | 800 flip-flops or fewer | 738 (partition), 599 (top); all 46 chains shift | `make own-scan-chains own-scan-shift` |
+| setup slack of functional SRAM paths in func | 0.4 ns | 0.850 ns at the least (from a free-list SRAM's DOUT at the top); into the SRAMs 2.668 ns | `make own-sram-slack` |
+| SRAM clock 0.4 to 0.8 ns ahead of its bank's registers | every SRAM | all 28, 0.638 to 0.786 ns (24 at the top, 4 in the partition's own run) | `make own-clock-tree` |
+| die area | 7 mm2 or less | 7.27 mm2, 4,090.56 x 1,776.60 um (miss; partition 1.53 mm2 against at most 1.6) | sign-off `goals` |
+| channels between partitions | 30 um or less | 7.56 um | `make own-channels` |
+| scan chains | 800 flip-flops or fewer | 680 at the longest; all 46 chains shift | `make own-scan-chains own-scan-shift` |
 | DRC and LVS | clean, no waiver | pass at both levels, the top on its merged GDS | sign-off `drc`, `lvs` |
-| static IR drop | 1.5% per level | 0.06% (partition), 0.15% (top) | sign-off `ir` |
+| static IR drop | 1.5% per level | 0.06% (partition), 0.11% (top) | sign-off `ir` |
 | coverage of lines and branches | 90% | 98.5% and 98.3% (partition), 98.8% and 98.6% (top) | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | partition draw 27 of 30 and 18 of 20; top draw 26 of 30 and 18 of 20 | sign-off `mutants` |
-| bench run time, eleven runs in Verilator | 40 s or less | 27.7 s of CPU time at commit `04ef511` | `make check` |
-| partition size | 27,000 cells planned | 30,485 cells, 7,374 flip-flops | synthesis |
-| top size | 24,000 cells planned | 8,957 cells | synthesis |
-| power, workload | none set | partition 54.3 mW, top 252.0 mW with its four partitions | sign-off `power` |
+| mutants caught | 85% of 30, 70% of 20 control | partition draw 28 of 30 and 19 of 20; top draw 25 of 30 (open, 26 needed) and 18 of 20, with the bench of `ed26d8c` | sign-off `mutants` |
+| bench run time, twelve runs in Verilator | 40 s or less | 36.6 s of CPU time at commit `eaa4b1b` | `make check` |
+| partition size | 54,000 cells at most (locked) | 29,861 cells, 6,795 flip-flops | synthesis |
+| top size | 48,000 cells at most (locked) | 9,097 cells | synthesis |
+| power, workload | none set | partition 53.8 mW, top 246.7 mW with its four partitions | sign-off `power` |
 
 ## Closed and open
 
-Closed: interface specification (`doc/interface.rst`), implementation plan (`doc/plan.rst`), design review table (`doc/design_review.rst`, every row with its test), full RTL at D = 2, testbench with eleven runs, a parity run and a reference model, Murphi models of the tag messages and the bank pipeline (`make model`), constraints by mode, synthesis, scan, clock tree, routing, a repair stage on extracted parasitics after routing and GDS of both levels from one make call each, partition views from the routed database with one session a corner, equivalence of both levels' final netlists with the RTL in CI, coverage in CI, the four-state bench and reset check, scan shift through every chain of both levels, BIST on the routed netlists, flat timing, and the whole sign-off runs of both levels with SIGNOFF PASS (run 012).
+Closed: interface specification (`doc/interface.rst`), implementation plan (`doc/plan.rst`) with the outline's floor derived from the build, design review table (`doc/design_review.rst`, three reviews, every row with its test or with what no run covers), RTL at D = 2 with the partition made smaller after its own review (RTL of `ca98c95`), testbench with twelve runs, a parity run and a reference model, unit benches in a make target, Murphi models (`make model`), constraints by mode, synthesis, scan, clock tree, routing and GDS of both levels from one make call each, the partitions' clocks balanced against the top's after routing, equivalence of both levels' final netlists with a decided damaged netlist at each level, the partition's mutant draw in CI, flat timing of register and port paths in every mode at both corners, BIST on the routed netlists, the hand-off views, pin order, chain and BIST maps and integration notes (`make handoff`, `doc/integration.rst`, `doc/pin_order.rst`), and the packet-start resume after BIST, which the `hold` run now holds to the interface specification's limit.
 
-Open (each with its figure in `signoff/pending`):
+Open, each with its figure in `signoff/pending`:
 
-- the die is 7.74 mm2 against 7 mm2; the partition shrank from 34,807 to 30,485 cells, and the west strip is held by its 1,115 corridor nets (run 007); further area needs a new hazard rule for the wheel lookup;
-- after a BIST run started by a CONFIG packet, the packet's partition takes requests again one cycle later than the interface specification states (Memory BIST section); the `hold` bench run reports the figures and applies the limit only after pin runs, since the RTL is frozen (`runs/bench.rst`);
-- global routing ends over the adjusted capacity at both levels (1,134 tracks in the partition, 17,316 at the top, mostly in the west strip and the channels); the router clears it with no violation;
-- the locked limits plan 54,000 and 48,000 cells, twice the requirements' figures;
-- the equivalence check at the top gives no answer, rather than a difference, on a netlist with one damaged gate (`tools/README.rst`);
-- the locked limits were not compared in the sign-off runs, which were made in a clean checkout outside the project folder (`make check` compares them and passes);
-- in flat timing, port paths are timed against a mean clock arrival that the partitions' registers set, so they are listed (setup -0.099 ns, hold -0.128 ns at slow) and judged only by each level's own run;
-- three mutants of the partition's draw survive; two are judged equivalent by reading without a proof (`runs/bench.rst`).
+- the die is 7.27 mm2 against 7 mm2 (4,090.56 x 1,776.60 um). At 62% the cells and SRAMs alone need 6.87 mm2, and the request corridor, sized by its wires, and the channels need more than the 0.13 mm2 left. Three attempts were made: trimming the partition's RTL twice (runs 007 and 013) and the floorplan and corridor (run 013);
+- global routing leaves 1 track over the adjusted capacity in the partition and 653 at the top, mostly in the station's cell area at the west pins; the router ends with no violation at both levels;
+- the top's mutant draw catches 25 of 30 against 26. Of the five survivors, two change no port and two change only choices that the interface specification leaves free, by reading of the RTL, and one changes the order of arbitration and passed every run with the RTL's assertions in (`runs/bench.rst`).
+
+Weaknesses known and written down:
+
+- the partition's sign-off setup slack is +0.015 ns at the slow corner, after a repair that keeps 0.35 ns in hand in the flow's own extraction;
+- the partition's port budgets, one set for all four positions, are missed at some positions on the routed top (`doc/integration.rst`, Port budgets); the top's timing on the partition's views and flat timing pass;
+- survivors of the partition's draw: the kind decode of `form[53]` (proved equal from reset by the equivalence checker on a patch written by reading, `tools/README.rst`), the release sequence's bit 3, argued to change no port in `runs/bench.rst`, and, in the control draw, `drained` stuck at 1, since no run starts BIST while a bank's link write queue is full;
+- the third review's random-value reset run (case 5) was not written, the NEW latency during a long walk (case 9) is not measured, and the 1,023 ticks after BIST (case 6) ran once by hand only.
 
 ## Building
 
-The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, the Debian package rumur for `make model`, the installed tools named in `tools/README.rst`, and the installed sign-off command `signoff`, which judges every level. `build/` may be a link to a cache folder.
+The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, the Debian package rumur for `make model`, the installed tools named in `tools/README.rst` (which also says which tool runs each step), and the installed sign-off command `signoff`, which judges every level. `build/` may be a link to a cache folder.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and coverage checks at both levels and the mutant check at the top, the four-state reset check and bench, the flow of both levels at full size through detailed routing and GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist that must fail, and `signoff run --early` on each level's placed DEF. A clean run took 15 min 10 s at commit `b2a926b`, with an empty HOME.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the flow of both levels at full size through detailed routing and GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run took 28 min 33 s at commit `6129cdc`, with an empty HOME.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`; `make own-checks-damaged` feeds each a bad input that it must fail). `make model` runs the Murphi models.
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`; `make own-checks-damaged` feeds each a bad input that it must fail). Run it from a clone beside the project's checkout, where the sign-off command finds the locked limits. `signoff run signoff/icm_part.toml --release` and then the same for `signoff/icm_top.toml` give the release verdicts.
+
+`make handoff` builds the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, mode constraints and a manifest); `doc/integration.rst` lists them, and `make handoff-docs` regenerates the pin order and the integration notes' tables from the final build. `make model` runs the Murphi models.
 
 ## Layout of the repository
 
@@ -73,9 +85,9 @@ It runs the sign-off command's lock, design, bench and coverage checks at both l
 | tb/ | top-level testbench and reference model |
 | tests/ | unit benches, the reset check, scan and BIST benches of the own checks, bad inputs |
 | model/ | Murphi models |
-| flow/ | constraints, flow settings and layout scripts by level |
-| checks/ | floorplan check, flow gate, own sign-off checks, open-item filter |
+| flow/ | constraints, flow settings, layout and hand-off scripts by level |
+| checks/ | floorplan check, flow gate, own sign-off checks, pin order, area inventory, open-item filter |
 | signoff/ | sign-off configurations, locked limits and open items |
 | tools/ | tool-specific make includes, synthesis script and notes |
-| doc/ | specification, plan, review and integration notes |
+| doc/ | specification, plan, review, integration notes and pin order |
 | runs/ | run table, run records and layout pictures |
