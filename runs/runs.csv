@@ -42,3 +42,5 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 013-outline,2026-12-24,acb4729,icm_top,final,0.142,0.000,0.117,653,0,7267289,"flow gate of the kept settings, clean clone; corridor at 72% with rows"
 014-signoff,2026-12-24,acb4729,icm_part,sign-off (whole),0.015,0.000,0.103,1,0,1533066,"SIGNOFF PASS, 29 checks, locked limits compared; release run at 1ffc4fc SIGNOFF PASS"
 014-signoff,2026-12-24,acb4729,icm_top,sign-off (whole),0.100,0.000,0.113,653,0,7267289,"SIGNOFF FAIL: mutants 24 of 30; goals open (die 7.27 mm2); 28 checks pass, DRC on the merged GDS included"
+015-release,2026-12-24,6129cdc,icm_part,sign-off (release),0.015,0.000,0.103,1,0,1533066,"signoff run --release: SIGNOFF PASS, 30 checks"
+015-release,2026-12-24,6129cdc,icm_top,sign-off (release),0.100,0.000,0.113,653,0,7267289,"signoff run --release: SIGNOFF FAIL on the open outline goal and mutant draw (25 of 30); 29 checks pass; whole run with --record SIGNOFF OPEN"
