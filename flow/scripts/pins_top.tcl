@@ -32,8 +32,7 @@ proc place_span {names side low high layers} {
   }
 }
 
-# west: each requester's request and its eight credits together
-# credits beside their partition
+# west: credits beside their partition, requests between them
 # Each credit pin stands level with the partition pin that drives it, so that its net crosses the west strip
 # straight and stays out of the request corridor. Credit 8r + 2p + b is bank b of requester r in partition p.
 set margin [expr {5 * $dbu}]
