@@ -588,3 +588,100 @@ separate ``--only design,bench`` run of the top, made while the draw ran
 beside it, passed in 39.5 s, and the same run of the partition passed in
 32.8 s. ``make four-state-bench`` passes every run, ``parity`` included. The
 coverage and the gate-level runs were not repeated with this bench.
+
+Survivors of the top's draw against the interface specification
+----------------------------------------------------------------
+
+Mutant 21 clears bit 0 of the write count that the issue stage records for a
+request in bank 0 of ``u_part0``, so a NEW or a successor removal goes down the
+pipeline counted with no link write. The count is read only by the room checks
+of the next issue and by the filling threshold that orders the arbiter's
+groups. No run failed with it, and it cannot lose a link write.
+
+An operation issued in cycle ``r`` pushes its writes at the edge that ends its
+forming cycle ``r+3``. The queue then stores the entries pending at ``r``, plus
+the writes of the operation one window ahead (pushed at the end of ``r+1``),
+less the entry popped in cycle ``r``. Entries popped in ``r+1`` and ``r+2``
+are still stored for their merge, but they have also left the pending count,
+so they cancel, and the two entries in flight at ``r`` are free by ``r+2``.
+The room check allows at most 6 for the pending count and both operations'
+writes together, so the RTL never stores more than 6 of its 8 entries with
+the push included. The mutation leaves one write uncounted and raises that
+bound to 7. The overfill that the earlier record allowed for, with two stored
+writes still in flight, cannot occur, because those two entries are free
+before the operation's writes arrive.
+
+Both bounds were checked outside the repository. A copy of the RTL with the
+mutation in every bank and a counter of stored entries plus pushes in each
+link write queue ran the twelve runs with the RTL's assertions compiled in,
+and every run passed. A k-induction proof of ``icm_bank`` alone (depth 6, from
+reset, with SRAM outputs and inputs free, the window phase alternating and a
+queue head held until it is popped) shows that in every issue cycle the
+pending count, the entry popped in the cycle before and the most writes that
+the operation in the second stage can push stay within the bound, and that the
+queue never stores more. The fill below is the largest count of stored entries
+plus pushes at a push edge, out of 8. The mutation reached 7 in
+``newcomplete``, in banks 0 and 1 of ``u_part1`` and ``u_part3``.
+
+====================================  =======  ===========
+check                                 RTL      mutation 21
+====================================  =======  ===========
+largest fill over the twelve runs     6        7
+proof of a fill of at most 6          pass     fails
+proof of a fill of at most 7          pass     pass
+``newcomplete`` updates per kcycle    3,995    3,995
+completion burst per kcycle           2,694    2,697
+====================================  =======  ===========
+
+The mutation fails the proof of 6 in its induction step. The two throughput
+rows come from the scratch builds, not from the sign-off bench. An assertion
+that is false during the initialization sweep failed the base case of the same
+proof at step 5, so its assumptions leave the reset path open.
+
+What the mutation changes at the ports is therefore only when an operation
+issues. A NEW or a cascade step can go one window earlier when the queue is
+near its limit, and the arbiter keeps completions and NEW ahead of READ,
+UPDATE and RELEASE until one entry later. The interface specification leaves
+the order between requesters and walk steps free (Events that meet on one
+tag) and gives no bound on the wait of a request under contention. The
+mutation lowered no throughput figure in the scratch builds either, so no
+check that holds the design only to the specification can catch it.
+
+The other four survivors were read again against the same specification:
+
+======  ===================================================================
+mutant  what changes at the ports
+======  ===================================================================
+5       Which free index bank 4 offers first after a refused packet start.
+        The allocator refills its prefetch from the ring during the barrier,
+        where the RTL lets the barrier's releases bypass into it. The
+        specification gives no order for the free list (Outcomes, NEW row).
+9       The rotation among requesters after a window without a pop, an order
+        that the specification leaves free (Events that meet on one tag).
+14      Nothing in functional mode. The free-list slice and the BIST compare
+        read the capture register only in the cycle after the edge that
+        captures a read, which loads the same SRAM output in both designs
+        (by reading, not proved).
+25      Nothing. The k-induction set-up above proves that every pipeline
+        stage of a kind other than REQUEST carries requester 15, which
+        matches no queue head, so ``form_request`` is the same in every
+        cycle.
+======  ===================================================================
+
+``signoff run signoff/icm_top.toml --only design,bench,mutants -j 3 --out
+build/mutant21/draw`` on the RTL of ``ca98c95`` and the bench of ``c21a557``,
+with no bench change, gives:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1182 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The control draw passes with 18 of 20 (90%, at least 70), and the bench step
+passes all twelve runs in 32.9 s of CPU time. Mutant 21's own run in the draw
+(``timer`` with ``+signoff_mutant=21``) ends with ``BENCH PASS``. The top's
+draw therefore stays one mutant short of its bar, every survivor changes
+either no port or a choice that the specification leaves free, and the miss
+stays open. The scratch copies and the proofs are not part of the repository.
+The partition's bench and the four-state bench were not run again, because no
+bench file changed.
