@@ -33,11 +33,8 @@ export PARTITION_CHANNEL = 7.56
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 # The top's wiring runs mostly through the corridor and the channels, which hold few or no pins, so every layer keeps back
-# little room, and the strips' cell areas hold back more on Metal2 (route_regions.tcl).
+# little room.
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.1 Metal3 0.15 Metal4 0.1 Metal5 0.05
-export ROUTE_STATION_WIDTH = 100
-export ROUTE_CELL_LAYERS = Metal2
-export ROUTE_CELL_ADJUSTMENT = 0.1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/after_floorplan.tcl
 export FLOORPLAN_STEPS = $(FLOW_DIR)/scripts/macros_top.tcl $(FLOW_DIR)/scripts/fences_top.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
 # Rows that hold a fixed cell are not cut, so the capture registers are fixed only once the rows across the partitions are gone.
@@ -85,6 +82,10 @@ export PARTITION_CLOCK = $(PARTITION_VIEWS)/icm_part_slow_clock.txt
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_global_route.tcl
+# The west strip's rails keep their via stacks up to TopMetal1 at one VDD and VSS pair of stripes in eight, which is one
+# pair, and the stripe at the east edge keeps none (strip_stacks.tcl).
+export ROUTE_STACK_PAIRS = 8
+export ROUTE_EDGE_COLUMN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_global_route.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 # Global route goes on past an overflow, so that the run reaches detailed routing and the flow gate reports the overflow.

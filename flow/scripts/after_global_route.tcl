@@ -1,7 +1,12 @@
-# The repairs after global routing leave the overflow of the cells that they add, which incremental updates do not move,
-# so the design is routed again in full before the guides are written for detailed routing.
-# The router writes its congestion report only where some gcell edge is over the adjusted capacity, so a route that
-# ends without one leaves a report that says so.
+# paths out of the partitions back in hold timing
+set partition_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == icm_part" *] -filter "direction == output"]
+if {[llength $partition_outputs] > 0} {
+  unset_path_exceptions -hold -through $partition_outputs
+}
+
+# The router is called once more after the repairs, so that the congestion report and the guides are those of the route
+# that detailed routing follows. It writes its report only where some gcell edge is over the adjusted capacity, so a
+# route that ends without one leaves a report that says so.
 set congestion $::env(REPORTS_DIR)/congestion_final.rpt
 file delete -force $congestion
 global_route -congestion_iterations 100 -early_end 0 -allow_congestion -congestion_report_file $congestion

@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# The paths out of the partitions stay out of hold repair until their clocks are balanced below.
+set partition_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == icm_part" *] -filter "direction == output"]
+if {[llength $partition_outputs] > 0} {
+  set_false_path -hold -through $partition_outputs
+}
+
 # repair against the sign-off extraction, which reads the long wires slower than the flow's
 source $::env(ROUTED_REPAIR_TCL)
 
@@ -42,17 +48,16 @@ source [file join [file dirname [info script]] memory_clock.tcl]
 # partition clocks on extracted parasitics, where the top's long tree wires come out faster than estimated
 if {[info exists ::env(PARTITION_CLOCK)]} {
   set report [open $::env(REPORTS_DIR)/5_route_partition_clock.rpt w]
-  set balanced 0
   for {set round 0} {$round < 3} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     if {[partition_clock_delays "routed_clock_delay_$round" $report] == 0} break
     source $::env(ROUTED_EDIT_TCL)
-    incr balanced
   }
   close $report
-  if {$balanced > 0} {
-    source $::env(ROUTED_REPAIR_TCL)
-  }
+}
+if {[llength $partition_outputs] > 0} {
+  unset_path_exceptions -hold -through $partition_outputs
+  source $::env(ROUTED_REPAIR_TCL)
 }
 
 # SRAM branches on extracted parasitics, once the repair has settled the register tree

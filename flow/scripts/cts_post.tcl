@@ -145,5 +145,15 @@ dict for {name tap} $taps {
 close $report
 
 # repair against the built tree
+# The partitions' clock pins are balanced against the top's registers only once routed, so the paths that leave a partition
+# stay out of hold repair until then. Repaired against the tree's estimates, where the partitions run about half a
+# nanosecond early, they took some 3,000 delay cells in the strips that the balance then left as surplus.
+set partition_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == icm_part" *] -filter "direction == output"]
+if {[llength $partition_outputs] > 0} {
+  set_false_path -hold -through $partition_outputs
+}
 repair_timing_helper
+if {[llength $partition_outputs] > 0} {
+  unset_path_exceptions -hold -through $partition_outputs
+}
 detailed_placement
