@@ -3,7 +3,8 @@
 # run its full height and its cells draw little current, so its rails keep their stacks at one VDD and VSS pair of
 # stripes in ROUTE_STACK_PAIRS. A stripe within ROUTE_EDGE_COLUMN of the east edge gives up its stacks as well, since
 # that column carries the response pins' wiring and the egress column has a VDD and a VSS stripe of its own. The
-# stacks only matter to routing, so they go just before it.
+# stacks only matter to routing, so they go just before it. A stack stays wherever its rail segment reaches no other
+# stack of its net, such as a short rail cut off by an SRAM's keep-out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -16,28 +17,85 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
-      lappend stripes [list [$box xMin] [$box xMax]]
+      lappend stripes [list [$box xMin] [$box xMax] $name]
     }
   }
 }
 set stripes [lsort -integer -index 0 -unique $stripes]
 set cleared {}
+set kept {}
 set west_count 0
 foreach stripe $stripes {
   lassign $stripe low high
   if {$high <= $west_strip} {
     if {($west_count / 2) % $::env(ROUTE_STACK_PAIRS) != 1} {
       lappend cleared $stripe
+    } else {
+      lappend kept $stripe
     }
     incr west_count
   } elseif {$low >= $east_edge} {
     lappend cleared $stripe
+  } else {
+    lappend kept $stripe
   }
+}
+
+# rail segments by net and height
+set rails [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+      dict lappend rails "$name [expr {([$box yMin] + [$box yMax]) / 2}]" [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# rail stacks that stay, by net and rail height
+set staying [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box yMax] - [$box yMin] > round(1.5 * $dbu)} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "Metal1"} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach stripe $kept {
+        lassign $stripe low high
+        if {$x >= $low && $x <= $high} {
+          dict lappend staying "$name [expr {([$box yMin] + [$box yMax]) / 2}]" $x
+          break
+        }
+      }
+    }
+  }
+}
+
+# Whether the rail segment under a stack holds another stack that stays.
+proc rail_kept {rails staying name x y} {
+  if {![dict exists $rails "$name $y"] || ![dict exists $staying "$name $y"]} {
+    return 0
+  }
+  foreach rail [dict get $rails "$name $y"] {
+    lassign $rail low high
+    if {$x < $low || $x > $high} continue
+    foreach other [dict get $staying "$name $y"] {
+      if {$other >= $low && $other <= $high} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # rail stacks with the patches between their vias; the SRAMs' straps join TopMetal1 through taller vias
 set rail_via [expr {round(1.5 * $dbu)}]
 set removed 0
+set held 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
@@ -54,6 +112,10 @@ foreach name {VDD VSS} {
       foreach stripe $cleared {
         lassign $stripe low high
         if {[$box xMin] < $low - $rail_via || [$box xMax] > $high + $rail_via} continue
+        if {![rail_kept $rails $staying $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+          incr held
+          break
+        }
         odb::dbSBox_destroy $box
         incr removed
         break
@@ -61,4 +123,5 @@ foreach name {VDD VSS} {
     }
   }
 }
-utl::report [format "power grid: rail stacks taken off %d of %d TopMetal1 stripes, %d vias and patches" [llength $cleared] [llength $stripes] $removed]
+utl::report [format "power grid: rail stacks taken off %d of %d TopMetal1 stripes, %d vias and patches, %d kept for rails with no other stack" \
+  [llength $cleared] [llength $stripes] $removed $held]
