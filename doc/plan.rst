@@ -359,6 +359,12 @@ Each branch has its own buffer, fed from a tree net near the SRAM, or else
 from a repeated wire from the clock pin. After routing the lead is measured
 on extracted parasitics and set with delay cells ahead of the branch buffer.
 
+The top reads a partition's clock through its view, and the top's long tree
+wires route faster than the tree's estimates, so the partitions' clock pins
+are balanced against the top's registers after routing, with a delay cell
+each. Until then the paths that leave a partition stay out of hold repair,
+which would otherwise pad them against clocks that the balance moves.
+
 Test
 ----
 
@@ -433,7 +439,9 @@ with the partition pins that drive them, so that they cross the strip
 straight. With packed requests 885 nets remain. They run on Metal2 and
 Metal4, and the strip is sized for 72% of those tracks, 295.20 um. The
 global router keeps back 10% of Metal2 and Metal4 there, since the corridor
-holds few pins, and 20% of Metal2 in the strips' cell areas. The east strip
+holds few pins. With the station's own wiring and the second wire of each
+net that repair splits, the strip is then full on those layers, so its rails
+reach TopMetal1 at one pair of stripes only (Power grid). The east strip
 is a free-list SRAM wide with its keep-outs and a 42 um column for the
 egress registers, which also holds a VDD and a VSS TopMetal1 stripe at any
 alignment of the partitions' grid; it would widen where the allocator's and
@@ -488,3 +496,12 @@ supply pins, and TopMetal1 stripes, with its supply pins on TopMetal1. The
 top's grid is on TopMetal1 and TopMetal2, joined to the partitions' TopMetal1
 pins from TopMetal2. The static IR-drop limit of 3% per rail is shared as 1.5%
 in the partition and 1.5% in the top.
+
+A via stack from a rail up to TopMetal1 closes about six Metal2 and six
+Metal4 tracks at its stripe over the height of the die. In the top's west
+strip, whose wires run its full height and whose cells draw little current,
+the rails keep their stacks at one VDD and VSS pair of stripes, 43.1 and 62.0
+um from the west edge, and the other 14 stripes of the strip join only
+TopMetal2. The stripe at the east edge, the third in the egress column, joins
+only the rails that reach no other stack. The stacks are taken off just before global routing, since
+only routing needs the room (run ``016-routing``).
