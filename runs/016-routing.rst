@@ -101,3 +101,36 @@ track.
 
 Result
 ------
+
+``make signoff`` in a clean clone of ``5c16444`` beside the project's
+checkout rebuilt both levels with the locked limits compared. The
+partition's final DEF is the same as in run 014 (same MD5), and its whole
+run ends SIGNOFF PASS, 29 checks. The top's last global route leaves no
+track over the adjusted capacity, both supplies are connected, and the router
+ends with no violation. Its whole run ends SIGNOFF FAIL on two checks beside
+the two open items (outline goal, mutant draw 25 of 30)::
+
+  FAIL  electrical   25 of 28 items passed
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer2644/X 306.8 fF (at most 300), rebuffer5063/Y 304.1 fF (at most 300)
+  FAIL  slack        67 of 69 items passed
+        fail setup/func/slow_1p08V_125C: -0.023047 ns (at least 0), u_part0/mbist_done to u_mbist_seq.mbist_fail[23]$_DFFE_PP0P_/D; 2 of 9090 endpoints miss
+
+The setup miss runs from partition 0's ``mbist_done`` across the die to the
+BIST sequencer, and the capacitance misses are buffers on 1,440 um wires in
+the east strip. A trial on the same global route with the routed repair's
+setup margin at 0.2 ns and its load margin at 40% passed ``slack`` and left
+one pin at 300.2 fF (``--only slack,electrical``). That trial, and a step
+that gives size-1 drivers of wires over 1,200 um size 2, were not finished
+and are not in the flow. The top is therefore not signed off at this commit;
+release 1.0 (``6129cdc``, run 015) stays the last delivered top. Not run
+after this build: own checks, flat timing, the hand-off views and the
+release verdicts.
+
+==========================  =================  =================
+top                         run 015            run 016
+==========================  =================  =================
+global-route overflow       653 tracks         0
+setup, sign-off             +0.100 ns          -0.023 ns (2 endpoints)
+capacitance, sign-off       met                2 pins over by 2%
+verdict                     OPEN (2 pending)   FAIL (2 checks, 2 pending)
+==========================  =================  =================

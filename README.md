@@ -4,9 +4,9 @@ Batticaloa-ICM is the I/O context manager and timeout array of an 8-port 6 Gb/s 
 
 <img src="doc/layout_top.png" width="640" alt="routed top">
 
-The picture is the routed top of release 1.0 (commit `6129cdc`), drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip, which holds the request station and corridor, and the east strip with the eight free-list SRAMs and the egress.
+The picture is the routed top of commit `5c16444` (run `016-routing`), drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip, which holds the request station and corridor, and the east strip with the eight free-list SRAMs and the egress.
 
-**Status: not signed off.** Two items stay open: the die is 7.27 mm2 against the 7 mm2 outline, which the locked limits hold as a goal, and the top's mutant draw catches 25 of 30 against the 26 needed. Both levels are built from a clean clone beside the project's checkout, so that the sign-off command compares the locked limits. The partition's whole sign-off run and its release run end SIGNOFF PASS. The top's whole run, DRC of its merged GDS included, passes every other check and ends SIGNOFF OPEN on those two items (runs `014-signoff` and `015-release`).
+**Status: not signed off.** Release 1.0 (commit `6129cdc`, runs `014-signoff` and `015-release`) is the last delivered top: its whole run ends SIGNOFF OPEN on the outline goal (7.27 mm2 against 7 mm2) and the mutant draw (25 of 30, 26 needed). At commit `5c16444` (run `016-routing`) the top routes with no global-route overflow (653 tracks before), but its whole sign-off run ends SIGNOFF FAIL on two more checks: setup misses by 0.023 ns on 2 endpoints (partition 0's `mbist_done` to the BIST sequencer) and 2 pins are 2% over their 300 fF limit. The partition is SIGNOFF PASS in both, with the same layout. Both levels are built from a clean clone beside the project's checkout, so that the sign-off command compares the locked limits.
 
 The RTL is frozen at commit `ca98c95`, after the partition's area change that the outline called for (run `013-outline`, design review, third review). Release 1.0 is commit `6129cdc`.
 
@@ -53,7 +53,8 @@ Closed: interface specification (`doc/interface.rst`), implementation plan (`doc
 Open, each with its figure in `signoff/pending`:
 
 - the die is 7.27 mm2 against 7 mm2 (4,090.56 x 1,776.60 um). At 62% the cells and SRAMs alone need 6.87 mm2, and the request corridor, sized by its wires, and the channels need more than the 0.13 mm2 left. Three attempts were made: trimming the partition's RTL twice (runs 007 and 013) and the floorplan and corridor (run 013);
-- global routing leaves 1 track over the adjusted capacity in the partition and 653 at the top, mostly in the station's cell area at the west pins; the router ends with no violation at both levels;
+- global routing leaves 1 track over the adjusted capacity in the partition (the top has none since run `016-routing`); the router ends with no violation at both levels;
+- at commit `5c16444` the top's sign-off misses setup by 0.023 ns on 2 endpoints and capacitance by 2% on 2 pins (run `016-routing`); own checks, flat timing, hand-off views and release verdicts were not rerun on that build;
 - the top's mutant draw catches 25 of 30 against 26. Of the five survivors, two change no port and two change only choices that the interface specification leaves free, by reading of the RTL, and one changes the order of arbitration and passed every run with the RTL's assertions in (`runs/bench.rst`).
 
 Weaknesses known and written down:
