@@ -124,13 +124,16 @@ that gives size-1 drivers of wires over 1,200 um size 2, were not finished
 and are not in the flow. The top is therefore not signed off at this commit;
 release 1.0 (``6129cdc``, run 015) stays the last delivered top. Not run
 after this build: own checks, flat timing, the hand-off views and the
-release verdicts.
+release verdicts. ``runs/signoff.csv`` now holds this run's recorded figures,
+the top's setup slack of -0.023 ns among them, so the top must be recorded
+again from a passing build before any release run.
 
 ==========================  =================  =================
 top                         run 015            run 016
 ==========================  =================  =================
 global-route overflow       653 tracks         0
 setup, sign-off             +0.100 ns          -0.023 ns (2 endpoints)
+hold, sign-off              +0.113 ns          +0.129 ns
 capacitance, sign-off       met                2 pins over by 2%
 verdict                     OPEN (2 pending)   FAIL (2 checks, 2 pending)
 ==========================  =================  =================
