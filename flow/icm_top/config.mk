@@ -98,14 +98,15 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # repair after routing, on extracted parasitics, with margins for the sign-off extraction
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_route.tcl
-export ROUTED_SETUP_MARGIN = 0.15
+export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.1
 export ROUTED_SLEW_MARGIN = 50
-export ROUTED_CAP_MARGIN = 30
+export ROUTED_CAP_MARGIN = 40
 export ROUTED_GATE_SLEW = 0.5
 export ROUTED_WIDE_LENGTH = 3000
 export ROUTED_WIDE_SLEW = 1.2
 export ROUTED_PORT_HOLD = 0.15
+export ROUTED_STRONG_LENGTH = 1200
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

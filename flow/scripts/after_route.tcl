@@ -128,6 +128,28 @@ if {[info exists ::env(ROUTED_GATE_SLEW)]} {
   }
 }
 
+# weak drivers of long wires
+# Sign-off reads the capacitance of a long wire in the east strip, where it passes the SRAMs with no row for a repeater,
+# above the flow's extraction, and a buf_1 there ended 2% over its 300 fF limit. A size-1 buffer or inverter on a net
+# longer than ROUTED_STRONG_LENGTH takes size 2, with twice the limit.
+if {[info exists ::env(ROUTED_STRONG_LENGTH)]} {
+  set sized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_1$} [[$inst getMaster] getName] -> kind]} continue
+    set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[[$net getWire] getLength] < $::env(ROUTED_STRONG_LENGTH) * [$block getDbUnitsPerMicron]} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_2]
+    incr sized
+  }
+  utl::report "routing: $sized weak drivers of long nets sized up"
+  if {$sized > 0} {
+    source $::env(ROUTED_EDIT_TCL)
+    source $::env(ROUTED_REPAIR_TCL)
+  }
+}
+
 # port hold with the partitions balanced
 # Flat timing counts the port budgets from the mean clock arrival of all registers, the partitions' included, whose tree
 # shares less with the port registers than the level's own reference does, so about 0.15 ns of clock pessimism that the
