@@ -19,16 +19,16 @@ icm_top,bench_burst_updates_per_kcycle,2702
 icm_top,bench_latency_cycles,8
 icm_top,bench_mbist_cycles,2830
 icm_top,bench_updates_per_kcycle,4000
-icm_top,cell_area_um2,347541
+icm_top,cell_area_um2,348080
 icm_top,core_area_um2,7.26729e+06
 icm_top,die_area_um2,7.26729e+06
 icm_top,excepted_endpoints,1776
 icm_top,exceptions,10
-icm_top,hold_slack_ns,0.128954
+icm_top,hold_slack_ns,0.119317
 icm_top,max_delays_ns,93.334
 icm_top,period_ns,6.667
-icm_top,power_mw,246.333
-icm_top,setup_slack_ns,-0.023047
+icm_top,power_mw,246.348
+icm_top,setup_slack_ns,0.081018
 icm_top,synth_cells,9097
 icm_top,timed_endpoints,31392
-icm_top,wire_length_um,3.00524e+06
+icm_top,wire_length_um,3.00663e+06
