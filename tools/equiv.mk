@@ -61,37 +61,48 @@ equiv-damaged-top: $(top_RESULTS)/$(EQUIV_STAGE).def
 	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_top-damaged/in/netlist.v $(EQUIV_DIR)/icm_top-damaged/in/netlist.v $(EQUIV_TOP_DAMAGE)
 	$(call equiv_run,$(EQUIV_DIR)/icm_top-damaged,icm_top $(EQUIV_STAGE) damaged,1)
 
-# Mutants of the partition's draw that the bench lets through, each a patch of a copy of the RTL. The
-# mutant's synthesis is proved equal to the mutant's RTL, then compared with the unchanged RTL from the
-# reset. Each entry names the exit that this second proof gave. The patch of mutant 11 is kept, but its
-# proof has no answer yet.
+# Surviving mutants of the draws, each a patch of a copy of the RTL. The mutant's synthesis is proved
+# equal to the mutant's RTL, then compared with the unchanged RTL from the reset. Each entry names the
+# exit that this second proof gave. EQUIV_MUTANTS are proved in the partition, EQUIV_TOP_MUTANTS at the
+# top with the partitions as black boxes. The patch of mutant 11 is kept, but its proof has no answer yet.
 EQUIV_MUTANTS ?= mutant15:0
+EQUIV_TOP_MUTANTS ?=
 EQUIV_MUTANT_WALL ?= 1800
 
-# one mutant: $(call equiv_mutant,folder,patch)
+# one mutant: $(call equiv_mutant,folder,patch,level,libraries,memories,black boxes)
 define equiv_mutant
 rm -rf $(1) && mkdir -p $(1)/rtl $(1)/in $(1)/synth $(1)/self/in
 cp $(RTL_FILES) $(1)/rtl
 patch -s -d $(1) -p1 < $(2)
-$(call synthesize,icm_part,$(1)/synth,$(CONSTRAINTS)/icm_part_flow.sdc,$(EQUIV_PART_LIBS),$(TECH_LEFS) $(foreach m,$(PART_MEMORIES),$(SRAM_DIR)/lef/$(m).lef),$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),) > $(1)/synth.log 2>&1
-cp $(1)/synth/icm_part.v $(1)/in/netlist.v
-cp $(1)/synth/icm_part.v $(1)/self/in/netlist.v
+$(call synthesize,$(3),$(1)/synth,$(CONSTRAINTS)/$(3)_flow.sdc,$(4),$(TECH_LEFS) $(foreach m,$(5),$(SRAM_DIR)/lef/$(m).lef),$(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))),$(6)) > $(1)/synth.log 2>&1
+cp $(1)/synth/$(3).v $(1)/in/netlist.v
+cp $(1)/synth/$(3).v $(1)/self/in/netlist.v
 cp -r $(1)/synth/stages $(1)/in/stages
 cp -r $(1)/synth/stages $(1)/self/in/stages
-$(SYNTH_EXE) ref --top icm_part $(addprefix --lib ,$(EQUIV_PART_LIBS)) --findings $(1)/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
-$(SYNTH_EXE) ref --top icm_part $(addprefix --lib ,$(EQUIV_PART_LIBS)) --findings $(1)/self/ref.findings -o $(1)/self/in/ref.v $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) > $(1)/self/ref.log 2>&1
-sed -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_PART_LIBS))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" $(EQUIV_JOBS)/icm_part-mutant.yaml > $(1)/job.yaml
-sed -e "s|@LIBERTY@|$(call equiv_quoted,$(EQUIV_PART_LIBS))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" $(EQUIV_JOBS)/icm_part.yaml > $(1)/self/job.yaml
+$(SYNTH_EXE) ref --top $(3) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(6)) --findings $(1)/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+$(SYNTH_EXE) ref --top $(3) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(6)) --findings $(1)/self/ref.findings -o $(1)/self/in/ref.v $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) > $(1)/self/ref.log 2>&1
+sed -e "s|@LIBERTY@|$(call equiv_quoted,$(4))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" $(EQUIV_JOBS)/$(3)-mutant.yaml > $(1)/job.yaml
+sed -e "s|@LIBERTY@|$(call equiv_quoted,$(4))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" $(EQUIV_JOBS)/$(3).yaml > $(1)/self/job.yaml
 endef
 
 equiv_mutant_targets = $(foreach m,$(EQUIV_MUTANTS),equiv-$(firstword $(subst :, ,$(m))))
+equiv_top_mutant_targets = $(foreach m,$(EQUIV_TOP_MUTANTS),equiv-$(firstword $(subst :, ,$(m))))
+equiv_mutant_exit = $(lastword $(subst :, ,$(filter $(1):%,$(EQUIV_MUTANTS) $(EQUIV_TOP_MUTANTS))))
 
-.PHONY: equiv-mutants $(equiv_mutant_targets)
-equiv-mutants: $(equiv_mutant_targets)
+.PHONY: equiv-mutants $(equiv_mutant_targets) $(equiv_top_mutant_targets)
+equiv-mutants: $(equiv_mutant_targets) $(equiv_top_mutant_targets)
 
-$(equiv_mutant_targets): FLOW_THREADS = $(EQUIV_THREADS)
-$(equiv_mutant_targets): EQUIV_WALL = $(EQUIV_MUTANT_WALL)
-$(equiv_mutant_targets): equiv-mutant%: $(EQUIV_JOBS)/mutant%.patch $(RTL_FILES)
-	$(call equiv_mutant,$(EQUIV_DIR)/icm_part-mutant$*,$<)
-	$(call equiv_run,$(EQUIV_DIR)/icm_part-mutant$*/self,icm_part mutant $* against its own RTL,0)
-	$(call equiv_run,$(EQUIV_DIR)/icm_part-mutant$*,icm_part mutant $*,$(lastword $(subst :, ,$(filter mutant$*:%,$(EQUIV_MUTANTS)))))
+$(equiv_mutant_targets) $(equiv_top_mutant_targets): FLOW_THREADS = $(EQUIV_THREADS)
+$(equiv_mutant_targets) $(equiv_top_mutant_targets): EQUIV_WALL = $(EQUIV_MUTANT_WALL)
+
+$(equiv_mutant_targets): equiv-%: $(EQUIV_JOBS)/%.patch $(RTL_FILES)
+	$(call equiv_mutant,$(EQUIV_DIR)/icm_part-$*,$<,icm_part,$(EQUIV_PART_LIBS),$(PART_MEMORIES),)
+	$(call equiv_run,$(EQUIV_DIR)/icm_part-$*/self,icm_part $* against its own RTL,0)
+	$(call equiv_run,$(EQUIV_DIR)/icm_part-$*,icm_part $*,$(call equiv_mutant_exit,$*))
+
+# A mutant of the top is synthesized without the partition's timing view, so that it needs no partition
+# layout. The partition stays a black box, whose pin timing only the layout flow needs.
+$(equiv_top_mutant_targets): equiv-%: $(EQUIV_JOBS)/%.patch $(RTL_FILES)
+	$(call equiv_mutant,$(EQUIV_DIR)/icm_top-$*,$<,icm_top,$(EQUIV_TOP_LIBS),$(TOP_MEMORIES),icm_part)
+	$(call equiv_run,$(EQUIV_DIR)/icm_top-$*/self,icm_top $* against its own RTL,0)
+	$(call equiv_run,$(EQUIV_DIR)/icm_top-$*,icm_top $*,$(call equiv_mutant_exit,$*))
