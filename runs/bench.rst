@@ -685,3 +685,14 @@ either no port or a choice that the specification leaves free, and the miss
 stays open. The scratch copies and the proofs are not part of the repository.
 The partition's bench and the four-state bench were not run again, because no
 bench file changed.
+
+Mutants 25 and 14 were also given to the equivalence checker on the RTL of
+``ca98c95``. Each mutant's synthesis was first proved equal to its own RTL and
+then compared with the unchanged RTL from the reset, mutant 25 at the
+partition's pins and mutant 14 at the top with the partitions as black boxes.
+Neither is proved equal. Both second proofs ended without an answer (mutant 25
+when its budget of 1800 s ran out, mutant 14 after 704 s), and neither found a
+trace on which the designs part. The draw's count stays at 25 of 30, because
+the sign-off's own proof of both mutants still ends undecided and the draw
+counts them as survivors. The runs and the relation that each proof lacks are
+recorded in the tools reference (Tools, Mutants of the top's draw).
