@@ -54,7 +54,7 @@ Open, each with its figure in `signoff/pending`:
 
 - the die is 7.27 mm2 against 7 mm2 (4,090.56 x 1,776.60 um). At 62% the cells and SRAMs alone need 6.87 mm2, and the request corridor, sized by its wires, and the channels need more than the 0.13 mm2 left. Three attempts were made: trimming the partition's RTL twice (runs 007 and 013) and the floorplan and corridor (run 013);
 - global routing leaves 1 track over the adjusted capacity in the partition (the top has none since run `016-routing`); the router ends with no violation at both levels;
-- the top's mutant draw catches 25 of 30 against 26. Of the five survivors, two change no port and two change only choices that the interface specification leaves free, by reading of the RTL. The fifth (21) changes only the order of issue: a k-induction proof on the bank shows that the link write queue then holds at most 7 of its 8 entries (6 without the mutant), so no link write is lost (`runs/bench.rst`).
+- the top's mutant draw catches 25 of 30 against 26. Of the five survivors, two change no port and two change only choices that the interface specification leaves free, by reading of the RTL. The fifth (21) changes only the order of issue: a k-induction proof on the bank shows that the link write queue then holds at most 7 of its 8 entries (6 without the mutant), so no link write is lost (`runs/bench.rst`). Equivalence jobs for survivors 25 and 14 against the unchanged RTL from reset ended without an answer and without a trace (`tools/README.rst`).
 
 Weaknesses known and written down:
 
