@@ -500,8 +500,20 @@ in the partition and 1.5% in the top.
 A via stack from a rail up to TopMetal1 closes about six Metal2 and six
 Metal4 tracks at its stripe over the height of the die. In the top's west
 strip, whose wires run its full height and whose cells draw little current,
-the rails keep their stacks at one VDD and VSS pair of stripes, 43.1 and 62.0
-um from the west edge, and the other 14 stripes of the strip join only
-TopMetal2. The stripe at the east edge, the third in the egress column, joins
-only the rails that reach no other stack. The stacks are taken off just before global routing, since
-only routing needs the room (run ``016-routing``).
+the rails keep their stacks at one VDD and VSS pair of stripes, 156.5 and
+175.4 um from the west edge, in the middle of the strip and away from the
+vertical wiring beside the west pins, and the other 14 stripes of the strip
+join only TopMetal2. The stripe at the east edge, the third in the egress
+column, joins only the rails that reach no other stack. The stacks are taken
+off just before global routing, since only routing needs the room (runs
+``016-routing`` and ``019-rail-stacks``).
+
+A stack also closes about two Metal3 and two Metal5 tracks at each rail that it
+joins, and the partition's stripes stand 18.9 um apart, VDD and VSS taking
+turns, so every horizontal wire of the partition crosses a column of stacks
+that often. In the partition each rail keeps its stacks at every other stripe
+of its net, neighbouring rails of the net taking turns, so that a column of
+stacks closes half as many tracks and each rail is still fed every 75.6 um.
+Stripes cut short between two SRAMs keep all their stacks, and so does any
+rail that would otherwise keep no stack on a whole stripe (run
+``019-rail-stacks``).

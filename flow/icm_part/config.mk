@@ -66,7 +66,7 @@ export MEMORY_CLOCK_EARLY = 0.4 0.8
 # routing and fill
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_edges.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_global_route_part.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_global_route.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 export ANTENNA_EDGES = ports

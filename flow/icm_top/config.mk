@@ -83,8 +83,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_global_route.tcl
 # The west strip's rails keep their via stacks up to TopMetal1 at one VDD and VSS pair of stripes in eight, which is one
-# pair, and the stripe at the east edge keeps none (strip_stacks.tcl).
+# pair, and the stripe at the east edge keeps none (strip_stacks.tcl). The pair kept is the fifth from the west
+# (ROUTE_STACK_KEPT counts from 0), 156 and 175 um from the west edge: its stacks close Metal2 and Metal4 tracks in the middle of the
+# strip, away from the vertical wiring beside the west pins, and the rails are fed from their middle.
 export ROUTE_STACK_PAIRS = 8
+export ROUTE_STACK_KEPT = 4
 export ROUTE_EDGE_COLUMN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_global_route.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
@@ -96,9 +99,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_route.tcl
 # the rows are full once the router starts, so antennas are repaired at global route only
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# repair after routing, on extracted parasitics, with margins for the sign-off extraction
+# repair after routing, on extracted parasitics, with margins for the sign-off extraction; the setup margin covers the
+# 0.28 ns by which sign-off read a BIST status path of about 2,800 um with size-1 and size-2 drivers slower than the
+# flow did (run 019-rail-stacks)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_route.tcl
-export ROUTED_SETUP_MARGIN = 0.2
+export ROUTED_SETUP_MARGIN = 0.3
 export ROUTED_HOLD_MARGIN = 0.1
 export ROUTED_SLEW_MARGIN = 50
 export ROUTED_CAP_MARGIN = 40

@@ -1,10 +1,11 @@
 # A via stack from a cell rail up to TopMetal1 closes about six Metal2 and six Metal4 tracks at its stripe, over the
 # whole height of the die, and two Metal3 and two Metal5 tracks at every rail that it joins. The west strip's wires
 # run its full height and its cells draw little current, so its rails keep their stacks at one VDD and VSS pair of
-# stripes in ROUTE_STACK_PAIRS. A stripe within ROUTE_EDGE_COLUMN of the east edge gives up its stacks as well, since
-# that column carries the response pins' wiring and the egress column has a VDD and a VSS stripe of its own. The
-# stacks only matter to routing, so they go just before it. A stack stays wherever its rail segment reaches no other
-# stack of its net, such as a short rail cut off by an SRAM's keep-out.
+# stripes in ROUTE_STACK_PAIRS, the pair ROUTE_STACK_KEPT of each group, counted from 0 at the west edge. A stripe
+# within ROUTE_EDGE_COLUMN of the east edge gives up its stacks as well, since that column carries the response pins'
+# wiring and the egress column has a VDD and a VSS stripe of its own. The stacks only matter to routing, so they go
+# just before it. A stack stays wherever its rail segment reaches no other stack of its net, such as a short rail cut
+# off by an SRAM's keep-out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -28,7 +29,7 @@ set west_count 0
 foreach stripe $stripes {
   lassign $stripe low high
   if {$high <= $west_strip} {
-    if {($west_count / 2) % $::env(ROUTE_STACK_PAIRS) != 1} {
+    if {($west_count / 2) % $::env(ROUTE_STACK_PAIRS) != $::env(ROUTE_STACK_KEPT)} {
       lappend cleared $stripe
     } else {
       lappend kept $stripe
