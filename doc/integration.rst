@@ -54,7 +54,10 @@ Corners are ``slow`` (1.08 V, 125 C), ``fast`` (1.32 V, -40 C; SRAMs at
 
 - The partition's abstract and Liberty views are copied from
   ``build/flow-part/views``, where ``flow/scripts/views.tcl`` writes them for
-  the top's own flow. The top's views are written by the same script, one
+  the top's own flow, one session a corner with only that corner's libraries
+  loaded, so that the fast view carries the fast corner's delays (the
+  smallest entry of its clock-to-output tables is 1.05 ns, against 2.26 ns in
+  the slow view, in the build of run 019). The top's views are written by the same script, one
   session a corner, with the partition's view of that corner loaded. Both read
   the flow constraints with ``timing_view`` set, which leaves out the input
   drivers, so no arc carries the slow driving cell's delay. Each is timed on
