@@ -52,3 +52,5 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 018-release,2026-12-24,8f1eb43,icm_top,sign-off (release),0.081,0.000,0.119,0,0,7267289,"signoff run --release: SIGNOFF FAIL on the open outline goal and mutant draw (25 of 30); 29 checks pass; release 1.1"
 019-rail-stacks,2026-12-24,a796ce6,icm_part,sign-off (whole),0.059,0.000,0.107,0,0,1533066,"SIGNOFF PASS, 29 checks, locked limits compared; rail stacks at every other stripe of each net; no global-route overflow"
 019-rail-stacks,2026-12-24,a796ce6,icm_top,sign-off (whole),0.052,0.000,0.149,0,0,7267289,"SIGNOFF OPEN, 28 checks pass; goals (outline) and mutants (25 of 30) open; west-strip stacks at the fifth pair, routed setup margin 0.3 ns; own checks pass"
+020-release,2026-12-24,21fbf09,icm_part,sign-off (release),0.059,0.000,0.107,0,0,1533066,"signoff run --release: SIGNOFF PASS, 30 checks"
+020-release,2026-12-24,21fbf09,icm_top,sign-off (release),0.052,0.000,0.149,0,0,7267289,"signoff run --release: SIGNOFF FAIL on the open outline goal and mutant draw (25 of 30); 29 checks pass; release 1.2"

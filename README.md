@@ -6,9 +6,9 @@ Batticaloa-ICM is the I/O context manager and timeout array of an 8-port 6 Gb/s 
 
 The picture is the routed top of commit `a796ce6` (run `019-rail-stacks`), drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip, which holds the request station and corridor, and the east strip with the eight free-list SRAMs and the egress.
 
-**Status: not signed off.** At commit `a796ce6` (run `019-rail-stacks`) the partition is SIGNOFF PASS and the top's whole run ends SIGNOFF OPEN on two open items only: the outline goal (7.27 mm2 against 7 mm2) and the mutant draw (25 of 30, 26 needed). Every other check passes, the last global route of both levels ends with no gcell edge over the adjusted capacity and the router with no violation, and the own checks and flat timing pass. Both levels were built from a clean clone beside the project's checkout, so that the sign-off command compared the locked limits. Release 1.1 (commit `8f1eb43`, runs `017-signoff` and `018-release`) is the last delivered top: its release verdict is SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose release bars count the two open items as failed. Release 1.0 (commit `6129cdc`, runs `014-signoff` and `015-release`) was open on the same two items, with 653 tracks of global-route overflow at the top.
+**Status: not signed off.** At commit `a796ce6` (run `019-rail-stacks`) the partition is SIGNOFF PASS and the top's whole run ends SIGNOFF OPEN on two open items only: the outline goal (7.27 mm2 against 7 mm2) and the mutant draw (25 of 30, 26 needed). Every other check passes, the last global route of both levels ends with no gcell edge over the adjusted capacity and the router with no violation, and the own checks and flat timing pass. Both levels were built from a clean clone beside the project's checkout, so that the sign-off command compared the locked limits. Release 1.2 (commit `21fbf09`, runs `019-rail-stacks` and `020-release`) is the last delivered top: its release verdict is SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose release bars count the two open items as failed, and CI passed at that commit. Release 1.1 (commit `8f1eb43`, runs `017-signoff` and `018-release`) was open on the same two items, with one track of global-route overflow in the partition. Release 1.0 (commit `6129cdc`, runs `014-signoff` and `015-release`) was open on the same two items, with 653 tracks of global-route overflow at the top.
 
-The RTL is frozen at commit `ca98c95`, after the partition's area change that the outline called for (run `013-outline`, design review, third review). Release 1.1 is commit `8f1eb43`.
+The RTL is frozen at commit `ca98c95`, after the partition's area change that the outline called for (run `013-outline`, design review, third review). Release 1.2 is commit `21fbf09`.
 
 ## Exit criteria
 
