@@ -65,7 +65,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_s
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $(SCRIPTS)/memory_clock.tcl
 	$$(call orfs,$(2),$(3)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/strip_stacks.tcl $(SCRIPTS)/before_global_route_part.tcl $(SCRIPTS)/rail_stacks.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl \
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/strip_stacks.tcl $(SCRIPTS)/before_global_route_part.tcl $(SCRIPTS)/rail_stacks.tcl $(SCRIPTS)/stack_boxes.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl \
   $(SCRIPTS)/memory_clock.tcl $(ROUTED_EDIT_TCL) $(ROUTED_REPAIR_TCL)
 	$$(call orfs,$(2),$(3)) do-route
 

@@ -11,20 +11,7 @@ set rail_via [expr {round(1.5 * $dbu)}]
 set core [$block getCoreArea]
 set whole_height [expr {round(0.9 * ([$core yMax] - [$core yMin]))}]
 
-proc box_middle {box axis} {
-  if {$axis eq "x"} {
-    return [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-  expr {([$box yMin] + [$box yMax]) / 2}
-}
-
-proc box_via {box} {
-  set via [$box getTechVia]
-  if {$via eq "NULL"} {
-    set via [$box getBlockVia]
-  }
-  return $via
-}
+source [file join $::env(FLOW_SCRIPTS) stack_boxes.tcl]
 
 # the stripe whose x range holds a point, as its index from the west, or -1
 proc stripe_index {stripes x margin} {

@@ -6,6 +6,7 @@
 # wiring and the egress column has a VDD and a VSS stripe of its own. The stacks only matter to routing, so they go
 # just before it. A stack stays wherever its rail segment reaches no other stack of its net, such as a short rail cut
 # off by an SRAM's keep-out.
+source [file join $::env(FLOW_SCRIPTS) stack_boxes.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -48,7 +49,7 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
-      dict lappend rails "$name [expr {([$box yMin] + [$box yMax]) / 2}]" [list [$box xMin] [$box xMax]]
+      dict lappend rails "$name [box_middle $box y]" [list [$box xMin] [$box xMax]]
     }
   }
 }
@@ -59,16 +60,12 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] || [$box yMax] - [$box yMin] > round(1.5 * $dbu)} continue
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] ne "Metal1"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[[[box_via $box] getBottomLayer] getName] ne "Metal1"} continue
+      set x [box_middle $box x]
       foreach stripe $kept {
         lassign $stripe low high
         if {$x >= $low && $x <= $high} {
-          dict lappend staying "$name [expr {([$box yMin] + [$box yMax]) / 2}]" $x
+          dict lappend staying "$name [box_middle $box y]" $x
           break
         }
       }
@@ -102,18 +99,14 @@ foreach name {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box yMax] - [$box yMin] > $rail_via} continue
       if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        if {[[$via getTopLayer] getName] eq "TopMetal2"} continue
+        if {[[[box_via $box] getTopLayer] getName] eq "TopMetal2"} continue
       } elseif {[[$box getTechLayer] getName] in {Metal1 TopMetal1 TopMetal2}} {
         continue
       }
       foreach stripe $cleared {
         lassign $stripe low high
         if {[$box xMin] < $low - $rail_via || [$box xMax] > $high + $rail_via} continue
-        if {![rail_kept $rails $staying $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        if {![rail_kept $rails $staying $name [box_middle $box x] [box_middle $box y]]} {
           incr held
           break
         }
