@@ -104,6 +104,16 @@ own-scan-chains: own-parasitics
 	status=0; ($(call own_scan_chains,$(OWN_WORK)/scan/icm_part.txt,$(OWN_WORK)/icm_part.v,)) || status=1; \
 	($(call own_scan_chains,$(OWN_WORK)/scan/icm_top.txt,$(OWN_WORK)/icm_top.v,$(OWN_WORK)/icm_part.v)) || status=1; exit $$status
 
+# antennas on the final GDS by the kit's deck made strict, one level at a time
+OWN_ANTENNA_SECONDS ?= 5400
+own_antenna = python3 -B $(OWN_CHECKS)/antenna_strict.py --gds $(2) --topcell $(3) --threads $(OWN_THREADS) \
+  --seconds $(OWN_ANTENNA_SECONDS) --out $(1) > $(1).txt 2>&1; status=$$?; grep -E -v "^over" $(1).txt | head -40; exit $$status
+.PHONY: own-antenna own-antenna-damaged
+own-antenna: $(part_RESULTS)/$(OWN_STAGE).gds $(top_RESULTS)/$(OWN_STAGE).gds
+	mkdir -p $(OWN_WORK)/antenna
+	status=0; ($(call own_antenna,$(OWN_WORK)/antenna/icm_part,$(part_RESULTS)/$(OWN_STAGE).gds,icm_part)) || status=1; \
+	($(call own_antenna,$(OWN_WORK)/antenna/icm_top,$(top_RESULTS)/$(OWN_STAGE).gds,icm_top)) || status=1; exit $$status
+
 # damaged inputs
 own_must_fail = if ( $(1) ) > $(2) 2>&1; then echo "$(3) passed a damaged input"; exit 1; fi; \
   grep -q -E "$(4)" $(2) || { echo "$(3) failed a damaged input, but not on $(4)"; exit 1; }; \
@@ -111,7 +121,7 @@ own_must_fail = if ( $(1) ) > $(2) 2>&1; then echo "$(3) passed a damaged input"
 OWN_BAD = $(OWN_WORK)/damaged
 own_show = $(1); status=$$?; cat $(2); exit $$status
 
-.PHONY: own-flat-timing-damaged own-sram-slack-damaged own-utilization-damaged own-channels-damaged own-scan-chains-damaged own-clock-tree-damaged
+.PHONY: own-antenna-damaged own-flat-timing-damaged own-sram-slack-damaged own-utilization-damaged own-channels-damaged own-scan-chains-damaged own-clock-tree-damaged
 own-flat-timing-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py scale_spef $(OWN_WORK)/icm_part.spef $(OWN_BAD)/icm_part_heavy.spef --factor 20
@@ -136,8 +146,14 @@ own-scan-chains-damaged: own-parasitics
 	python3 -B $(OWN_CHECKS)/own_damage.py join_chains $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_joined.v
 	$(call own_must_fail,$(call own_scan_chains,$(OWN_BAD)/scan.txt,$(OWN_WORK)/icm_top.v,$(OWN_BAD)/icm_part_joined.v),$(OWN_BAD)/scan.log,scan chain check,^FAIL length_)
 
+PYTHON_EXE ?= python3
+own-antenna-damaged:
+	mkdir -p $(OWN_BAD)
+	$(PYTHON_EXE) -B $(OWN_CHECKS)/own_damage.py gate_antenna $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(OWN_BAD)/antenna_bad.gds
+	$(call own_must_fail,$(call own_antenna,$(OWN_BAD)/antenna,$(OWN_BAD)/antenna_bad.gds,antenna_bad),$(OWN_BAD)/antenna.log,antenna check,^FAIL Ant\.b_Metal1)
+
 # Every check runs to the end, so one failure does not hide the others.
-OWN_TARGETS = own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-scan-shift own-bist own-clock-tree
+OWN_TARGETS = own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-scan-shift own-bist own-clock-tree own-antenna
 .PHONY: own-checks own-checks-damaged
 own-checks: xcheck
 	@mkdir -p $(OWN_DIR); status=0; for target in $(OWN_TARGETS); do \

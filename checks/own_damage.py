@@ -122,9 +122,27 @@ def move_partition(arguments):
     print(f"{arguments.instance} moved up by {arguments.factor} um")
 
 
+def gate_antenna(arguments):
+    # an inverter whose input pin carries a Metal1 wire of 400 um and no diode
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(arguments.input)
+    cell = layout.cell("sg13g2_inv_1")
+    if cell is None:
+        raise SystemExit(f"sg13g2_inv_1 not found in {arguments.input}")
+    top = layout.create_cell("antenna_bad")
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans()))
+    metal1 = layout.layer(8, 0)
+    top.shapes(metal1).insert(db.DBox(-400.0, 1.52, 0.625, 1.85))
+    options = db.SaveLayoutOptions()
+    options.select_cell(top.cell_index())
+    layout.write(arguments.output, options)
+    print("sg13g2_inv_1 with 132 um2 of Metal1 on A, against 0.24 um2 of gate")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    kinds = {"cut_chain": cut_chain, "join_chains": join_chains, "late_sram_clock": late_sram_clock, "scale_spef": scale_spef, "sram_nets": sram_nets, "move_partition": move_partition}
+    kinds = {"cut_chain": cut_chain, "join_chains": join_chains, "late_sram_clock": late_sram_clock, "scale_spef": scale_spef, "sram_nets": sram_nets, "move_partition": move_partition, "gate_antenna": gate_antenna}
     parser.add_argument("kind", choices=sorted(kinds))
     parser.add_argument("input")
     parser.add_argument("output")
