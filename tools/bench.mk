@@ -60,3 +60,76 @@ unit-bench:
 	done; \
 	test $$failed = 0
 	@echo "unit-bench: every unit bench passes"
+
+# long runs kept out of the sign-off bench: the longest walk of a full bank and every tick that a timeout can
+# reach after BIST, each also on a patched copy of the RTL that must fail on the property it breaks
+LONG_BENCH_DIR = build/long-bench
+LONG_BENCH_SECONDS ?= 1200
+LONG_BENCH_RUNS = longwalk bistticks
+LONG_BENCH_FILES = $(BENCH_FILES) tb/icm_walk_probe.sv tb/icm_input_check.sv
+LONG_BENCH_PATCH_longwalk = tests/cases/longwalk_new_unheld.patch
+LONG_BENCH_PATCH_bistticks = tests/cases/bistticks_level1_kept.patch
+LONG_BENCH_DAMAGE_longwalk = NEW from requester [0-9]+ was taken at cycle [0-9]+, during the walk|timeout of tag 0x[0-9a-f]+ at cycle [0-9]+ is early
+LONG_BENCH_DAMAGE_bistticks = response of bank [0-9] with no request taken: type 7 requester 15
+# a run listed in signoff/pending as long_bench_NAME may fail on these lines alone
+LONG_BENCH_MISS_longwalk = bank 5: a request (during the walk|that met its tag's timeout) took [0-9]+ cycles
+
+# The simulator keeps more than one core busy even with one thread, so each run is pinned to one core, the
+# runs on the RTL in one lane and those on the patched copies in the other. Pinned, its CPU time is its run time.
+LONG_BENCH_CORES ?= 0 1
+long_bench_sim = /usr/bin/time -f "%U %S" -o $(1).cpu timeout $(LONG_BENCH_SECONDS) taskset -c $(4) $(SIM_EXE) sim \
+  -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads 1 $(SRAM_MODELS) $(CELL_MODELS) $(2) $(LONG_BENCH_FILES) \
+  --top icm_tb --seed 1 +test=$(3) > $(1).log 2>&1; echo $$? > $(1).exit
+long_bench_cpu = awk 'END { printf "%.1f", $$1 + $$2 }' $(1).cpu 2> /dev/null || echo "?"
+long_bench_listed = grep -q "^long_bench_$(1)[[:space:]]" signoff/pending
+
+.PHONY: long-bench
+long-bench: $(RTL_FILES) $(LONG_BENCH_FILES) $(foreach run,$(LONG_BENCH_RUNS),$(LONG_BENCH_PATCH_$(run)))
+	rm -rf $(LONG_BENCH_DIR)
+	mkdir -p $(LONG_BENCH_DIR)
+	for run in $(LONG_BENCH_RUNS); do \
+	  mkdir -p $(LONG_BENCH_DIR)/$$run-damaged/rtl && cp $(RTL_FILES) $(LONG_BENCH_DIR)/$$run-damaged/rtl || exit 1; \
+	done
+	patch -s -d $(LONG_BENCH_DIR)/longwalk-damaged -p1 < $(LONG_BENCH_PATCH_longwalk)
+	patch -s -d $(LONG_BENCH_DIR)/bistticks-damaged -p1 < $(LONG_BENCH_PATCH_bistticks)
+	for lane in 1 2; do \
+	  core=$$(echo $(LONG_BENCH_CORES) | cut -d ' ' -f $$lane); \
+	  if [ $$lane = 1 ]; then jobs="$(LONG_BENCH_RUNS)"; else jobs="$(addsuffix -damaged,$(LONG_BENCH_RUNS))"; fi; \
+	  for job in $$jobs; do \
+	    case $$job in *-damaged) rtl=$$(for file in $(notdir $(RTL_FILES)); do echo $(LONG_BENCH_DIR)/$$job/rtl/$$file; done);; \
+	      *) rtl="$(RTL_FILES)";; esac; \
+	    $(call long_bench_sim,$(LONG_BENCH_DIR)/$$job,$$rtl,$${job%-damaged},$$core); \
+	  done & \
+	done; \
+	wait
+	failed=0; \
+	for run in $(LONG_BENCH_RUNS); do \
+	  stem=$(LONG_BENCH_DIR)/$$run; cpu=$$($(call long_bench_cpu,$$stem)); \
+	  if $(call four_state_passed,$$stem); then \
+	    if $(call long_bench_listed,$$run); then echo "FAIL  $$run passes, but signoff/pending still lists long_bench_$$run"; failed=1; \
+	    else echo "PASS  $$run  $$cpu s of CPU"; fi; \
+	  else \
+	    case $$run in longwalk) miss="$(LONG_BENCH_MISS_longwalk)";; *) miss="";; esac; \
+	    lines=$$(grep -c "^BENCH FAIL cycle" $$stem.log); \
+	    if [ -n "$$miss" ] && $(call long_bench_listed,$$run) && [ "$$(cat $$stem.exit)" = 0 ] && [ "$$lines" -gt 0 ] && \
+	       [ "$$(tail -n 1 $$stem.log)" = "BENCH FAIL" ] && ! grep "^BENCH FAIL cycle" $$stem.log | grep -qEv "$$miss"; then \
+	      echo "MISS  $$run  $$cpu s of CPU, listed in signoff/pending as long_bench_$$run:"; \
+	    else \
+	      echo "FAIL  $$run  $$cpu s of CPU, exit $$(cat $$stem.exit):"; failed=1; \
+	    fi; \
+	    grep -m 5 "BENCH FAIL" $$stem.log; \
+	  fi; \
+	done; \
+	for run in $(LONG_BENCH_RUNS); do \
+	  stem=$(LONG_BENCH_DIR)/$$run-damaged; cpu=$$($(call long_bench_cpu,$$stem)); \
+	  case $$run in longwalk) damage="$(LONG_BENCH_DAMAGE_longwalk)";; *) damage="$(LONG_BENCH_DAMAGE_bistticks)";; esac; \
+	  if $(call four_state_passed,$$stem); then echo "FAIL  $$run passed a patched copy of the RTL"; failed=1; \
+	  elif grep -qE "$$damage" $$stem.log; then \
+	    echo "PASS  $$run fails on a patched copy of the RTL, $$cpu s of CPU:"; grep -m 2 -E "$$damage" $$stem.log; \
+	  else \
+	    echo "FAIL  $$run failed a patched copy of the RTL, but not on the property, exit $$(cat $$stem.exit):"; \
+	    grep -m 3 "BENCH FAIL" $$stem.log; failed=1; \
+	  fi; \
+	done; \
+	test $$failed = 0
+	@echo "long-bench: both long runs pass or fail only as listed, and each fails on its patched copy of the RTL"
