@@ -257,9 +257,11 @@ plan or the RTL of ``ca98c95`` and ``aec34eb``. The ``hazards`` run holds the
        state, the pending ticks and both write queues.
      - ``hazards`` (a tag in every slot of two banks, BIST by pin with
        responses held back, eight ticks after it, NEWs into every level-0
-       slot); a wheel left uncleared fails it. The 1,023 ticks that the
-       review asks for ran once by hand (130 s of CPU) and are not part of
-       the bench.
+       slot); a wheel left uncleared fails it. ``bistticks`` of ``make
+       long-bench``, outside the sign-off bench: the same case, then all
+       1,023 ticks with each new tag checked at every tick. A sweep that
+       keeps the level-1 valid bits fails it at tick 40, and ``hazards``
+       passes that copy.
    * - 7
      - A packed NEW carries its device handle in the bits where other
        opcodes carry generation and epoch.
@@ -281,7 +283,11 @@ plan or the RTL of ``ca98c95`` and ``aec34eb``. The ``hazards`` run holds the
      - moderate
      - The plan states the bound of about 2,050 cycles and that the 11-cycle
        latency holds outside a walk.
-     - not measured by a run
+     - ``longwalk`` of ``make long-bench``: 508 steps in 2,041 cycles, and a
+       NEW held from the tick is answered 5 cycles after the walk ends; a
+       NEW let through during the walk fails it. Other requests to the
+       walking bank take 54 to 57 cycles while the NEW is held, against 11
+       (open, ``signoff/pending``), and 6 to 10 in a bank with none held.
    * - 10
      - The plan did not say when a NEW reads its slot.
      - moderate

@@ -696,3 +696,80 @@ trace on which the designs part. The draw's count stays at 25 of 30, because
 the sign-off's own proof of both mutants still ends undecided and the draw
 counts them as survivors. The runs and the relation that each proof lacks are
 recorded in the tools reference (Tools, Mutants of the top's draw).
+
+Long runs for the third review's cases 6 and 9
+----------------------------------------------
+
+Two runs of the bench are kept out of the twelve that the sign-off command
+times: ``longwalk`` (case 9) and ``bistticks`` (case 6). ``make long-bench``
+runs both in the simulator with the walk probe bound in, one core a run, and
+runs each once more on a copy of the RTL patched from ``tests/cases``. The
+figures below come from ``make long-bench`` at ``bf9e060`` (RTL of
+``ca98c95``, seed 1, tick period 2,048 cycles).
+
+===========  =========  ========  ======  ================================================
+run          cycles     CPU time  result  figures
+===========  =========  ========  ======  ================================================
+longwalk     202,369    9.5 s     miss    walk of bank 5: 256 cascade and 252 timeout
+                                          steps in 2,041 cycles (4.02 a step); held NEW
+                                          2,044 cycles, answered 5 after the walk; other
+                                          requests to bank 5: 54 to 57 cycles
+bistticks    2,099,682  54.7 s    pass    68 new tags, 68 TIMEOUT responses, each at its
+                                          own tick; 1,023 ticks after BIST
+===========  =========  ========  ======  ================================================
+
+In ``longwalk`` banks 5 and 2 each hold all 256 indices in the level-1 slot
+that tick 64 moves into level-0 slot 0 with residual 0, so both walk 512
+steps at that tick less the tags completed on the wheel. Bank 5 also gets a
+NEW two cycles after the tick and a second once two timed-out tags have been
+released, both with 32 ticks, so that either would join the walked slot if it
+issued. Both banks get one READ, UPDATE, RELEASE or COMPLETE at a time from
+requesters 2 to 9, and the other banks get NEW, READ and COMPLETE.
+
+.. code-block:: text
+
+   bank 5: latency in cycles:count 6:1 8:2 9:1 54:7 55:6 56:6 57:6
+   BENCH FAIL cycle 134558: bank 5: a request during the walk took 57 cycles, more than 11: READ #553 requester 8 tag 0x1ed generation 1 epoch 0
+   bank 2: latency in cycles:count 6:39 7:32 8:48 9:48 10:4
+   other banks: latency in cycles:count 6:45 7:95 8:27
+
+Bank 5 answers the first four requests in 6 to 9 cycles, and every later one
+in 54 to 57. Bank 2 walks at the same tick with no NEW held and answers 171
+requests in 6 to 10 cycles, so the walk alone keeps the 11 cycles, as the
+plan says. By reading of the arbiter, the held NEW reaches its age limit after
+24 windows, and a bank with an urgent head issues only urgent heads. The NEW
+may not issue during the walk, so the windows between steps stay empty until
+each other head has aged to the limit too. The RTL is frozen, so the run
+stays in as a miss listed in ``signoff/pending``, which ``long-bench``
+reports without failing as long as the run fails on that line alone.
+
+Each walk's TIMEOUT responses are checked by the reference model, whose
+late-timeout bound now counts the walk's 512 steps while it runs. Every tag
+of both walks timed out once or was completed, the step counts match, and the
+held NEWs timed out at tick 96, so neither joined the walked slot.
+
+=============================================  =====================================================
+patched copy                                   result
+=============================================  =====================================================
+NEW allowed during a walk                      ``longwalk`` fails: the second NEW joins level-0
+(``longwalk_new_unheld.patch``)                slot 0 and times out at tick 64, 4 cycles after its
+                                               ALLOC; the first is refused with ALLOC_FAIL
+level-1 valid bits kept by the sweep after     ``bistticks`` fails at tick 40 on a DROPPED with
+BIST (``bistticks_level1_kept.patch``)         requester 15 from a stale slot; ``hazards`` passes
+=============================================  =====================================================
+
+.. code-block:: text
+
+   BENCH FAIL cycle 133695: timeout of tag 0x7fd at cycle 133695 is early: due at tick 96..96, tick 96 is at 198041
+   BENCH FAIL cycle 86279: response of bank 5 with no request taken: type 7 requester 15 id 0 tag 0x105 generation 1 epoch 1 code 3 data 0xb207fa419ff0869a
+
+With the files of both runs added, ``signoff run signoff/icm_top.toml --only
+design,bench -j 2`` passes all twelve runs and counts 48 s for them, against
+52 s for the same command at ``99941fd`` minutes later. Both counts are above
+the 36.6 s of ``eaa4b1b`` because other jobs loaded the machine. None of the
+twelve runs does anything new. ``hazards`` runs its ``bistwheel`` part through
+the set-up that ``bistticks`` shares, and the model's new step count is zero
+in every sign-off run. The long runs were run with seed 1 only, are not
+part of ``make ci``, and do not run in the sign-off command's build, which
+has no walk probe. Coverage, the mutant draws and the four-state bench were
+not run again.

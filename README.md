@@ -48,11 +48,12 @@ Figures come from `make signoff` on a clean clone of commit `a796ce6` beside the
 
 ## Closed and open
 
-Closed: interface specification (`doc/interface.rst`), implementation plan (`doc/plan.rst`) with the outline's floor derived from the build, design review table (`doc/design_review.rst`, three reviews, every row with its test or with what no run covers), RTL at D = 2 with the partition made smaller after its own review (RTL of `ca98c95`), testbench with twelve runs, a parity run and a reference model, unit benches in a make target, Murphi models (`make model`), constraints by mode, synthesis, scan, clock tree, routing and GDS of both levels from one make call each, the partitions' clocks balanced against the top's after routing, global routing without overflow at both levels (runs `016-routing` and `019-rail-stacks`), equivalence of both levels' final netlists with a decided damaged netlist at each level, the partition's mutant draw in CI, flat timing of register and port paths in every mode at both corners, BIST on the routed netlists, the hand-off views, pin order, chain and BIST maps and integration notes (`make handoff`, `doc/integration.rst`, `doc/pin_order.rst`), and the packet-start resume after BIST, which the `hold` run now holds to the interface specification's limit.
+Closed: interface specification (`doc/interface.rst`), implementation plan (`doc/plan.rst`) with the outline's floor derived from the build, design review table (`doc/design_review.rst`, three reviews, every row with its test or with what no run covers), RTL at D = 2 with the partition made smaller after its own review (RTL of `ca98c95`), testbench with twelve runs, a parity run, two long runs and a reference model, unit benches in a make target, Murphi models (`make model`), constraints by mode, synthesis, scan, clock tree, routing and GDS of both levels from one make call each, the partitions' clocks balanced against the top's after routing, global routing without overflow at both levels (runs `016-routing` and `019-rail-stacks`), equivalence of both levels' final netlists with a decided damaged netlist at each level, the partition's mutant draw in CI, flat timing of register and port paths in every mode at both corners, BIST on the routed netlists, the hand-off views, pin order, chain and BIST maps and integration notes (`make handoff`, `doc/integration.rst`, `doc/pin_order.rst`), and the packet-start resume after BIST, which the `hold` run now holds to the interface specification's limit.
 
 Open, each with its figure in `signoff/pending`:
 
 - the die is 7.27 mm2 against 7 mm2 (4,090.56 x 1,776.60 um). At 62% the cells and SRAMs alone need 6.87 mm2, and the request corridor, sized by its wires, and the channels need more than the 0.13 mm2 left. Three attempts were made: trimming the partition's RTL twice (runs 007 and 013) and the floorplan and corridor (run 013);
+- requests to a bank during its longest walk take 54 to 57 cycles against 11 while a NEW waits for the walk's end (run `longwalk` of `make long-bench`). By reading of the arbiter, the held NEW reaches its age limit and the bank then issues only urgent heads. A bank walking with no NEW held answers in 6 to 10 cycles (`runs/bench.rst`);
 - the top's mutant draw catches 25 of 30 against 26. Of the five survivors, two change no port and two change only choices that the interface specification leaves free, by reading of the RTL. The fifth (21) changes only the order of issue: a k-induction proof on the bank shows that the link write queue then holds at most 7 of its 8 entries (6 without the mutant), so no link write is lost (`runs/bench.rst`). Equivalence jobs for survivors 25 and 14 against the unchanged RTL from reset ended without an answer and without a trace (`tools/README.rst`).
 
 Weaknesses known and written down:
@@ -60,7 +61,7 @@ Weaknesses known and written down:
 - the sign-off setup slack is thin at both levels: +0.059 ns in the partition, after a repair that keeps 0.35 ns in hand in the flow's own extraction, and +0.052 ns at the top, whose routed repair keeps 0.3 ns since sign-off read a long BIST status path 0.28 ns slower than the flow (run `019-rail-stacks`);
 - the partition's port budgets, one set for all four positions, are missed at some positions on the routed top (`doc/integration.rst`, Port budgets); the top's timing on the partition's views and flat timing pass;
 - survivors of the partition's draw: the kind decode of `form[53]` (proved equal from reset by the equivalence checker on a patch written by reading, `tools/README.rst`), the release sequence's bit 3, argued to change no port in `runs/bench.rst`, and, in the control draw, `drained` stuck at 1, since no run starts BIST while a bank's link write queue is full;
-- the third review's case 5 (slot index registers without reset) is run from random known values only on the netlists, by the sign-off command's gate-level runs from three random starts; no RTL run starts from random values. The NEW latency during a long walk (case 9) is not measured, and the 1,023 ticks after BIST (case 6) ran once by hand only.
+- the third review's case 5 (slot index registers without reset) is run from random known values only on the netlists, by the sign-off command's gate-level runs from three random starts; no RTL run starts from random values. The longest walk (case 9) and the 1,023 ticks after BIST (case 6) are run by `make long-bench`, outside the sign-off bench and CI.
 
 ## Building
 
@@ -73,6 +74,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the flow of both levels at full size through detailed routing and GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run took 34 min 49 s at commit `8f1eb43`, with an empty HOME and a sign-off run beside it.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`; `make own-checks-damaged` feeds each a bad input that it must fail). Run it from a clone beside the project's checkout, where the sign-off command finds the locked limits. `signoff run signoff/icm_part.toml --release` and then the same for `signoff/icm_top.toml` give the release verdicts.
+
+`make long-bench` runs `longwalk` and `bistticks` in the simulator, one core each, and once more each on a patched copy of the RTL that must fail; a run that fails only as its row in `signoff/pending` says is reported as a miss.
 
 `make handoff` builds the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty at three corners, netlists, SPEF, mode constraints and a manifest); `doc/integration.rst` lists them, and `make handoff-docs` regenerates the pin order and the integration notes' tables from the final build. `make model` runs the Murphi models.
 
