@@ -68,6 +68,8 @@
       "tb/icm_test_backpressure.sv",
       "tb/icm_test_bistwheel.sv",
       "tb/icm_test_hazards.sv",
+      "tb/icm_test_longwalk.sv",
+      "tb/icm_test_bistticks.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
