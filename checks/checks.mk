@@ -104,15 +104,17 @@ own-scan-chains: own-parasitics
 	status=0; ($(call own_scan_chains,$(OWN_WORK)/scan/icm_part.txt,$(OWN_WORK)/icm_part.v,)) || status=1; \
 	($(call own_scan_chains,$(OWN_WORK)/scan/icm_top.txt,$(OWN_WORK)/icm_top.v,$(OWN_WORK)/icm_part.v)) || status=1; exit $$status
 
-# antennas on the final GDS by the kit's deck made strict, one level at a time
+# antennas on the final GDS by the kit's deck made strict, both levels side by side
 OWN_ANTENNA_SECONDS ?= 5400
 own_antenna = python3 -B $(OWN_CHECKS)/antenna_strict.py --gds $(2) --topcell $(3) --threads $(OWN_THREADS) \
   --seconds $(OWN_ANTENNA_SECONDS) --out $(1) > $(1).txt 2>&1; status=$$?; grep -E -v "^over" $(1).txt | head -40; exit $$status
 .PHONY: own-antenna own-antenna-damaged
 own-antenna: $(part_RESULTS)/$(OWN_STAGE).gds $(top_RESULTS)/$(OWN_STAGE).gds
 	mkdir -p $(OWN_WORK)/antenna
-	status=0; ($(call own_antenna,$(OWN_WORK)/antenna/icm_part,$(part_RESULTS)/$(OWN_STAGE).gds,icm_part)) || status=1; \
-	($(call own_antenna,$(OWN_WORK)/antenna/icm_top,$(top_RESULTS)/$(OWN_STAGE).gds,icm_top)) || status=1; exit $$status
+	($(call own_antenna,$(OWN_WORK)/antenna/icm_part,$(part_RESULTS)/$(OWN_STAGE).gds,icm_part)) > $(OWN_WORK)/antenna/icm_part.summary 2>&1 & part=$$!; \
+	($(call own_antenna,$(OWN_WORK)/antenna/icm_top,$(top_RESULTS)/$(OWN_STAGE).gds,icm_top)) > $(OWN_WORK)/antenna/icm_top.summary 2>&1 & top=$$!; \
+	status=0; wait $$part || status=1; wait $$top || status=1; \
+	cat $(OWN_WORK)/antenna/icm_part.summary $(OWN_WORK)/antenna/icm_top.summary; exit $$status
 
 # damaged inputs
 own_must_fail = if ( $(1) ) > $(2) 2>&1; then echo "$(3) passed a damaged input"; exit 1; fi; \
