@@ -37,11 +37,11 @@ ci: check xcheck four-state-bench top-final scan-check floorplan-checks flow-gat
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
 
-early: part-place top-place
+early: part-place top-place part-signoff-views
 	$(SIGNOFF) run signoff/icm_part.toml --early $(part_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/icm_top.toml --early $(top_RESULTS)/3_place.def
 
-signoff: part-final part-views top-final
+signoff: part-final part-views top-final part-signoff-views
 	$(SIGNOFF) run signoff/icm_part.toml --record
 	$(SIGNOFF) run signoff/icm_top.toml --record
 	$(MAKE) own-checks

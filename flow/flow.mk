@@ -118,6 +118,20 @@ check-damaged: $(part_RESULTS)/$(CHECK_STAGE).def flow-gate-damaged
 
 $(PART_VIEWS)/icm_part_slow.lib $(PART_VIEWS)/icm_part_fast.lib $(PART_VIEWS)/icm_part_typ.lib: $(PART_VIEWS)/icm_part.lef
 
+# The top is built from the partition's views above, which carry the platform's via resistance. Sign-off and the
+# hand-off read these, written with the kit's, as sign-off extracts the partition itself.
+PART_SIGNOFF_VIEWS = $(FLOW_ROOT)/build/flow-part/signoff-views
+.PHONY: part-signoff-views
+part-signoff-views: $(PART_SIGNOFF_VIEWS)/icm_part.lef
+$(PART_SIGNOFF_VIEWS)/icm_part.lef: $(part_RESULTS)/$(VIEW_STAGE).odb $(SCRIPTS)/views.tcl $(SCRIPTS)/kit_vias.tcl $(part_SDCS)
+	mkdir -p $(@D)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_KIT_VIAS=1 VIEW_DB=$< VIEW_CORNER=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_OUT=$(@D) VIEW_TOP=icm_part \
+	  VIEW_LIBS="$(call corner_libs,$(corner),$(PART_MEMORIES))" VIEW_SDC=$(CONSTRAINTS)/icm_part_flow.sdc \
+	  VIEW_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl VIEW_TREE_BUILT=1 VIEW_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(call layout,$(SCRIPTS)/views.tcl) > $(@D)/$(corner).log 2>&1 && grep -q "^vias: kit resistance" $(@D)/$(corner).log &&) true
+	test -s $(@D)/icm_part_slow.lib && test -s $(@D)/icm_part_fast.lib && test -s $(@D)/icm_part_typ.lib
+$(PART_SIGNOFF_VIEWS)/icm_part_slow.lib $(PART_SIGNOFF_VIEWS)/icm_part_fast.lib $(PART_SIGNOFF_VIEWS)/icm_part_typ.lib: $(PART_SIGNOFF_VIEWS)/icm_part.lef
+
 # the routed levels against their reports: a miss passes only while signoff/pending lists it
 FLOW_GATE = python3 $(FLOW_ROOT)/checks/flow_gate.py
 .PHONY: flow-gate flow-gate-damaged

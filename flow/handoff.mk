@@ -27,19 +27,19 @@ $(HANDOFF_DIR)/gds/icm_top.gds: $(top_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# The partition's abstract and timing views are the ones that the top was built and signed off with.
-$(HANDOFF_DIR)/lef/icm_part.lef: $(PART_VIEWS)/icm_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/icm_part_$(corner).lib)
+# The partition's abstract and timing views are the ones that the top was signed off with.
+$(HANDOFF_DIR)/lef/icm_part.lef: $(PART_SIGNOFF_VIEWS)/icm_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib)
 	mkdir -p $(@D) $(HANDOFF_DIR)/lib
-	cp $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/icm_part_$(corner).lib) $(HANDOFF_DIR)/lib/
+	cp $(foreach corner,$(VIEW_CORNERS),$(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib) $(HANDOFF_DIR)/lib/
 	cp $< $@
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/icm_part_$(corner).lib): $(HANDOFF_DIR)/lef/icm_part.lef
 
 # the top's views, one session a corner, with the partition's view of the same corner
-$(HANDOFF_DIR)/lef/icm_top.lef: $(top_RESULTS)/6_final.odb $(SCRIPTS)/views.tcl $(top_SDCS) $(PART_VIEWS)/icm_part.lef
+$(HANDOFF_DIR)/lef/icm_top.lef: $(top_RESULTS)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/kit_vias.tcl $(top_SDCS) $(PART_SIGNOFF_VIEWS)/icm_part.lef
 	rm -rf $(HANDOFF_WORK)/views && mkdir -p $(HANDOFF_WORK)/views $(@D) $(HANDOFF_DIR)/lib
 	$(foreach corner,$(VIEW_CORNERS),VIEW_DB=$< VIEW_CORNER=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_OUT=$(HANDOFF_WORK)/views VIEW_TOP=icm_top \
-	  VIEW_LIBS="$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(call corner_views,$(corner),icm_part)" VIEW_SDC=$(CONSTRAINTS)/icm_top_flow.sdc \
-	  VIEW_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl VIEW_TREE_BUILT=1 VIEW_RCX=$(HANDOFF_RCX) \
+	  VIEW_LIBS="$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib" VIEW_SDC=$(CONSTRAINTS)/icm_top_flow.sdc \
+	  VIEW_KIT_VIAS=1 VIEW_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl VIEW_TREE_BUILT=1 VIEW_RCX=$(HANDOFF_RCX) \
 	  $(call handoff_layout,$(SCRIPTS)/views.tcl) > $(HANDOFF_WORK)/views/$(corner).log 2>&1 && \
 	  test -s $(HANDOFF_WORK)/views/icm_top_$(corner).lib && cp $(HANDOFF_WORK)/views/icm_top_$(corner).lib $(HANDOFF_DIR)/lib/ &&) true
 	test -s $(HANDOFF_WORK)/views/icm_top.lef
@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/verilog/$(1).v: $(2)/6_final.odb $(SCRIPTS)/handoff_netlist.tcl
 	test -s $$@ && test -s $(HANDOFF_DIR)/verilog/$(1).pg.v
 $(HANDOFF_DIR)/verilog/$(1).pg.v: $(HANDOFF_DIR)/verilog/$(1).v
 
-$(HANDOFF_DIR)/spef/$(1)_typ.spef: $(2)/6_final.odb $(SCRIPTS)/handoff_spef.tcl
+$(HANDOFF_DIR)/spef/$(1)_typ.spef: $(2)/6_final.odb $(SCRIPTS)/handoff_spef.tcl $(SCRIPTS)/kit_vias.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)
 	HANDOFF_DB=$$< HANDOFF_OUT=$$(@D) HANDOFF_TOP=$(1) HANDOFF_RCX=$(HANDOFF_RCX) HANDOFF_RC_SCALES="$(HANDOFF_RC_SCALES)" \
 	  $$(call handoff_layout,$(SCRIPTS)/handoff_spef.tcl) > $(HANDOFF_WORK)/$(1)_spef.log 2>&1
@@ -83,13 +83,13 @@ handoff_budget = HANDOFF_CORNER=$(1) HANDOFF_DB=$(2)/6_final.odb HANDOFF_LIBS="$
   HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(4)_$(1).spef HANDOFF_OUT=$(HANDOFF_WORK)/budgets/$(4)_$(1).txt
 $(HANDOFF_WORK)/budgets/icm_top_fast.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
   $(SCRIPTS)/handoff_budgets.tcl \
-  $(part_SDCS) $(top_SDCS) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(PART_VIEWS)/icm_part_$(corner).lib)
+  $(part_SDCS) $(top_SDCS) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
 	  $(call handoff_budget,$(corner),$(part_RESULTS),$(call corner_libs,$(corner),$(PART_MEMORIES)),icm_part) \
 	    $(call handoff_layout,$(SCRIPTS)/handoff_budgets.tcl) > $(@D)/icm_part_$(corner).log 2>&1 && \
 	  insertion=$$(awk '$$1 == "insertion" { print $$3 }' $(@D)/icm_part_$(corner).txt) && test -n "$$insertion" && \
-	  HANDOFF_PART_INSERTION=$$insertion $(call handoff_budget,$(corner),$(top_RESULTS),$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(call corner_views,$(corner),icm_part),icm_top) \
+	  HANDOFF_PART_INSERTION=$$insertion $(call handoff_budget,$(corner),$(top_RESULTS),$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib,icm_top) \
 	    $(call handoff_layout,$(SCRIPTS)/handoff_budgets.tcl) > $(@D)/icm_top_$(corner).log 2>&1 && \
 	  test $$(grep -c '^pin ' $(@D)/icm_top_$(corner).txt) -gt 0 &&) true
 

@@ -18,9 +18,9 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "icm_part"
-lef = "build/flow-part/views/icm_part.lef"
+lef = "build/flow-part/signoff-views/icm_part.lef"
 gds = "build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds"
-lib = { slow = "build/flow-part/views/icm_part_slow.lib", fast = "build/flow-part/views/icm_part_fast.lib", typical = "build/flow-part/views/icm_part_typ.lib" }
+lib = { slow = "build/flow-part/signoff-views/icm_part_slow.lib", fast = "build/flow-part/signoff-views/icm_part_fast.lib", typical = "build/flow-part/signoff-views/icm_part_typ.lib" }
 
 # south test pins, and every port in shift mode, take the west edge's budget
 [[timing.port]]

@@ -1,4 +1,5 @@
 read_db $::env(HANDOFF_DB)
+source [file join [file dirname [info script]] kit_vias.tcl]
 set top $::env(HANDOFF_TOP)
 set out $::env(HANDOFF_OUT)
 

@@ -13,6 +13,9 @@ set timing_view 1
 set ::clock_tree_built $::env(VIEW_TREE_BUILT)
 read_sdc $::env(VIEW_SDC)
 source $::env(VIEW_RC)
+if {[info exists ::env(VIEW_KIT_VIAS)]} {
+  source [file join [file dirname [info script]] kit_vias.tcl]
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
