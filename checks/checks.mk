@@ -18,14 +18,14 @@ OWN_PLAN = $(FLOW_ROOT)/doc/plan.rst
 # netlists and parasitics
 own_parasitics = OWN_DB=$(1)/$(OWN_STAGE).odb OWN_LIBS="$(call corner_libs,slow,$(OWN_MEMORIES)) $(3)" \
   OWN_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl OWN_RCX=$(if $(filter 5_% 6_%,$(OWN_STAGE)),$(OWN_RCX),) \
-  OWN_FLOW_SPEF=$(wildcard $(1)/$(OWN_STAGE).spef) OWN_NETLIST=$(OWN_WORK)/$(2).v OWN_SPEF=$(OWN_WORK)/$(2).spef \
+  OWN_NETLIST=$(OWN_WORK)/$(2).v OWN_SPEF=$(OWN_WORK)/$(2).spef \
   $(call own_layout,$(OWN_CHECKS)/own_parasitics.tcl) > $(OWN_WORK)/$(2)_parasitics.log 2>&1 && \
   echo "$(2): $(OWN_STAGE).odb of $$(date -r $(1)/$(OWN_STAGE).odb '+%F %H:%M'), $$(grep '^parasitics:' $(OWN_WORK)/$(2)_parasitics.log)" > $(OWN_WORK)/$(2).source
 
-$(OWN_WORK)/icm_part.spef: $(part_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl
+$(OWN_WORK)/icm_part.spef: $(part_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl $(SCRIPTS)/kit_vias.tcl
 	mkdir -p $(OWN_WORK)
 	$(call own_parasitics,$(part_RESULTS),icm_part,)
-$(OWN_WORK)/icm_top.spef: $(top_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl
+$(OWN_WORK)/icm_top.spef: $(top_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl $(SCRIPTS)/kit_vias.tcl
 	mkdir -p $(OWN_WORK)
 	$(call own_parasitics,$(top_RESULTS),icm_top,$(call corner_views,slow,icm_part))
 

@@ -26,14 +26,13 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# Routed stages are extracted with the kit's rules unless the flow wrote its own; placed ones are only estimated.
-if {$::env(OWN_FLOW_SPEF) ne ""} {
-  file copy -force $::env(OWN_FLOW_SPEF) $::env(OWN_SPEF)
-  set source "the flow's [file tail $::env(OWN_FLOW_SPEF)]"
-} elseif {$::env(OWN_RCX) ne ""} {
+# Routed stages are extracted with the kit's rules and via resistance, never from the flow's own SPEF, which has the
+# platform's vias; placed ones are only estimated.
+if {$::env(OWN_RCX) ne ""} {
+  source [file join [file dirname [info script]] .. flow scripts kit_vias.tcl]
   extract_parasitics -ext_model_file $::env(OWN_RCX)
   write_spef $::env(OWN_SPEF)
-  set source "extracted with [file tail $::env(OWN_RCX)]"
+  set source "extracted with [file tail $::env(OWN_RCX)] and the kit's via resistance"
 } else {
   estimate_parasitics -placement -spef_file $::env(OWN_SPEF)
   set source "estimated from placement"
