@@ -51,10 +51,10 @@ def read_report(path):
     for item in root.iter("item"):
         category = (item.findtext("category") or "").strip("'")
         values = {}
-        polygon = ""
+        polygon = (item.findtext("cell") or "") + " "
         for value in item.iter("value"):
             if (value.text or "").startswith("polygon: "):
-                polygon = value.text[len("polygon: "):]
+                polygon += value.text[len("polygon: "):]
             found = re.match(r"\[#(\w+)\] float: (\S+)$", value.text or "")
             if found:
                 values[found.group(1)] = float(found.group(2))
@@ -116,7 +116,7 @@ def main():
             failed += 1
         else:
             print(f"over {category} at {polygon}: ratio {ratio:.1f} against {limit:g}, within {args.tolerance:g} times the rule")
-    print(f"antenna {args.topcell}: {len(worst)} gates over a rule of {len(limits)}, {failed} beyond the tolerance, strict deck, {elapsed:.0f} s")
+    print(f"antenna {args.topcell}: {len(worst)} gates over a rule ({len(limits)} rules), {failed} beyond the tolerance, strict deck, {elapsed:.0f} s")
     if failed:
         print(f"FAIL antenna: {failed} gates beyond {args.tolerance:g} times their rule")
         return 1
