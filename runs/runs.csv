@@ -54,3 +54,6 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 019-rail-stacks,2026-12-24,a796ce6,icm_top,sign-off (whole),0.052,0.000,0.149,0,0,7267289,"SIGNOFF OPEN, 28 checks pass; goals (outline) and mutants (25 of 30) open; west-strip stacks at the fifth pair, routed setup margin 0.3 ns; own checks pass"
 020-release,2026-12-24,21fbf09,icm_part,sign-off (release),0.059,0.000,0.107,0,0,1533066,"signoff run --release: SIGNOFF PASS, 30 checks"
 020-release,2026-12-24,21fbf09,icm_top,sign-off (release),0.052,0.000,0.149,0,0,7267289,"signoff run --release: SIGNOFF FAIL on the open outline goal and mutant draw (25 of 30); 29 checks pass; release 1.2"
+021-arbiter-fix,2026-12-25,0966c67,icm_part,sign-off (whole; stopped at the partition),-0.244,-3.340,not read,0,not run,1533066,"arbiter fix of longwalk's latency miss; setup missed on bank 1's long wires; five layout trials (size-up, kit via resistance, more rounds, exact extraction) ended at -0.065 ns at best; fix held back"
+022-signoff,2026-12-25,13d67fb,icm_part,sign-off (whole),0.059,0.000,0.107,0,0,1533066,"SIGNOFF PASS, 29 checks, locked limits compared; same DEF as run 019"
+022-signoff,2026-12-25,13d67fb,icm_top,sign-off (whole),-0.077,-0.092,-0.007,0,0,7267289,"SIGNOFF FAIL: slack and electrical (20 slews) fail on the partition's views at the kit's via resistance; goals (outline) and mutants (25 of 30) open; same DEF as run 019"

@@ -24,11 +24,11 @@ icm_top,core_area_um2,7.26729e+06
 icm_top,die_area_um2,7.26729e+06
 icm_top,excepted_endpoints,1776
 icm_top,exceptions,10
-icm_top,hold_slack_ns,0.149122
+icm_top,hold_slack_ns,-0.006695
 icm_top,max_delays_ns,93.334
 icm_top,period_ns,6.667
-icm_top,power_mw,246.163
-icm_top,setup_slack_ns,0.051544
+icm_top,power_mw,246.239
+icm_top,setup_slack_ns,-0.077269
 icm_top,synth_cells,9096
 icm_top,timed_endpoints,31392
 icm_top,wire_length_um,2.97826e+06
