@@ -769,10 +769,13 @@ design,bench -j 2`` passes all twelve runs and counts 48 s for them, against
 the 36.6 s of ``eaa4b1b`` because other jobs loaded the machine. None of the
 twelve runs does anything new. ``hazards`` runs its ``bistwheel`` part through
 the set-up that ``bistticks`` shares, and the model's new step count is zero
-in every sign-off run. The long runs were run with seed 1 only, are not
-part of ``make ci``, and do not run in the sign-off command's build, which
-has no walk probe. Coverage, the mutant draws and the four-state bench were
-not run again.
+in every sign-off run. The long runs were run with seed 1 only and do not
+run in the sign-off command's build, which has no walk probe. ``make ci``
+runs ``make long-bench`` since commit ``0966c67``. Coverage, the mutant draws
+and the four-state bench were not run again with these files; run
+``022-signoff`` later passed bench and coverage at both levels with them,
+and the draws gave their earlier figures (partition 28 of 30 and 19 of 20,
+top 25 of 30 and 18 of 20).
 
 A fix tried and held back
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,7 +67,7 @@ Weaknesses known and written down:
 - the flow's databases carry the platform's via resistance, a tenth of the kit's, so the flow's own timing, its repairs and the views that the top is built from read long wires fast. The routed repair keeps 0.35 ns (partition) and 0.3 ns (top) in hand for this gap; on the kit's values it ended further from sign-off in the partition (run `021-arbiter-fix`). Sign-off, the sign-off views, the hand-off views and parasitics and the own checks use the kit's values;
 - the partition's sign-off setup slack is thin (+0.059 ns), and the partition's port budgets, one set for all four positions, are missed at some positions on the routed top (`doc/integration.rst`, Port budgets). The top's allocator paths overrun their share of the cycle, which is what its new misses show;
 - survivors of the partition's draw: the kind decode of `form[53]` (proved equal from reset by the equivalence checker on a patch written by reading, `tools/README.rst`), the release sequence's bit 3, argued to change no port in `runs/bench.rst`, and, in the control draw, `drained` stuck at 1, since no run starts BIST while a bank's link write queue is full;
-- the third review's case 5 (slot index registers without reset) is run from random known values only on the netlists, by the sign-off command's gate-level runs from three random starts; no RTL run starts from random values. The longest walk (case 9) and the 1,023 ticks after BIST (case 6) are run by `make long-bench`, outside the sign-off bench and CI.
+- the third review's case 5 (slot index registers without reset) is run from random known values only on the netlists, by the sign-off command's gate-level runs from three random starts; no RTL run starts from random values. The longest walk (case 9) and the 1,023 ticks after BIST (case 6) are run by `make long-bench`, outside the sign-off bench, and CI runs it.
 
 ## Building
 
