@@ -32,7 +32,7 @@ check:
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check xcheck four-state-bench top-final scan-check floorplan-checks flow-gate check-damaged equiv equiv-damaged equiv-damaged-top pin-order-check pin-order-check-damaged unit-bench long-bench early
+ci: check xcheck four-state-bench top-eco scan-check floorplan-checks flow-gate check-damaged equiv equiv-damaged equiv-damaged-top pin-order-check pin-order-check-damaged unit-bench long-bench early
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top
@@ -41,7 +41,7 @@ early: part-place top-place part-signoff-views
 	$(SIGNOFF) run signoff/icm_part.toml --early $(part_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/icm_top.toml --early $(top_RESULTS)/3_place.def
 
-signoff: part-final part-views top-final part-signoff-views
+signoff: part-eco part-views top-eco part-signoff-views
 	$(SIGNOFF) run signoff/icm_part.toml --record
 	$(SIGNOFF) run signoff/icm_top.toml --record
 	$(MAKE) own-checks

@@ -22,12 +22,12 @@ own_parasitics = OWN_DB=$(1)/$(OWN_STAGE).odb OWN_LIBS="$(call corner_libs,slow,
   $(call own_layout,$(OWN_CHECKS)/own_parasitics.tcl) > $(OWN_WORK)/$(2)_parasitics.log 2>&1 && \
   echo "$(2): $(OWN_STAGE).odb of $$(date -r $(1)/$(OWN_STAGE).odb '+%F %H:%M'), $$(grep '^parasitics:' $(OWN_WORK)/$(2)_parasitics.log)" > $(OWN_WORK)/$(2).source
 
-$(OWN_WORK)/icm_part.spef: $(part_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl $(SCRIPTS)/kit_vias.tcl
+$(OWN_WORK)/icm_part.spef: $(call stage_results,part,$(OWN_STAGE))/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl $(SCRIPTS)/kit_vias.tcl
 	mkdir -p $(OWN_WORK)
-	$(call own_parasitics,$(part_RESULTS),icm_part,)
-$(OWN_WORK)/icm_top.spef: $(top_RESULTS)/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl $(SCRIPTS)/kit_vias.tcl
+	$(call own_parasitics,$(call stage_results,part,$(OWN_STAGE)),icm_part,)
+$(OWN_WORK)/icm_top.spef: $(call stage_results,top,$(OWN_STAGE))/$(OWN_STAGE).odb $(OWN_CHECKS)/own_parasitics.tcl $(SCRIPTS)/kit_vias.tcl
 	mkdir -p $(OWN_WORK)
-	$(call own_parasitics,$(top_RESULTS),icm_top,$(call corner_views,slow,icm_part))
+	$(call own_parasitics,$(call stage_results,top,$(OWN_STAGE)),icm_top,$(call corner_views,slow,icm_part))
 
 # $(call own_timing,level,corner,script,output folder,partition netlist,partition parasitics,netlist,parasitics,modes)
 own_timing = mkdir -p $(4) && OWN_LEVEL=$(1) OWN_CORNER=$(2) OWN_OUT=$(4) OWN_MODES="$(or $(9),$(MODES))" \
@@ -84,15 +84,15 @@ own-clock-tree: own-parasitics
 # utilization
 own_utilization = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_START_UTILIZATION=$(OWN_START_UTILIZATION) OWN_PLAN=$(OWN_PLAN) \
   $(call own_def,$(OWN_CHECKS)/own_utilization.tcl) > $(1) 2>&1; status=$$?; grep -E "^(PASS|FAIL)|: [0-9]+ (cells|failed)|strips" $(1); exit $$status
-own-utilization: $(part_RESULTS)/$(OWN_STAGE).def $(top_RESULTS)/$(OWN_STAGE).def $(OWN_PLAN)
+own-utilization: $(call stage_results,part,$(OWN_STAGE))/$(OWN_STAGE).def $(call stage_results,top,$(OWN_STAGE))/$(OWN_STAGE).def $(OWN_PLAN)
 	mkdir -p $(OWN_WORK)/floorplan
-	status=0; ($(call own_utilization,$(OWN_WORK)/floorplan/icm_part_utilization.log,$(part_RESULTS)/$(OWN_STAGE).def)) || status=1; \
-	($(call own_utilization,$(OWN_WORK)/floorplan/icm_top_utilization.log,$(top_RESULTS)/$(OWN_STAGE).def)) || status=1; exit $$status
+	status=0; ($(call own_utilization,$(OWN_WORK)/floorplan/icm_part_utilization.log,$(call stage_results,part,$(OWN_STAGE))/$(OWN_STAGE).def)) || status=1; \
+	($(call own_utilization,$(OWN_WORK)/floorplan/icm_top_utilization.log,$(call stage_results,top,$(OWN_STAGE))/$(OWN_STAGE).def)) || status=1; exit $$status
 
 # channels
 own_channels = OWN_LEFS="$(check_lefs)" OWN_DEF=$(2) OWN_CHANNEL_LIMIT=$(OWN_CHANNEL_LIMIT) \
   $(call own_def,$(OWN_CHECKS)/own_channels.tcl) > $(1) 2>&1; status=$$?; grep -E "^(PASS|FAIL)|^channels" $(1); exit $$status
-own-channels: $(top_RESULTS)/$(OWN_STAGE).def
+own-channels: $(call stage_results,top,$(OWN_STAGE))/$(OWN_STAGE).def
 	mkdir -p $(OWN_WORK)/floorplan
 	$(call own_channels,$(OWN_WORK)/floorplan/channels.log,$<)
 
@@ -109,10 +109,10 @@ OWN_ANTENNA_SECONDS ?= 5400
 own_antenna = python3 -B $(OWN_CHECKS)/antenna_strict.py --gds $(2) --topcell $(3) --threads $(OWN_THREADS) \
   --seconds $(OWN_ANTENNA_SECONDS) --out $(1) > $(1).txt 2>&1; status=$$?; grep -E -v "^over" $(1).txt | head -40; exit $$status
 .PHONY: own-antenna own-antenna-damaged
-own-antenna: $(part_RESULTS)/$(OWN_STAGE).gds $(top_RESULTS)/$(OWN_STAGE).gds
+own-antenna: $(call stage_results,part,$(OWN_STAGE))/$(OWN_STAGE).gds $(call stage_results,top,$(OWN_STAGE))/$(OWN_STAGE).gds
 	mkdir -p $(OWN_WORK)/antenna
-	($(call own_antenna,$(OWN_WORK)/antenna/icm_part,$(part_RESULTS)/$(OWN_STAGE).gds,icm_part)) > $(OWN_WORK)/antenna/icm_part.summary 2>&1 & part=$$!; \
-	($(call own_antenna,$(OWN_WORK)/antenna/icm_top,$(top_RESULTS)/$(OWN_STAGE).gds,icm_top)) > $(OWN_WORK)/antenna/icm_top.summary 2>&1 & top=$$!; \
+	($(call own_antenna,$(OWN_WORK)/antenna/icm_part,$(call stage_results,part,$(OWN_STAGE))/$(OWN_STAGE).gds,icm_part)) > $(OWN_WORK)/antenna/icm_part.summary 2>&1 & part=$$!; \
+	($(call own_antenna,$(OWN_WORK)/antenna/icm_top,$(call stage_results,top,$(OWN_STAGE))/$(OWN_STAGE).gds,icm_top)) > $(OWN_WORK)/antenna/icm_top.summary 2>&1 & top=$$!; \
 	status=0; wait $$part || status=1; wait $$top || status=1; \
 	cat $(OWN_WORK)/antenna/icm_part.summary $(OWN_WORK)/antenna/icm_top.summary; exit $$status
 
@@ -139,7 +139,7 @@ own-clock-tree-damaged: own-parasitics
 own-utilization-damaged:
 	mkdir -p $(OWN_BAD)
 	$(call own_must_fail,$(call own_utilization,$(OWN_BAD)/utilization_detail.log,$(FLOW_ROOT)/tests/cases/own_sparse_part.def),$(OWN_BAD)/utilization.log,utilization,^FAIL utilization)
-own-channels-damaged: $(top_RESULTS)/$(OWN_STAGE).def
+own-channels-damaged: $(call stage_results,top,$(OWN_STAGE))/$(OWN_STAGE).def
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py move_partition $< $(OWN_BAD)/icm_top_moved.def --instance u_part3 --factor 40
 	$(call own_must_fail,$(call own_channels,$(OWN_BAD)/channels_detail.log,$(OWN_BAD)/icm_top_moved.def),$(OWN_BAD)/channels.log,channel check,^FAIL channel)

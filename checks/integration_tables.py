@@ -122,14 +122,19 @@ def bist_block(arguments, failures):
     return lines + [f"- {source}" for source in sources]
 
 
-def sdc_groups(path):
-    text = read(path)
-    groups = {name: patterns.split() for name, patterns in re.findall(r"^set (\w+) \[get_ports \{([^}]*)\}\]", text, re.M)}
+def sdc_groups(paths):
+    """Port groups and their budgets, in the order of the files; a later file's budget wins for the pins it names."""
+    groups = {}
     budgets = {}
-    for kind, side, value, group in re.findall(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) ([\d.]+) \$(\w+)", text, re.M):
-        budgets.setdefault(group, {"kind": kind})[side] = float(value)
-    if not groups or not budgets:
-        raise Missing(f"{path} has no port groups with budgets")
+    for path in paths:
+        text = read(path)
+        found = {name: patterns.split() for name, patterns in re.findall(r"^set (\w+) \[get_ports \{([^}]*)\}\]", text, re.M)}
+        delays = re.findall(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) ([\d.]+) \$(\w+)", text, re.M)
+        if not found or not delays:
+            raise Missing(f"{path} has no port groups with budgets")
+        groups.update(found)
+        for kind, side, value, group in delays:
+            budgets.setdefault(group, {"kind": kind})[side] = float(value)
     return groups, budgets
 
 
@@ -162,6 +167,7 @@ def budgets_block(arguments, failures):
     rows = []
     untimed = {}
     names = {"input": ("latest arrival", "earliest arrival"), "output": ("output delay", "hold delay")}
+    order = list(groups)
     for group in groups:
         if group not in budgets:
             continue
@@ -171,11 +177,15 @@ def budgets_block(arguments, failures):
             if side not in budgets[group]:
                 continue
             budget = budgets[group][side]
+            # pins that a later group budgets on this side count there
+            later = [other for other in order[order.index(group) + 1:]
+                     if budgets.get(other, {}).get("kind") == kind and side in budgets.get(other, {})]
             cells = []
             worst_all = None
             for instance in instances:
                 values = [(figure[position], port) for (where, port), figure in figures.items()
-                          if where == instance and match(port, groups[group])]
+                          if where == instance and match(port, groups[group])
+                          and not any(match(port, groups[other]) for other in later)]
                 timed = [(value, port) for value, port in values if value is not None]
                 untimed[(group, side)] = untimed.get((group, side), 0) + len(values) - len(timed)
                 if not timed:
@@ -305,7 +315,7 @@ def main():
     parser.add_argument("--own-part-source", required=True)
     parser.add_argument("--own-top-source", required=True)
     parser.add_argument("--bist", required=True)
-    parser.add_argument("--part-ports-sdc", required=True)
+    parser.add_argument("--part-ports-sdc", required=True, nargs="+")
     parser.add_argument("--budgets-slow", required=True)
     parser.add_argument("--budgets-fast", required=True)
     parser.add_argument("--insertion-slow", required=True)

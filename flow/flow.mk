@@ -118,12 +118,42 @@ check-damaged: $(part_RESULTS)/$(CHECK_STAGE).def flow-gate-damaged
 
 $(PART_VIEWS)/icm_part_slow.lib $(PART_VIEWS)/icm_part_fast.lib $(PART_VIEWS)/icm_part_typ.lib: $(PART_VIEWS)/icm_part.lef
 
-# The top is built from the partition's views above, which carry the platform's via resistance. Sign-off and the
-# hand-off read these, written with the kit's, as sign-off extracts the partition itself.
+# routed-stage ECO
+# Each level's flow ends in its own database; the ECO takes that, repairs it on the kit's via resistance as sign-off
+# extracts (flow/scripts/eco.tcl), and writes it as the fill stage of a flow variant of its own, whose final report and
+# GDS the flow then makes. The ECO's results are the delivered layouts. The top's ECO reads the sign-off views of the
+# partition's ECO and merges that partition's GDS.
+ECO_VARIANT = eco
 PART_SIGNOFF_VIEWS = $(FLOW_ROOT)/build/flow-part/signoff-views
+part_FINAL = $(part_WORK)/results/ihp-sg13g2/icm_part/$(ECO_VARIANT)
+top_FINAL = $(top_WORK)/results/ihp-sg13g2/icm_top/$(ECO_VARIANT)
+# a saved stage of a level, $(call stage_results,part or top,stage): the ECO's results for 6_final, the flow's for the rest
+stage_results = $(if $(filter 6_final,$(2)),$($(1)_FINAL),$($(1)_RESULTS))
+ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/kit_vias.tcl $(SCRIPTS)/memory_clock.tcl $(ROUTED_REPAIR_TCL) $(ROUTED_EDIT_TCL)
+# $(call eco,level,build folder,flow results,ECO results,make variables)
+eco = mkdir -p $(4) && cp $(3)/5_route.sdc $(3)/6_1_fill.sdc $(4)/ && rm -f $(4)/6_1_fill.odb && \
+  ECO_DB=$(3)/6_final.odb ECO_OUT=$(4)/6_1_fill.odb $(call orfs,$(1),$(2)) FLOW_VARIANT=$(ECO_VARIANT) $(5) \
+    run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null && \
+  grep -q "^eco after:" $(FLOW_ROOT)/build/$(2)/logs/ihp-sg13g2/$(1)/$(ECO_VARIANT)/6_0_eco.log && test -s $(4)/6_1_fill.odb && \
+  $(call orfs,$(1),$(2)) FLOW_VARIANT=$(ECO_VARIANT) $(5) do-6_final.sdc do-6_report do-gds
+
+.PHONY: part-eco top-eco
+part-eco: $(part_FINAL)/6_final.gds
+top-eco: $(top_FINAL)/6_final.gds
+$(part_FINAL)/6_final.gds: $(part_RESULTS)/6_final.gds $(ECO_SCRIPTS) $(part_SDCS) $(FLOW_ROOT)/flow/icm_part/config.mk
+	$(call eco,icm_part,flow-part,$(part_RESULTS),$(part_FINAL),)
+$(top_FINAL)/6_final.gds: $(top_RESULTS)/6_final.gds $(part_FINAL)/6_final.gds $(PART_SIGNOFF_VIEWS)/icm_part.lef $(ECO_SCRIPTS) $(top_SDCS) $(FLOW_ROOT)/flow/icm_top/config.mk
+	$(call eco,icm_top,flow-top,$(top_RESULTS),$(top_FINAL),PARTITION_VIEWS=$(PART_SIGNOFF_VIEWS) PARTITION_GDS=$(part_FINAL)/6_final.gds)
+$(part_FINAL)/6_final.odb $(part_FINAL)/6_final.def: $(part_FINAL)/6_final.gds
+	test -s $@
+$(top_FINAL)/6_final.odb $(top_FINAL)/6_final.def: $(top_FINAL)/6_final.gds
+	test -s $@
+
+# The top is built from the partition's views above, which carry the platform's via resistance. The top's ECO, sign-off
+# and the hand-off read these, written from the partition's ECO with the kit's, as sign-off extracts the partition itself.
 .PHONY: part-signoff-views
 part-signoff-views: $(PART_SIGNOFF_VIEWS)/icm_part.lef
-$(PART_SIGNOFF_VIEWS)/icm_part.lef: $(part_RESULTS)/$(VIEW_STAGE).odb $(SCRIPTS)/views.tcl $(SCRIPTS)/kit_vias.tcl $(part_SDCS)
+$(PART_SIGNOFF_VIEWS)/icm_part.lef: $(part_FINAL)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/kit_vias.tcl $(part_SDCS)
 	mkdir -p $(@D)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_KIT_VIAS=1 VIEW_DB=$< VIEW_CORNER=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_OUT=$(@D) VIEW_TOP=icm_part \
 	  VIEW_LIBS="$(call corner_libs,$(corner),$(PART_MEMORIES))" VIEW_SDC=$(CONSTRAINTS)/icm_part_flow.sdc \

@@ -13,17 +13,18 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS), \
   $(HANDOFF_DIR)/gds/$(level).gds $(HANDOFF_DIR)/lef/$(level).lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/$(level)_$(corner).lib $(HANDOFF_DIR)/spef/$(level)_$(corner).spef) \
   $(HANDOFF_DIR)/verilog/$(level).v $(HANDOFF_DIR)/verilog/$(level).pg.v \
-  $(foreach mode,$(HANDOFF_MODES) flow ports,$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES) flow ports,$(HANDOFF_DIR)/sdc/$(level)_$(mode).sdc)) \
+  $(HANDOFF_DIR)/sdc/icm_part_allocator.sdc
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.txt
 	cat $<
 
 # layouts
-$(HANDOFF_DIR)/gds/icm_part.gds: $(part_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/gds/icm_part.gds: $(part_FINAL)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/gds/icm_top.gds: $(top_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/gds/icm_top.gds: $(top_FINAL)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -35,7 +36,7 @@ $(HANDOFF_DIR)/lef/icm_part.lef: $(PART_SIGNOFF_VIEWS)/icm_part.lef $(foreach co
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/icm_part_$(corner).lib): $(HANDOFF_DIR)/lef/icm_part.lef
 
 # the top's views, one session a corner, with the partition's view of the same corner
-$(HANDOFF_DIR)/lef/icm_top.lef: $(top_RESULTS)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/kit_vias.tcl $(top_SDCS) $(PART_SIGNOFF_VIEWS)/icm_part.lef
+$(HANDOFF_DIR)/lef/icm_top.lef: $(top_FINAL)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/kit_vias.tcl $(top_SDCS) $(PART_SIGNOFF_VIEWS)/icm_part.lef
 	rm -rf $(HANDOFF_WORK)/views && mkdir -p $(HANDOFF_WORK)/views $(@D) $(HANDOFF_DIR)/lib
 	$(foreach corner,$(VIEW_CORNERS),VIEW_DB=$< VIEW_CORNER=$(corner) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_OUT=$(HANDOFF_WORK)/views VIEW_TOP=icm_top \
 	  VIEW_LIBS="$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib" VIEW_SDC=$(CONSTRAINTS)/icm_top_flow.sdc \
@@ -65,13 +66,13 @@ $(HANDOFF_DIR)/sdc/$(1)_%.sdc: $(CONSTRAINTS)/$(1)_%.sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(eval $(call handoff_level,icm_part,$(part_RESULTS)))
-$(eval $(call handoff_level,icm_top,$(top_RESULTS)))
+$(eval $(call handoff_level,icm_part,$(part_FINAL)))
+$(eval $(call handoff_level,icm_top,$(top_FINAL)))
 
 # file list with sizes and checksums
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && { echo "hand-off views of commit $$(git -C $(FLOW_ROOT) rev-parse --short HEAD), made by make handoff"; \
-	  echo "icm_part from 6_final.odb of $$(date -r $(part_RESULTS)/6_final.odb '+%F %H:%M'), icm_top from 6_final.odb of $$(date -r $(top_RESULTS)/6_final.odb '+%F %H:%M')"; \
+	  echo "icm_part from 6_final.odb of $$(date -r $(part_FINAL)/6_final.odb '+%F %H:%M'), icm_top from 6_final.odb of $$(date -r $(top_FINAL)/6_final.odb '+%F %H:%M')"; \
 	  echo; printf "%-32s %12s  %s\n" md5 bytes file; \
 	  for file in $(HANDOFF_FILES:$(HANDOFF_DIR)/%=%); do \
 	    printf "%-32s %12d  %s\n" $$(md5sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; done; } > $@.new
@@ -86,10 +87,10 @@ $(HANDOFF_WORK)/budgets/icm_top_fast.txt: $(foreach level,$(HANDOFF_LEVELS),$(fo
   $(part_SDCS) $(top_SDCS) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
-	  $(call handoff_budget,$(corner),$(part_RESULTS),$(call corner_libs,$(corner),$(PART_MEMORIES)),icm_part) \
+	  $(call handoff_budget,$(corner),$(part_FINAL),$(call corner_libs,$(corner),$(PART_MEMORIES)),icm_part) \
 	    $(call handoff_layout,$(SCRIPTS)/handoff_budgets.tcl) > $(@D)/icm_part_$(corner).log 2>&1 && \
 	  insertion=$$(awk '$$1 == "insertion" { print $$3 }' $(@D)/icm_part_$(corner).txt) && test -n "$$insertion" && \
-	  HANDOFF_PART_INSERTION=$$insertion $(call handoff_budget,$(corner),$(top_RESULTS),$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib,icm_top) \
+	  HANDOFF_PART_INSERTION=$$insertion $(call handoff_budget,$(corner),$(top_FINAL),$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib,icm_top) \
 	    $(call handoff_layout,$(SCRIPTS)/handoff_budgets.tcl) > $(@D)/icm_top_$(corner).log 2>&1 && \
 	  test $$(grep -c '^pin ' $(@D)/icm_top_$(corner).txt) -gt 0 &&) true
 
@@ -100,8 +101,8 @@ handoff-budgets: $(HANDOFF_WORK)/budgets/icm_top_fast.txt
 
 # pin order of both routed levels against the committed list, which differs only in its first line, the commit
 PIN_ORDER_DOC = $(FLOW_ROOT)/doc/pin_order.rst
-PIN_ORDER_INPUTS = $(part_RESULTS)/6_final.def $(top_RESULTS)/6_final.def $(PART_VIEWS)/icm_part.lef $(FLOW_ROOT)/checks/pin_order.py
-pin_order = python3 -B $(FLOW_ROOT)/checks/pin_order.py --partition $(1) --top $(top_RESULTS)/6_final.def --lef $(PART_VIEWS)/icm_part.lef \
+PIN_ORDER_INPUTS = $(part_FINAL)/6_final.def $(top_FINAL)/6_final.def $(PART_VIEWS)/icm_part.lef $(FLOW_ROOT)/checks/pin_order.py
+pin_order = python3 -B $(FLOW_ROOT)/checks/pin_order.py --partition $(1) --top $(top_FINAL)/6_final.def --lef $(PART_VIEWS)/icm_part.lef \
   --commit $$(git -C $(FLOW_ROOT) rev-parse --short HEAD) --out $(2)
 pin_order_check = status=0; $(call pin_order,$(1),$(2)) || status=1; \
   diff <(tail -n +2 $(PIN_ORDER_DOC)) <(tail -n +2 $(2)) > $(2:.rst=.diff) || { echo "FAIL pin order differs from doc/pin_order.rst:"; head -20 $(2:.rst=.diff); status=1; }; \
@@ -109,18 +110,18 @@ pin_order_check = status=0; $(call pin_order,$(1),$(2)) || status=1; \
 
 .PHONY: pin-order pin-order-check pin-order-check-damaged
 pin-order: $(PIN_ORDER_INPUTS)
-	$(call pin_order,$(part_RESULTS)/6_final.def,$(PIN_ORDER_DOC))
+	$(call pin_order,$(part_FINAL)/6_final.def,$(PIN_ORDER_DOC))
 
 pin-order-check: $(PIN_ORDER_INPUTS)
 	mkdir -p $(HANDOFF_DIR)
-	$(call pin_order_check,$(part_RESULTS)/6_final.def,$(HANDOFF_DIR)/pin_order.rst)
+	$(call pin_order_check,$(part_FINAL)/6_final.def,$(HANDOFF_DIR)/pin_order.rst)
 
 # one east pin of a copy of the partition moved 20 um north, past its neighbours
 PIN_ORDER_MOVED = rsp_data[40]
 pin-order-check-damaged: $(PIN_ORDER_INPUTS)
 	mkdir -p $(HANDOFF_WORK)/damaged
 	awk -v pin='$(PIN_ORDER_MOVED)' '$$1 == "-" { moving = ($$2 == pin) } moving && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { $$5 += 20000; moving = 0; moved = 1 } \
-	  { print } END { exit !moved }' $(part_RESULTS)/6_final.def > $(HANDOFF_WORK)/damaged/icm_part_moved.def
+	  { print } END { exit !moved }' $(part_FINAL)/6_final.def > $(HANDOFF_WORK)/damaged/icm_part_moved.def
 	if ( $(call pin_order_check,$(HANDOFF_WORK)/damaged/icm_part_moved.def,$(HANDOFF_WORK)/damaged/pin_order.rst) ) > $(HANDOFF_WORK)/damaged/pin_order.log 2>&1; then \
 	  echo "pin order check passed a moved pin"; exit 1; fi
 	grep -F -q '``$(PIN_ORDER_MOVED)``' $(HANDOFF_WORK)/damaged/pin_order.diff || { echo "pin order check failed, but not on $(PIN_ORDER_MOVED)"; exit 1; }
@@ -134,10 +135,10 @@ integration-tables: $(HANDOFF_WORK)/budgets/icm_top_fast.txt $(HANDOFF_DIR)/lef/
 	  --part-chains $(part_WORK)/reports/ihp-sg13g2/icm_part/base/scan_chains.rpt --top-chains $(top_WORK)/reports/ihp-sg13g2/icm_top/base/scan_chains.rpt \
 	  --clock-part $(OWN_WORK)/clock/icm_part/clock_tree.txt --clock-top $(OWN_WORK)/clock/icm_top/clock_tree.txt \
 	  --own-part-source $(OWN_WORK)/icm_part.source --own-top-source $(OWN_WORK)/icm_top.source --bist $(OWN_SIM_DIR)/bist.log \
-	  --part-ports-sdc $(CONSTRAINTS)/icm_part_ports.sdc --budgets-slow $(HANDOFF_WORK)/budgets/icm_top_slow.txt \
+	  --part-ports-sdc $(CONSTRAINTS)/icm_part_ports.sdc $(CONSTRAINTS)/icm_part_allocator.sdc --budgets-slow $(HANDOFF_WORK)/budgets/icm_top_slow.txt \
 	  --budgets-fast $(HANDOFF_WORK)/budgets/icm_top_fast.txt --insertion-slow $(HANDOFF_WORK)/budgets/icm_part_slow.txt \
 	  --insertion-fast $(HANDOFF_WORK)/budgets/icm_part_fast.txt --pending $(FLOW_ROOT)/signoff/pending \
-	  --top-def $(top_RESULTS)/6_final.def --part-def $(part_RESULTS)/6_final.def --top-lef $(HANDOFF_DIR)/lef/icm_top.lef \
+	  --top-def $(top_FINAL)/6_final.def --part-def $(part_FINAL)/6_final.def --top-lef $(HANDOFF_DIR)/lef/icm_top.lef \
 	  --traced $(OWN_WORK)/scan/icm_top.txt
 
 # everything for a release from the final databases: views, committed pin order and tables, with fresh clock, chain and BIST runs

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow-part/results/ihp-sg13g2/icm_part/base/1_2_yosys.v"
-def = "build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.def"
-gds = "build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds"
+def = "build/flow-part/results/ihp-sg13g2/icm_part/eco/6_final.def"
+gds = "build/flow-part/results/ihp-sg13g2/icm_part/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -32,7 +32,7 @@ output_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "alloc_take*"
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = "rel_*"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow-top/results/ihp-sg13g2/icm_top/base/1_2_yosys.v"
-def = "build/flow-top/results/ihp-sg13g2/icm_top/base/6_final.def"
-gds = "build/flow-top/results/ihp-sg13g2/icm_top/base/6_final.gds"
+def = "build/flow-top/results/ihp-sg13g2/icm_top/eco/6_final.def"
+gds = "build/flow-top/results/ihp-sg13g2/icm_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -19,7 +19,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "icm_part"
 lef = "build/flow-part/signoff-views/icm_part.lef"
-gds = "build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds"
+gds = "build/flow-part/results/ihp-sg13g2/icm_part/eco/6_final.gds"
 lib = { slow = "build/flow-part/signoff-views/icm_part_slow.lib", fast = "build/flow-part/signoff-views/icm_part_fast.lib", typical = "build/flow-part/signoff-views/icm_part_typ.lib" }
 
 # south test pins, and every port in shift mode, take the west edge's budget

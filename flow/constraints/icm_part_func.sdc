@@ -11,3 +11,4 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "lib_pin_name == A_BIST_MEN"]
 
 source [file join [file dirname [info script]] icm_part_ports.sdc]
+source [file join [file dirname [info script]] icm_part_allocator.sdc]

@@ -8,3 +8,4 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] icm_part_ports.sdc]
+source [file join [file dirname [info script]] icm_part_allocator.sdc]

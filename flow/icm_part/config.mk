@@ -83,5 +83,14 @@ export ROUTED_SLEW_MARGIN = 50
 export ROUTED_CAP_MARGIN = 30
 export ROUTED_GATE_SLEW = 0.5
 
+# routed-stage ECO (flow/scripts/eco.tcl) on the kit's via resistance, as sign-off extracts: the allocator outputs to
+# the budget that the routed top leaves them, every output under a load near the top's, and the SRAM clocks back into
+# their window
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05
+export ECO_BUDGETS = $(FLOW_DIR)/constraints/icm_part_allocator.sdc
+export ECO_OUTPUT_LOAD = 0.03
+export ECO_MEMORY_LEAD = 0.75
+
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

@@ -5,7 +5,10 @@ export PLATFORM = ihp-sg13g2
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_DIR)/kit.mk
 MEMORIES = RM_IHPSG13_1P_256x16_c2_bm_bist
+# The flow builds the top from the views of the partition's own flow; its ECO reads the sign-off views of the partition's
+# ECO and merges that partition's GDS, which the ECO's make call passes in place of these.
 PARTITION_VIEWS = $(FLOW_DIR)/../build/flow-part/views
+PARTITION_GDS = $(FLOW_DIR)/../build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds
 
 # netlist and constraints
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
@@ -14,7 +17,7 @@ export LEVEL_SDC = $(SDC_FILE)
 
 # partitions, memories and corners
 export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lef/$(m).lef) $(PARTITION_VIEWS)/icm_part.lef
-export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds) $(FLOW_DIR)/../build/flow-part/results/ihp-sg13g2/icm_part/base/6_final.gds
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/gds/$(m).gds) $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(PARTITION_VIEWS)/icm_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(PARTITION_VIEWS)/icm_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -112,6 +115,12 @@ export ROUTED_WIDE_LENGTH = 3000
 export ROUTED_WIDE_SLEW = 1.2
 export ROUTED_PORT_HOLD = 0.15
 export ROUTED_STRONG_LENGTH = 1200
+
+# routed-stage ECO (flow/scripts/eco.tcl) on the kit's via resistance and the partition's sign-off views, with port hold
+# held against flat timing's reference
+export ECO_SETUP_MARGIN = 0.5
+export ECO_HOLD_MARGIN = 0.05
+export ECO_PORT_HOLD = 0.15
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

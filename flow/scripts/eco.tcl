@@ -1,0 +1,147 @@
+# Routed-stage ECO of a level, on the extraction that sign-off reads.
+#
+# The flow builds and repairs each level on the platform's RC script, which gives every via a tenth of the kit's
+# resistance, so its last repair reads long wires fast. This stage takes the flow's final database, restores the kit's
+# via resistance, and repairs what the level then misses, with the partition's sign-off views at the top:
+# - ECO_BUDGETS: extra port budgets, read after the flow's constraints (the partition's allocator outputs);
+# - ECO_OUTPUT_LOAD: a load on every output in place of the constraints' own, near what the top hangs on a pin;
+# - ECO_MEMORY_LEAD: the most that an SRAM's clock may lead its bank's registers before it takes a delay cell;
+# - ECO_PORT_HOLD: hold of the port paths, repaired against the mean clock arrival of all registers, partitions included;
+# - ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: the slack that the repair aims for.
+# The result is written as the fill stage of the ECO's own flow variant, whose final report and GDS the flow then makes.
+source [file join [file dirname [info script]] memory_clock.tcl]
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+if {[info exists ::env(ECO_BUDGETS)]} {
+  read_sdc $::env(ECO_BUDGETS)
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] kit_vias.tcl]
+set extract [list -ext_model_file $::env(RCX_RULES)]
+
+# extraction that timing reads, by way of a SPEF beside the result
+proc eco_extract {} {
+  extract_parasitics {*}$::extract
+  write_spef $::env(ECO_OUT).spef
+  read_spef $::env(ECO_OUT).spef
+}
+
+proc eco_summary {label} {
+  eco_extract
+  foreach corner $::env(CORNERS) {
+    utl::report [format "eco %s: %s setup %.3f ns, hold %.3f ns" $label $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+  utl::report [format "eco %s: %d slew, %d capacitance violations" $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+if {[info exists ::env(ECO_OUTPUT_LOAD)]} {
+  set_load $::env(ECO_OUTPUT_LOAD) [all_outputs]
+}
+eco_summary before
+
+# SRAM clocks
+# The lead of an SRAM's clock counts from the mean arrival at its own bank's flip-flops, midway between early and late at
+# the slow corner. A branch that leads by more than ECO_MEMORY_LEAD takes one delay cell ahead of its buffer, sized by how
+# far the lead lies above the middle of the window.
+if {[info exists ::env(ECO_MEMORY_LEAD)]} {
+  eco_extract
+  lassign $::env(MEMORY_CLOCK_EARLY) least_early most_early
+  set target_early [expr {($least_early + $most_early) / 2}]
+  set bank_arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[regexp {^(.*?g_bank\[[0-9]+\]\.)} [get_full_name $pin] -> bank]} {
+      set arrival [clock_arrival $pin slow]
+      if {$arrival eq ""} {
+        utl::error FLW 951 "no clock arrival at [get_full_name $pin]"
+      }
+      dict lappend bank_arrivals $bank $arrival
+    }
+  }
+  set added 0
+  foreach buffer [$block getInsts] {
+    if {![regexp {^memory_clock_[0-9]+$} [$buffer getName]]} continue
+    set memory [[lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] { expr {[[$iterm getInst] getMaster] ne [$buffer getMaster] && [[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }] 0] getInst]
+    set pin [get_pins -of_objects [get_cells [$memory getName]] -filter "lib_pin_name == A_CLK"]
+    if {![regexp {^(.*?g_bank\[[0-9]+\]\.)} [get_full_name $pin] -> bank] || ![dict exists $bank_arrivals $bank]} {
+      utl::error FLW 952 "[$memory getName] has no bank registers"
+    }
+    set arrival [clock_arrival $pin slow]
+    if {$arrival eq ""} {
+      utl::error FLW 953 "no clock arrival at [get_full_name $pin]"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict get $bank_arrivals $bank]] / [llength [dict get $bank_arrivals $bank]]}]
+    set lead [expr {$mean - $arrival}]
+    utl::report [format "eco clock: %s leads its bank by %.3f ns" [$memory getName] $lead]
+    if {$lead <= $::env(ECO_MEMORY_LEAD)} continue
+    set excess [expr {$lead - $target_early}]
+    set size [expr {$excess > 0.75 ? 3 : ($excess > 0.375 ? 2 : 1)}]
+    set delay [delay_ahead $buffer $size "[$buffer getName]_eco_delay"]
+    utl::report [format "eco clock: one %s ahead of %s" [[$delay getMaster] getName] [$buffer getName]]
+    incr added
+  }
+  if {$added > 0} {
+    source $::env(ROUTED_EDIT_TCL)
+  }
+}
+
+# port hold against the mean arrival of all registers, which flat timing takes as its reference
+if {[info exists ::env(ECO_PORT_HOLD)]} {
+  eco_extract
+  set outside [at_mean_arrival clk]
+  set_input_delay {*}$outside -min [expr {0.1 - $::env(ECO_PORT_HOLD)}] [get_ports {req_valid* req_data* rsp_ready*}]
+  set_output_delay {*}$outside -min [expr {-$::env(ECO_PORT_HOLD)}] [get_ports {req_credit* rsp_valid* rsp_data* scan_out*}]
+}
+
+# setup, hold, slew and capacitance, routed again after each round, with the ECO's own margins, since the extraction is
+# now the one that sign-off reads
+set ::env(ROUTED_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
+set ::env(ROUTED_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+source $::env(ROUTED_REPAIR_TCL)
+
+# A repair round can move every load off a buffer that an earlier round put in. Such a buffer drives nothing and goes.
+set dangling 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+  set net [$output getNet]
+  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+  incr dangling
+}
+utl::report "eco: $dangling buffers without a load removed"
+if {$dangling > 0} {
+  source $::env(ROUTED_EDIT_TCL)
+}
+
+# the constraints as they stand, for the summary and the final report
+read_sdc $::env(LEVEL_SDC)
+if {[info exists ::env(ECO_BUDGETS)]} {
+  read_sdc $::env(ECO_BUDGETS)
+}
+set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_OUTPUT_LOAD)]} {
+  set_load $::env(ECO_OUTPUT_LOAD) [all_outputs]
+}
+eco_summary after
+
+# rows that the repair opened are filled again
+filler_placement $::env(FILL_CELLS)
+write_db $::env(ECO_OUT)
