@@ -33,18 +33,18 @@ equiv_run = cd $(1) || exit 1; start=$$SECONDS; \
 .PHONY: equiv equiv-part equiv-top equiv-damaged equiv-damaged-top
 equiv: equiv-part equiv-top
 
-equiv-part: $(part_RESULTS)/$(EQUIV_STAGE).def
+equiv-part: $(call stage_results,part,$(EQUIV_STAGE))/$(EQUIV_STAGE).def
 	$(call equiv_inputs,$(EQUIV_DIR)/icm_part,icm_part,$<,$(EQUIV_PART_LIBS),)
 	cp -r $(part_WORK)/synth/stages $(EQUIV_DIR)/icm_part/in/stages
 	$(call equiv_run,$(EQUIV_DIR)/icm_part,icm_part $(EQUIV_STAGE),0)
 
 # partitions and SRAMs are compared at their pins
-equiv-top: $(top_RESULTS)/$(EQUIV_STAGE).def
+equiv-top: $(call stage_results,top,$(EQUIV_STAGE))/$(EQUIV_STAGE).def
 	$(call equiv_inputs,$(EQUIV_DIR)/icm_top,icm_top,$<,$(EQUIV_TOP_LIBS),--blackbox icm_part)
 	$(call equiv_run,$(EQUIV_DIR)/icm_top,icm_top $(EQUIV_STAGE),0)
 
 # an AND gate before a partition register becomes an OR, and only a found difference passes
-equiv-damaged: $(part_RESULTS)/$(EQUIV_STAGE).def
+equiv-damaged: $(call stage_results,part,$(EQUIV_STAGE))/$(EQUIV_STAGE).def
 	$(call equiv_inputs,$(EQUIV_DIR)/icm_part-damaged,icm_part,$<,$(EQUIV_PART_LIBS),)
 	cp -r $(part_WORK)/synth/stages $(EQUIV_DIR)/icm_part-damaged/in/stages
 	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_part-damaged/in/netlist.v $(EQUIV_DIR)/icm_part-damaged/in/netlist.v
@@ -56,7 +56,7 @@ equiv-damaged: $(part_RESULTS)/$(EQUIV_STAGE).def
 EQUIV_TOP_DAMAGE ?= --scope u_station. --from-cell sg13g2_and3_1 --to-cell sg13g2_or3_1 \
   --from-cell sg13g2_nor2_1 --to-cell sg13g2_nand2_1
 
-equiv-damaged-top: $(top_RESULTS)/$(EQUIV_STAGE).def
+equiv-damaged-top: $(call stage_results,top,$(EQUIV_STAGE))/$(EQUIV_STAGE).def
 	$(call equiv_inputs,$(EQUIV_DIR)/icm_top-damaged,icm_top,$<,$(EQUIV_TOP_LIBS),--blackbox icm_part)
 	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_top-damaged/in/netlist.v $(EQUIV_DIR)/icm_top-damaged/in/netlist.v $(EQUIV_TOP_DAMAGE)
 	$(call equiv_run,$(EQUIV_DIR)/icm_top-damaged,icm_top $(EQUIV_STAGE) damaged,1)

@@ -23,7 +23,7 @@ scan_sim = $(SIM_EXE) sim -nospecify -DFUNCTIONAL $(filter-out %256x16_c2_bm_bis
   tests/scan/icm_part_scan_tb.sv --top icm_part_scan_tb --seed 1
 
 .PHONY: scan-check
-scan-check: $(part_RESULTS)/$(SCAN_STAGE).def tests/scan/icm_part_scan_tb.sv
+scan-check: $(call stage_results,part,$(SCAN_STAGE))/$(SCAN_STAGE).def tests/scan/icm_part_scan_tb.sv
 	mkdir -p $(SCAN_DIR)
 	NETLIST_LEFS="$(check_lefs)" NETLIST_DEF=$< NETLIST_OUT=$(SCAN_DIR)/icm_part.v $(CHECK_EXE) -exit -no_init flow/scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1
 	$(call scan_sim,$(SCAN_DIR)/icm_part.v) > $(SCAN_DIR)/shift.log 2>&1
