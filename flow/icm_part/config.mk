@@ -85,8 +85,11 @@ export ROUTED_GATE_SLEW = 0.5
 
 # routed-stage ECO (flow/scripts/eco.tcl) on the kit's via resistance, as sign-off extracts: the allocator outputs to
 # the budget that the routed top leaves them, every output under a load near the top's, and the SRAM clocks back into
-# their window
+# their window. Sign-off's slow corner reads every wire with 12% more capacitance, which costs a slow edge the most:
+# with the kit's slew limit the ECO ended 0.08 ns short at sign-off, and with edges kept under 0.6 ns it passed (run
+# 023-eco). A setup margin of 0.2 or 0.3 ended further from sign-off than 0.1.
 export ECO_SETUP_MARGIN = 0.1
+export ECO_MAX_SLEW = 0.6
 export ECO_HOLD_MARGIN = 0.05
 export ECO_BUDGETS = $(FLOW_DIR)/constraints/icm_part_allocator.sdc
 export ECO_OUTPUT_LOAD = 0.03

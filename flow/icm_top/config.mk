@@ -117,8 +117,13 @@ export ROUTED_PORT_HOLD = 0.15
 export ROUTED_STRONG_LENGTH = 1200
 
 # routed-stage ECO (flow/scripts/eco.tcl) on the kit's via resistance and the partition's sign-off views, with port hold
-# held against flat timing's reference
+# held against flat timing's reference. Sign-off read a BIST path with size-1 drivers of 160 fF 0.27 ns slower than the
+# ECO's extraction, and the far end of a 3.7 mm crossing net at 2.63 ns of slew where the ECO read 1.63, so the setup
+# margin is 0.5, edges stay under 2.0 ns, and long crossing nets with slow edges are widened as in the routed stage
+# (run 023-eco).
 export ECO_SETUP_MARGIN = 0.5
+export ECO_MAX_SLEW = 2.0
+export ECO_WIDE_SLEW = 1.0
 export ECO_HOLD_MARGIN = 0.05
 export ECO_PORT_HOLD = 0.15
 

@@ -7,6 +7,9 @@
 # - ECO_OUTPUT_LOAD: a load on every output in place of the constraints' own, near what the top hangs on a pin;
 # - ECO_MEMORY_LEAD: the most that an SRAM's clock may lead its bank's registers before it takes a delay cell;
 # - ECO_PORT_HOLD: hold of the port paths, repaired against the mean clock arrival of all registers, partitions included;
+# - ECO_WIDE_SLEW: the slew at the far end of a net longer than ROUTED_WIDE_LENGTH above which it is widened;
+# - ECO_MAX_SLEW: a slew limit below the kit's, since sign-off's slow corner reads each wire with 12% more capacitance,
+#   which moves a slow edge's delay the most;
 # - ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: the slack that the repair aims for.
 # The result is written as the fill stage of the ECO's own flow variant, whose final report and GDS the flow then makes.
 source [file join [file dirname [info script]] memory_clock.tcl]
@@ -47,6 +50,9 @@ proc eco_summary {label} {
 
 if {[info exists ::env(ECO_OUTPUT_LOAD)]} {
   set_load $::env(ECO_OUTPUT_LOAD) [all_outputs]
+}
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
 eco_summary before
 
@@ -131,6 +137,42 @@ if {$dangling > 0} {
   source $::env(ROUTED_EDIT_TCL)
 }
 
+# Long crossing nets with slow edges go to twice the width, as in the flow's routed stage, since sign-off reads the slew
+# at the far end of such a wire up to twice what this extraction gives, and the channels hold no rows for a repeater.
+# Rerouting can push a neighbour onto a slower path, so this goes on for up to three rounds, at ECO_WIDE_SLEW.
+if {[info exists ::env(ECO_WIDE_SLEW)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set widened 0
+  for {set round 0} {$round < 3} {incr round} {
+    eco_extract
+    set slow {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      if {[[$net getWire] getLength] < $::env(ROUTED_WIDE_LENGTH) * $dbu} continue
+      if {[$net getNonDefaultRule] ne "NULL"} continue
+      set slowest 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slowest [expr {max($slowest, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+      }
+      if {$slowest > $::env(ECO_WIDE_SLEW)} {
+        lappend slow $net
+      }
+    }
+    if {[llength $slow] == 0} break
+    if {[$block findNonDefaultRule crossing_wide] eq "NULL"} {
+      create_ndr -name crossing_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *1}
+    }
+    foreach net $slow {
+      assign_ndr -ndr crossing_wide -net [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+    source $::env(ROUTED_EDIT_TCL)
+    incr widened [llength $slow]
+  }
+  utl::report "eco: $widened crossing nets widened in $round rounds"
+}
+
 # the constraints as they stand, for the summary and the final report
 read_sdc $::env(LEVEL_SDC)
 if {[info exists ::env(ECO_BUDGETS)]} {
@@ -139,6 +181,9 @@ if {[info exists ::env(ECO_BUDGETS)]} {
 set_propagated_clock [all_clocks]
 if {[info exists ::env(ECO_OUTPUT_LOAD)]} {
   set_load $::env(ECO_OUTPUT_LOAD) [all_outputs]
+}
+if {[info exists ::env(ECO_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 }
 eco_summary after
 
