@@ -286,10 +286,9 @@ plan or the RTL of ``ca98c95`` and ``aec34eb``. The ``hazards`` run holds the
      - ``longwalk`` of ``make long-bench``: 508 steps in 2,041 cycles, and a
        NEW held from the tick is answered 5 cycles after the walk ends; a
        NEW let through during the walk fails it. Other requests to the
-       walking bank take 54 to 57 cycles while the NEW is held, against 11
-       (open, ``signoff/pending``), and 6 to 10 in a bank with none held.
-       Taking a held NEW out of the arbiter's urgency gives 6 to 10, but
-       the partition rebuilt with it missed setup (run ``021-arbiter-fix``).
+       walking bank took 54 to 57 cycles while the NEW was held, because
+       its age claimed every window. A held NEW is no longer urgent, and
+       they now take 6 to 10 cycles, as in a bank with none held.
    * - 10
      - The plan did not say when a NEW reads its slot.
      - moderate

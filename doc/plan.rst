@@ -225,6 +225,12 @@ completions with no NEW between them, longer than the write queue, falls to
 two updates in three windows, because a single-port link SRAM cannot serve a
 read and two writes in one window.
 
+A head that has waited 24 windows is urgent, and while any head is urgent the
+bank issues only urgent heads, so that the write-queue preference cannot
+starve a requester. A NEW held by a walk or a pending tick is not urgent,
+because it cannot issue until the walk ends, and the other heads go on
+issuing in the windows between the walk's steps.
+
 An operation that changes a slot reads that slot's flops in its second cycle
 (edges 1..2), after the slot writes of the operation one window earlier have
 landed at edge 1, and forms from that copy. A NEW therefore sees every

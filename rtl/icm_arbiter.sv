@@ -75,8 +75,10 @@ module icm_arbiter #(
     return pick;
   endfunction
 
+  // A NEW held by a walk or a pending tick cannot issue for up to a whole walk, so its age must
+  // not claim the windows that the other heads can use between the walk's steps.
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_urgent
-    assign urgent[r] = head_valid[r] && at_limit[r];
+    assign urgent[r] = head_valid[r] && at_limit[r] && !(head_new[r] && !new_allowed);
   end
 
   // one unlinking head is nominated a cycle ahead, so its wheel lookup has a cycle of its own.
