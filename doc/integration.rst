@@ -272,8 +272,13 @@ partition's port constraints state. Input budgets allow 3.5 ns and 0.1 ns on
 both sides, which leaves 2.967 ns of the cycle inside the partition after the
 setup uncertainty. Output budgets allow 3.0 ns on the west side (credits and
 BIST status, which still cross the west strip to the top's registers or pins)
-and 3.5 ns on the east side (responses, allocator ports and scan), with a
-minimum of 0.0 ns on both. The table gives the figure that the routed top
+and 3.5 ns on the east side (responses, release ports and scan), with a
+minimum of 0.0 ns on both. The allocator outputs ``alloc_take`` allow 5.2 ns
+(``flow/constraints/icm_part_allocator.sdc``), since the slice's free count at
+the top takes more of the cycle after the pin than the plan gave it: the routed
+top of run ``022-signoff`` presented 5.061 ns there. The partition's flow lays
+it out on the plan's 3.5 ns, and its routed-stage ECO and sign-off hold it to
+5.2 ns. The table gives the figure that the routed top
 presents at each position, the margin at the worst position, and the pin
 where the budget binds. A positive margin means that the budget holds there.
 

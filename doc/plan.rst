@@ -417,7 +417,10 @@ review, case 4). D = 4 would add 1,360 flip-flops a partition (0.14 mm2 at
 62%), so D stays at 2.
 
 The partition's outline follows from these cells and its SRAMs (0.285 mm2)
-at 62%, 1.533 mm2, which is 3,496.32 um wide at a height of 438.48 um.
+at 62%, 1.533 mm2, which was 3,496.32 um wide at a height of 438.48 um. The
+arbiter's fix for the longest walk (third review, case 9) changes the
+synthesis a little (29,753 cells in the build of run ``023-eco``, against
+29,861), and the outline at 62% is now 3,498.24 um wide, 1.534 mm2.
 
 The outline has a floor that no floorplan can go under at 62%. Counting
 every cell with its scan flip-flop and every SRAM at 62%, with no strip,
@@ -453,7 +456,7 @@ egress registers, which also holds a VDD and a VSS TopMetal1 stripe at any
 alignment of the partitions' grid; it would widen where the allocator's and
 egress cells needed more than 70% of the room beside the SRAMs. The channels
 between the partitions carry only the nets between the strips and are 7.56
-um. The die is 4,090.56 x 1,776.60 um, 7.27 mm2, and misses the outline by
+um. The die is 4,092.48 x 1,776.60 um, 7.27 mm2, and misses the outline by
 0.27 mm2.
 
 The wheel's lookup of a nominated tag takes about 0.055 mm2 a partition and
@@ -474,7 +477,7 @@ station's hold cells then had too little room and the top missed setup by
 ===========================  ==============================  ==============================
 item                         partition                       top
 ===========================  ==============================  ==============================
-outline                      3,496.32 x 438.48 um, 1.53 mm2  4,090.56 x 1,776.60 um, 7.27 mm2
+outline                      3,498.24 x 438.48 um, 1.53 mm2  4,092.48 x 1,776.60 um, 7.27 mm2
 SRAMs                        4, 0.285 mm2                    8 own, 0.225 mm2, and four partitions
 starting utilization         62%                             set by the strips
 west and east strips         \-                              295.20 um and 299.04 um
@@ -493,6 +496,26 @@ stacked in one orientation between the west strip, which holds the station
 at the west pins, and the east strip, which holds two free-list SRAMs beside
 each partition with their pins facing a shared allocator band, and the
 egress at the east pins.
+
+Closure after routing
+---------------------
+
+Each level's flow builds, repairs and routes it on the layout tool's own RC
+settings, whose vias carry a tenth of the kit's resistance, so its last repair
+reads long wires fast. A routed-stage ECO then takes each level's final
+database, restores the kit's via resistance, and repairs what the level misses
+on that extraction, which is the one that sign-off reads: setup and hold with
+their own margins, slew below a limit tighter than the kit's, since sign-off's
+slow corner reads every wire with 12% more capacitance and reads the far end
+of a long crossing net with up to 1.6 times the slew, and the SRAM clock
+leads, measured again. In the partition its allocator outputs are held to the
+5.2 ns budget that the routed top leaves them (``icm_part_allocator.sdc``),
+and every output drives a load near the top's. The top's ECO reads the
+partition's timing views written from the partition's ECO, widens long
+crossing nets whose far end is slow, and repairs port hold against the mean
+clock arrival of all registers. The ECO's results are the delivered layouts;
+the top is still laid out from the views of the partition's own flow, whose
+pins the ECO does not move (run ``023-eco``).
 
 Power grid
 ----------

@@ -199,10 +199,10 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(check_lefs)" PICTURE_DEF=$(2
   $(CHECK_EXE) -exit -no_init $(SCRIPTS)/picture.tcl
 
 .PHONY: part-picture top-picture
-part-picture: $(part_RESULTS)/$(PICTURE_STAGE).def $(SCRIPTS)/picture.tcl
+part-picture: $(call stage_results,part,$(PICTURE_STAGE))/$(PICTURE_STAGE).def $(SCRIPTS)/picture.tcl
 	mkdir -p $(part_WORK)/pictures
 	$(call picture,$(part_WORK)/pictures/icm_part_$(PICTURE_STAGE).png,$<) > $(part_WORK)/pictures/picture.log 2>&1
-top-picture: $(top_RESULTS)/$(PICTURE_STAGE).def $(SCRIPTS)/picture.tcl
+top-picture: $(call stage_results,top,$(PICTURE_STAGE))/$(PICTURE_STAGE).def $(SCRIPTS)/picture.tcl
 	mkdir -p $(top_WORK)/pictures
 	$(call picture,$(top_WORK)/pictures/icm_top_$(PICTURE_STAGE).png,$<) > $(top_WORK)/pictures/picture.log 2>&1
 
