@@ -57,3 +57,7 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 021-arbiter-fix,2026-12-25,0966c67,icm_part,sign-off (whole; stopped at the partition),-0.244,-3.340,not read,0,not run,1533066,"arbiter fix of longwalk's latency miss; setup missed on bank 1's long wires; five layout trials (size-up, kit via resistance, more rounds, exact extraction) ended at -0.065 ns at best; fix held back"
 022-signoff,2026-12-25,13d67fb,icm_part,sign-off (whole),0.059,0.000,0.107,0,0,1533066,"SIGNOFF PASS, 29 checks, locked limits compared; same DEF as run 019"
 022-signoff,2026-12-25,13d67fb,icm_top,sign-off (whole),-0.077,-0.092,-0.007,0,0,7267289,"SIGNOFF FAIL: slack and electrical (20 slews) fail on the partition's views at the kit's via resistance; goals (outline) and mutants (25 of 30) open; same DEF as run 019"
+023-eco trial,2026-12-25,be44ddc,icm_part,ECO on a copy of run 022 (slack and electrical only),0.066,0.000,0.095,0,not run,1533066,"RTL of ca98c95; ECO margin 0.1 ns, the kit's slew limit; two SRAM clocks took a delay cell"
+023-eco trial,2026-12-25,be44ddc,icm_top,ECO on a copy of run 022 (slack and electrical only),0.301,0.000,0.094,0,not run,7267289,"RTL of ca98c95; ECO margin 0.5 ns; no slew over; flat timing and SRAM clocks pass"
+023-eco,2026-12-25,9fe4c7d,icm_part,sign-off (whole),0.089,0.000,0.118,2,0,1533908,"SIGNOFF PASS, 29 checks, locked limits compared; arbiter fix's RTL; routed-stage ECO on the kit's via resistance (margin 0.1 ns, edges under 0.6 ns); overflow is the flow's last global route"
+023-eco,2026-12-25,9fe4c7d,icm_top,sign-off (whole),0.494,0.000,0.125,1,0,7270700,"SIGNOFF OPEN: 28 pass (slack, electrical, DRC and LVS included); goals (outline) and mutants (25 of 30) open; routed-stage ECO (margin 0.5 ns, edges under 2.0 ns, 8 crossing nets widened); flat timing met"
