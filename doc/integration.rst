@@ -22,8 +22,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff`` from the final
-databases of both levels (``6_final.odb`` and the GDS that the flow merges
-from it), and ends with ``manifest.txt``, which lists each file with its size
+databases of both levels, the routed-stage ECO's results (``6_final.odb`` of
+the flow variant ``eco`` and the GDS that the flow merges from it), and ends with ``manifest.txt``, which lists each file with its size
 and MD5 and names the commit and the databases it was made from. The views
 are not committed.
 
@@ -54,13 +54,14 @@ Corners are ``slow`` (1.08 V, 125 C), ``fast`` (1.32 V, -40 C; SRAMs at
 
 - The partition's abstract and Liberty views are copied from
   ``build/flow-part/signoff-views``, where ``flow/scripts/views.tcl`` writes
-  them for sign-off (``make part-signoff-views``), one session a corner with
-  only that corner's libraries loaded, so that the fast view carries the fast
-  corner's delays. The vias are given the PDK's resistance first. The flow's
-  databases carry the platform's, a tenth of it, and the views that the top's
-  own flow is built from (``build/flow-part/views``) keep those values: they
-  read the partition's clock 0.15 ns early and its outputs up to 0.56 ns
-  early (run ``021-arbiter-fix``). The top's views are written by the same
+  them for sign-off (``make part-signoff-views``) from the partition's ECO,
+  one session a corner with only that corner's libraries loaded, so that the
+  fast view carries the fast corner's delays. The vias are given the PDK's
+  resistance first. The flow's databases carry the platform's, a tenth of it,
+  and the views that the top's own flow is built from
+  (``build/flow-part/views``) keep those values: they read the partition's
+  clock 0.15 ns early and its outputs up to 0.56 ns early (run
+  ``021-arbiter-fix``). The top's ECO and sign-off read the sign-off views. The top's views are written by the same
   script, one session a corner, with the partition's sign-off view of that
   corner loaded and the PDK's via resistance. Both read the flow constraints
   with ``timing_view`` set, which leaves out the input drivers, so no arc
@@ -80,23 +81,24 @@ Corners are ``slow`` (1.08 V, 125 C), ``fast`` (1.32 V, -40 C; SRAMs at
   partition's file serves every instance, read with
   ``read_spef -path u_part<p>``.
 - The mode files are ``func``, ``bist`` and ``shift``. Each sources
-  ``<level>_ports.sdc`` from its own folder and the sign-off command's
+  ``<level>_ports.sdc`` from its own folder (the partition's also
+  ``icm_part_allocator.sdc``, the allocator outputs' budget) and the sign-off command's
   ``sdc.tcl``, whose ``at_mean_arrival`` places the port budgets at the
   mean clock arrival of the level's registers. ``<level>_flow.sdc`` is the
   one the flow repairs with, all modes at once.
 
 The last runs of the checks named above are the whole sign-off runs of both
-levels made by ``make signoff`` on a clean clone of commit ``13d67fb`` (run
-022): the partition ends SIGNOFF PASS, and the top fails slack and
-electrical on the partition's sign-off views, with its mutant draw and the
-outline goal open. The project's own checks ran on the same layouts. A release is made from the databases of its own sign-off run,
-and the manifest names the databases that its views came from. The top's
-sign-off slack on the partition's views (-0.077 ns setup, -0.007 ns hold)
-and flat timing on both netlists (registers -0.336 ns setup and +0.038 ns
-hold, ports +0.181 ns and -0.016 ns, run 022) are not figures of the same
-paths, so the views were not compared with flat timing path by path. The top's
-abstract and Liberty views and the hand-off parasitics have not been
-compared with anything.
+levels made by ``make signoff`` on a clean clone of commit ``9fe4c7d`` (run
+``023-eco``): the partition ends SIGNOFF PASS, and the top passes every check
+but its mutant draw and the outline goal, which stay open. The project's own
+checks ran on the same layouts and pass. A release is made from the databases
+of its own sign-off run, and the manifest names the databases that its views
+came from. The top's sign-off slack on the partition's views (+0.494 ns
+setup, +0.125 ns hold) and flat timing on both netlists (registers +0.066 ns
+setup and +0.100 ns hold, ports +0.606 ns and +0.126 ns, run ``023-eco``) are
+not figures of the same paths, so the views were not compared with flat
+timing path by path. The top's abstract and Liberty views and the hand-off
+parasitics have not been compared with anything.
 
 Outline and keep-outs
 ---------------------

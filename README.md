@@ -4,9 +4,9 @@ Batticaloa-ICM is the I/O context manager and timeout array of an 8-port 6 Gb/s 
 
 <img src="doc/layout_top.png" width="640" alt="routed top">
 
-The picture is the routed top of run `023-eco` (commit `1e3040d`), after its routed-stage ECO, drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip, which holds the request station and corridor, and the east strip with the eight free-list SRAMs and the egress.
+The picture is the routed top of run `023-eco` (commit `9fe4c7d`), after its routed-stage ECO, drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip, which holds the request station and corridor, and the east strip with the eight free-list SRAMs and the egress.
 
-**Status: not signed off.** At commit `1e3040d` (run `023-eco`) the partition is SIGNOFF PASS with 29 checks, and the top's whole run ends SIGNOFF OPEN: 28 checks pass, timing, DRC on the merged GDS and LVS included, and two items stay open, the outline goal (7.27 mm2 against 7 mm2) and the mutant draw (25 of 30, 26 needed). Flat timing passes in every mode at both corners, and every own check passes. Both levels were built from a clean clone beside the project's checkout, so that the sign-off command compared the locked limits. The figures come from the arbiter fix's RTL and from layouts that a routed-stage ECO repaired on the extraction that sign-off reads (`flow/scripts/eco.tcl`, `make part-eco top-eco`): the flow repairs each level on the layout tool's RC settings, whose vias carry a tenth of the kit's resistance, and the top's misses of run `022-signoff` came from that. The ECO's trials and settings are in `runs/023-eco.rst`. CI now reports the flow's last global route 1 to 2 tracks over the adjusted capacity at each level, with free tracks, which is listed as open.
+**Status: not signed off.** At commit `9fe4c7d` (run `023-eco`) the partition is SIGNOFF PASS with 29 checks, and the top's whole run ends SIGNOFF OPEN: 28 checks pass, timing, DRC on the merged GDS and LVS included, and two items stay open, the outline goal (7.27 mm2 against 7 mm2) and the mutant draw (25 of 30, 26 needed). Flat timing passes in every mode at both corners, and every own check passes, the outline check once the plan gave this RTL's slightly wider outline (commit `49a3f1f`). Both levels were built from a clean clone beside the project's checkout, so that the sign-off command compared the locked limits. The figures come from the arbiter fix's RTL and from layouts that a routed-stage ECO repaired on the extraction that sign-off reads (`flow/scripts/eco.tcl`, `make part-eco top-eco`): the flow repairs each level on the layout tool's RC settings, whose vias carry a tenth of the kit's resistance, and the top's misses of run `022-signoff` came from that. The ECO's trials and settings are in `runs/023-eco.rst`. CI now reports the flow's last global route 1 to 2 tracks over the adjusted capacity at each level, with free tracks, which is listed as open.
 
 Release 1.2 (commit `21fbf09`, runs `019-rail-stacks` and `020-release`) is the last delivered top, and its release verdicts (partition SIGNOFF PASS, top SIGNOFF FAIL on the outline and the mutant draw) rest on the partition's views with the layout tool's via resistance, so its top timing is optimistic (run `022-signoff`). Release 1.1 (commit `8f1eb43`) and release 1.0 (commit `6129cdc`) have the same flaw. No release has been cut from run `023-eco`.
 
@@ -44,7 +44,7 @@ Figures come from `make signoff` on a clean clone of commit `9fe4c7d` beside the
 | static IR drop | 1.5% per level | 0.10% (partition), 0.70% (top) | sign-off `ir` |
 | coverage of lines and branches | 90% | 98.5% and 98.3% (partition), 98.8% and 98.6% (top) | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | partition draw 28 of 30 and 19 of 20; top draw 25 of 30 (open, 26 needed) and 18 of 20, with the bench of `c21a557` | sign-off `mutants` |
-| bench run time, twelve runs in Verilator | 40 s or less | 35.4 s of simulation at the top | sign-off `bench` |
+| bench run time, twelve runs in Verilator | 40 s or less | 35.4 s of simulation at the top (the sign-off figure `rtl_simulation_s`) | sign-off `bench` |
 | partition size | 54,000 cells at most (locked) | 29,753 cells, 6,795 flip-flops | synthesis |
 | top size | 48,000 cells at most (locked) | 9,104 cells | synthesis |
 | power, workload | none set | partition 54.6 mW, top 249.6 mW with its four partitions | sign-off `power` |
