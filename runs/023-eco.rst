@@ -170,7 +170,47 @@ at 4.520 ns). ``make own-flat-timing-record`` wrote ``runs/flat-timing.txt``.
 The layout pictures in ``runs/pictures`` and ``doc/layout_top.png`` are this
 build's ECO results.
 
+Global-route overflow on the fix's RTL
+--------------------------------------
+
+The flow's last global route, run again after the repairs in
+``flow/scripts/after_global_route.tcl``, left 2 tracks over the adjusted
+capacity on 2 gcell edges in the partition (a horizontal edge in bank 0's
+band near x 1,858 um and a vertical one near x 554 um) and 1 track on 1
+vertical edge at the top's west edge near y 1,195 um, each with free tracks.
+The top's first global route had ended with none. Detailed routing ends with
+no violation at both levels, and sign-off's DRC passes. On the RTL of
+``ca98c95`` both levels routed with none (run ``019-rail-stacks``), so the
+fix's small change of placement brought it back.
+
+One attempt was made on a copy of this build: where the last route ends over
+the adjusted capacity on ten gcell edges or fewer, the reserve of every layer
+was set to 0 on those gcells and their neighbours
+(``set_global_routing_region_adjustment``) and the route run again, up to
+three rounds. The partition's route then ended clean in one round, but the
+top's grew from 1 track to 6 and then 86, so the change was not kept. A
+probe that released only the congested direction grew both levels' overflow
+with each round, though it released one gcell a round where it should have
+released all, so it settles nothing. Both rows are listed in
+``signoff/pending``.
+
 CI
 --
 
-CI_RESULT
+The first CI run (``.ci/run`` with an empty HOME, at ``9fe4c7d``) failed at
+the flow gate on the two global-route overflows above, which were not yet
+listed. A second, at ``1e3040d``, was stopped, because its committed pin
+order was still that of the narrower die. With the rows listed and the pin
+order written from this build, CI passed at ``31361b1`` in 1,996 s. Its
+ECO's final DEFs equal this run's byte for byte (partition ``f9e93424...``,
+top ``cd38b01c...``), and its flow gate reports:
+
+.. code-block:: text
+
+   OPEN overflow: 2 tracks over the adjusted capacity on 2 gcell edges, listed in signoff/pending as flow_icm_part_overflow
+   OPEN overflow: 1 tracks over the adjusted capacity on 1 gcell edges, listed in signoff/pending as flow_icm_top_overflow
+
+Not run
+-------
+
+Release verdicts were not run, because no release is cut from this build.
