@@ -133,3 +133,37 @@ long-bench: $(RTL_FILES) $(LONG_BENCH_FILES) $(foreach run,$(LONG_BENCH_RUNS),$(
 	done; \
 	test $$failed = 0
 	@echo "long-bench: both long runs pass or fail only as listed, and each fails on its patched copy of the RTL"
+
+# every bench run from random register values in the RTL, the third review's case 5 (index flip-flops without reset),
+# and the wheel run once more on a patched copy whose slots keep an old successor, which must fail
+RANDOM_START_DIR = build/random-start
+RANDOM_START_SEEDS ?= 1 2 3
+RANDOM_START_JOBS ?= 4
+RANDOM_START_PATCH = tests/cases/wheel_next_kept.patch
+random_start_sim = timeout $(FOUR_STATE_SECONDS) $(SIM_EXE) sim -DFUNCTIONAL --timescale 1ns/1ps $(SRAM_MODELS) $(CELL_MODELS) \
+  $(1) $(BENCH_FILES) tb/icm_fault_injector.sv tb/icm_input_check.sv --top icm_tb --seed 1 \
+  --two-state=random:$(2) --two-state-module icm_top +test=$(3)
+
+.PHONY: random-start-bench
+random-start-bench: $(RTL_FILES) $(BENCH_FILES) $(RANDOM_START_PATCH)
+	rm -rf $(RANDOM_START_DIR)
+	mkdir -p $(RANDOM_START_DIR)/damaged/rtl
+	cp $(RTL_FILES) $(RANDOM_START_DIR)/damaged/rtl
+	patch -s -d $(RANDOM_START_DIR)/damaged -p1 < $(RANDOM_START_PATCH)
+	{ for seed in $(RANDOM_START_SEEDS); do for run in $(BENCH_RUNS); do echo "$$run $$seed"; done; done; echo "damaged 1"; } | \
+	  xargs -P $(RANDOM_START_JOBS) -L 1 sh -c \
+	  'if [ $$0 = damaged ]; then rtl="$(foreach file,$(notdir $(RTL_FILES)),$(RANDOM_START_DIR)/damaged/rtl/$(file))"; run=wheel; \
+	   else rtl="$(RTL_FILES)"; run=$$0; fi; stem=$(RANDOM_START_DIR)/$$0-$$1; \
+	   start=$$(date +%s%N); $(call random_start_sim,$$rtl,$$1,$$run) > $$stem.log 2>&1; echo $$? > $$stem.exit; \
+	   echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $$stem.ms'
+	failed=0; \
+	for seed in $(RANDOM_START_SEEDS); do for run in $(BENCH_RUNS); do \
+	  stem=$(RANDOM_START_DIR)/$$run-$$seed; \
+	  if $(call four_state_passed,$$stem) && grep -q "two-state" $$stem.log; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  printf '%-5s %-12s start %s %6.1f s  %s\n' $$verdict $$run $$seed $$(awk "BEGIN { print $$(cat $$stem.ms) / 1000 }") \
+	    "$$(grep -m 1 'BENCH FAIL' $$stem.log)"; \
+	done; done; \
+	if $(call four_state_passed,$(RANDOM_START_DIR)/damaged-1); then echo "FAIL  wheel passed from random values on a copy whose slots keep an old successor"; failed=1; \
+	else echo "PASS  wheel fails from random values on a copy whose slots keep an old successor:"; grep -m 2 "BENCH FAIL" $(RANDOM_START_DIR)/damaged-1.log; fi; \
+	test $$failed = 0
+	@echo "random-start-bench: every run passes from random register values, and a patched copy fails"
