@@ -245,11 +245,12 @@ plan or the RTL of ``ca98c95`` and ``aec34eb``. The ``hazards`` run holds the
      - Every write of a slot sets head, successor and residual together.
      - read in the RTL; the four-state bench and reset check start from
        unknown values. Runs from random known values, which the review asks
-       for, are the sign-off command's gate-level runs: every bench run on
-       the synthesized and the final netlist of both levels from three
-       random starts and from all ones (check ``gatesim``, passed in runs
-       ``016-routing`` and ``017-signoff``). No RTL run starts from random
-       values.
+       for: ``make random-start-bench`` runs every bench run on the RTL from
+       three random register starts, and a patched copy whose slots keep an
+       old successor fails it; the sign-off command's gate-level runs do the
+       same on the synthesized and final netlists of both levels from three
+       random starts and from all ones (check ``gatesim``, runs
+       ``016-routing`` to ``023-eco``).
    * - 6
      - The plan did not say what BIST leaves in the wheel.
      - moderate

@@ -813,3 +813,22 @@ The partition first rebuilt with the fix missed setup at sign-off by 0.244 ns
 on bank 1's long wires, and the fix was held back (run ``021-arbiter-fix``).
 It returns with the routed-stage ECO, which repairs each level on the
 extraction that sign-off reads (run ``023-eco``).
+
+Runs from random register values (third review, case 5)
+-------------------------------------------------------
+
+``make random-start-bench`` runs the twelve bench runs on the RTL of
+``9fe4c7d`` in the simulator with every register of ``icm_top`` and below
+started from random known values (``--two-state=random:S``), for starts 1, 2
+and 3, four runs at a time. All 36 runs end with ``BENCH PASS``, in 4 min 55 s
+(``bist``, ``wheel`` and ``timer`` take 68 to 101 s each at this pace, the
+others 3 to 48 s).
+
+The patched copy (``tests/cases/wheel_next_kept.patch``) lets a slot keep its
+old successor index when it is written without one, which is what case 5
+feared of the index flip-flops without reset. Its ``wheel`` run from start 1
+fails, with responses of bank 0 that no request took. The same copy also
+fails the four-state bench, where the first failure is an unknown credit
+instead, so the patched copy shows that a bad design fails the run and that
+the random values reach the wheel's slots; it does not show that they reach
+every register.

@@ -67,7 +67,7 @@ Weaknesses known and written down:
 - the partition's sign-off setup slack is +0.089 ns, and the SRAM clock of the top's bank-1 free-list SRAM leads by 0.799 ns against at most 0.8;
 - the partition's port budgets, one set for all four positions, are missed at some positions on the routed top (`doc/integration.rst`, Port budgets), and the allocator outputs now have a budget of their own, 5.2 ns, which the partition's ECO and sign-off hold;
 - survivors of the partition's draw: the kind decode of `form[53]` (proved equal from reset by the equivalence checker on a patch written by reading, `tools/README.rst`), the release sequence's bit 3, argued to change no port in `runs/bench.rst`, and, in the control draw, `drained` stuck at 1, since no run starts BIST while a bank's link write queue is full;
-- the third review's case 5 (slot index registers without reset) is run from random known values only on the netlists, by the sign-off command's gate-level runs from three random starts; no RTL run starts from random values. The longest walk (case 9) and the 1,023 ticks after BIST (case 6) are run by `make long-bench`, outside the sign-off bench, and CI runs it.
+- the third review's case 5 (slot index registers without reset) is run from random register values on the RTL by `make random-start-bench` (three starts, every bench run), and its patched copy also fails in four states, so it shows that the run fails on a bad design, not that the random values reach every register; the different failure it gives from random values (a response with no request, where four states give an unknown credit) shows that they reach the wheel. The longest walk (case 9) and the 1,023 ticks after BIST (case 6) are run by `make long-bench`, outside the sign-off bench. CI runs both.
 
 ## Building
 
@@ -77,9 +77,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the two long runs with their patched copies (`make long-bench`), the flow of both levels at full size through detailed routing and GDS, the routed-stage ECO of both levels with its GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run passed in 33 min 16 s at commit `31361b1`, with an empty HOME; its ECO results equal those of run `023-eco` byte for byte, and its flow gate holds the two global-route rows open as listed.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the two long runs with their patched copies (`make long-bench`), every bench run from three random register starts with a patched copy that must fail (`make random-start-bench`), the flow of both levels at full size through detailed routing and GDS, the routed-stage ECO of both levels with its GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run passed in 33 min 16 s at commit `31361b1`, with an empty HOME; its ECO results equal those of run `023-eco` byte for byte, and its flow gate holds the two global-route rows open as listed.
 
 `make signoff` rebuilds both levels to GDS, repairs each on the PDK's via resistance in a routed-stage ECO (`make part-eco top-eco`, a flow variant `eco` beside the flow's own results), writes the partition's sign-off views from its ECO (`make part-signoff-views`), runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`; `make own-checks-damaged` feeds each a bad input that it must fail). It stops at the first level whose sign-off fails, and `make own-checks` then runs the own checks on the same build. Run it from a clone beside the project's checkout, where the sign-off command finds the locked limits. `signoff run signoff/icm_part.toml --release` and then the same for `signoff/icm_top.toml` give the release verdicts.
+
+`make random-start-bench` runs the twelve bench runs on the RTL from three random register starts, four at a time, and the `wheel` run once more on a patched copy whose slots keep an old successor, which must fail.
 
 `make long-bench` runs `longwalk` and `bistticks` in the simulator, one core each, and once more each on a patched copy of the RTL that must fail; a run that fails only as its row in `signoff/pending` says is reported as a miss.
 
