@@ -22,7 +22,7 @@ The RTL is frozen at commit `9fe4c7d`. It is the RTL of `ca98c95`, after the par
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone of commit `9fe4c7d` beside the project's checkout, so that the lock item compares the locked limits, and from the own checks on the same build (run `023-eco`), unless the last column names another run. The commits after `9fe4c7d` change only documents, open items and a tools log excerpt.
+Figures come from `make signoff` on a clean clone of commit `9fe4c7d` beside the project's checkout, so that the lock item compares the locked limits, and from the own checks on the same build (run `023-eco`), unless the last column names another run. The commits after `9fe4c7d` change documents, open items, the plan's outline row, tools log excerpts, the picture targets and a new bench target (`make random-start-bench`); none changes the RTL, the layouts or the sign-off configuration.
 
 | target | specification | measured | run |
 |---|---|---|---|
