@@ -130,7 +130,8 @@ top_FINAL = $(top_WORK)/results/ihp-sg13g2/icm_top/$(ECO_VARIANT)
 # a saved stage of a level, $(call stage_results,part or top,stage): the ECO's results for 6_final, the flow's for the rest
 stage_results = $(if $(filter 6_final,$(2)),$($(1)_FINAL),$($(1)_RESULTS))
 ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/kit_vias.tcl $(SCRIPTS)/memory_clock.tcl $(ROUTED_REPAIR_TCL) $(ROUTED_EDIT_TCL)
-# $(call eco,level,build folder,flow results,ECO results,make variables)
+# $(call eco,level,build folder,flow results,ECO results,make variables); the recipe calls make amid other commands, so
+# make -n runs it for real
 eco = mkdir -p $(4) && cp $(3)/5_route.sdc $(3)/6_1_fill.sdc $(4)/ && rm -f $(4)/6_1_fill.odb && \
   ECO_DB=$(3)/6_final.odb ECO_OUT=$(4)/6_1_fill.odb $(call orfs,$(1),$(2)) FLOW_VARIANT=$(ECO_VARIANT) $(5) \
     run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null && \
