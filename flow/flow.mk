@@ -65,7 +65,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_s
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $(SCRIPTS)/memory_clock.tcl
 	$$(call orfs,$(2),$(3)) do-cts
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/strip_stacks.tcl $(SCRIPTS)/before_global_route_part.tcl $(SCRIPTS)/rail_stacks.tcl $(SCRIPTS)/stack_boxes.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl \
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/4_cts.odb $(SCRIPTS)/antenna_edges.tcl $(SCRIPTS)/before_global_route.tcl $(SCRIPTS)/strip_stacks.tcl $(SCRIPTS)/before_global_route_part.tcl $(SCRIPTS)/rail_stacks.tcl $(SCRIPTS)/stack_boxes.tcl $(SCRIPTS)/after_global_route.tcl $(SCRIPTS)/before_route.tcl $(SCRIPTS)/after_route.tcl $(SCRIPTS)/routed_nets.tcl \
   $(SCRIPTS)/memory_clock.tcl $(ROUTED_EDIT_TCL) $(ROUTED_REPAIR_TCL)
 	$$(call orfs,$(2),$(3)) do-route
 
@@ -129,7 +129,7 @@ part_FINAL = $(part_WORK)/results/ihp-sg13g2/icm_part/$(ECO_VARIANT)
 top_FINAL = $(top_WORK)/results/ihp-sg13g2/icm_top/$(ECO_VARIANT)
 # a saved stage of a level, $(call stage_results,part or top,stage): the ECO's results for 6_final, the flow's for the rest
 stage_results = $(if $(filter 6_final,$(2)),$($(1)_FINAL),$($(1)_RESULTS))
-ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/kit_vias.tcl $(SCRIPTS)/memory_clock.tcl $(ROUTED_REPAIR_TCL) $(ROUTED_EDIT_TCL)
+ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/kit_vias.tcl $(SCRIPTS)/memory_clock.tcl $(SCRIPTS)/routed_nets.tcl $(ROUTED_REPAIR_TCL) $(ROUTED_EDIT_TCL)
 # $(call eco,level,build folder,flow results,ECO results,make variables); the recipe calls make amid other commands, so
 # make -n runs it for real
 eco = mkdir -p $(4) && cp $(3)/5_route.sdc $(3)/6_1_fill.sdc $(4)/ && rm -f $(4)/6_1_fill.odb && \

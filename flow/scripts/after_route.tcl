@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] routed_nets.tcl]
 
 # constraints against the built tree, as after the tree
 set ::clock_tree_built 1
@@ -18,26 +19,9 @@ source $::env(ROUTED_REPAIR_TCL)
 # ends with a slow edge, it is routed again at twice the width, since sign-off reads these wires with about twice the flow's slew.
 if {[info exists ::env(ROUTED_WIDE_LENGTH)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set dbu [$block getDbUnitsPerMicron]
-  set widened {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    if {[[$net getWire] getLength] < $::env(ROUTED_WIDE_LENGTH) * $dbu} continue
-    set slowest 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set slowest [expr {max($slowest, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
-    }
-    if {$slowest > $::env(ROUTED_WIDE_SLEW)} {
-      lappend widened $net
-    }
-  }
+  set widened [slow_long_nets $::env(ROUTED_WIDE_LENGTH) $::env(ROUTED_WIDE_SLEW)]
   if {[llength $widened] > 0} {
-    create_ndr -name crossing_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *1}
-    foreach net $widened {
-      assign_ndr -ndr crossing_wide -net [$net getName]
-      odb::dbWire_destroy [$net getWire]
-    }
+    widen_nets $widened
     source $::env(ROUTED_EDIT_TCL)
   }
   utl::report "routing: [llength $widened] crossing nets widened"
@@ -164,22 +148,8 @@ if {[info exists ::env(ROUTED_PORT_HOLD)]} {
   set_propagated_clock [all_clocks]
 }
 
-# A repair round can move every load off a buffer that an earlier round put in. Such a buffer drives nothing and goes.
-set dangling 0
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
-  set net [$output getNet]
-  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-  foreach iterm [$inst getITerms] {
-    $iterm disconnect
-  }
-  if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
-  }
-  odb::dbInst_destroy $inst
-  incr dangling
-}
+# a buffer that a repair round left with no load goes
+set dangling [remove_unloaded_buffers]
 utl::report "routing: $dangling buffers without a load removed"
 if {$dangling > 0} {
   source $::env(ROUTED_EDIT_TCL)

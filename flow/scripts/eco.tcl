@@ -13,6 +13,7 @@
 # - ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: the slack that the repair aims for.
 # The result is written as the fill stage of the ECO's own flow variant, whose final report and GDS the flow then makes.
 source [file join [file dirname [info script]] memory_clock.tcl]
+source [file join [file dirname [info script]] routed_nets.tcl]
 
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -116,22 +117,8 @@ set ::env(ROUTED_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(ROUTED_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 source $::env(ROUTED_REPAIR_TCL)
 
-# A repair round can move every load off a buffer that an earlier round put in. Such a buffer drives nothing and goes.
-set dangling 0
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
-  set net [$output getNet]
-  if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
-  foreach iterm [$inst getITerms] {
-    $iterm disconnect
-  }
-  if {$net ne "NULL"} {
-    odb::dbNet_destroy $net
-  }
-  odb::dbInst_destroy $inst
-  incr dangling
-}
+# a buffer that a repair round left with no load goes
+set dangling [remove_unloaded_buffers]
 utl::report "eco: $dangling buffers without a load removed"
 if {$dangling > 0} {
   source $::env(ROUTED_EDIT_TCL)
@@ -141,32 +128,12 @@ if {$dangling > 0} {
 # at the far end of such a wire up to twice what this extraction gives, and the channels hold no rows for a repeater.
 # Rerouting can push a neighbour onto a slower path, so this goes on for up to three rounds, at ECO_WIDE_SLEW.
 if {[info exists ::env(ECO_WIDE_SLEW)]} {
-  set dbu [$block getDbUnitsPerMicron]
   set widened 0
   for {set round 0} {$round < 3} {incr round} {
     eco_extract
-    set slow {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-      if {[[$net getWire] getLength] < $::env(ROUTED_WIDE_LENGTH) * $dbu} continue
-      if {[$net getNonDefaultRule] ne "NULL"} continue
-      set slowest 0.0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set slowest [expr {max($slowest, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
-      }
-      if {$slowest > $::env(ECO_WIDE_SLEW)} {
-        lappend slow $net
-      }
-    }
+    set slow [slow_long_nets $::env(ROUTED_WIDE_LENGTH) $::env(ECO_WIDE_SLEW) 1]
     if {[llength $slow] == 0} break
-    if {[$block findNonDefaultRule crossing_wide] eq "NULL"} {
-      create_ndr -name crossing_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *1}
-    }
-    foreach net $slow {
-      assign_ndr -ndr crossing_wide -net [$net getName]
-      odb::dbWire_destroy [$net getWire]
-    }
+    widen_nets $slow
     source $::env(ROUTED_EDIT_TCL)
     incr widened [llength $slow]
   }
