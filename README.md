@@ -22,7 +22,7 @@ The RTL is frozen at commit `9fe4c7d`. It is the RTL of `ca98c95`, after the par
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone of commit `9fe4c7d` beside the project's checkout, so that the lock item compares the locked limits, and from the own checks on the same build (run `023-eco`), unless the last column names another run. The commits after `9fe4c7d` change documents, open items, the plan's outline row, tools log excerpts, the picture targets and a new bench target (`make random-start-bench`); none changes the RTL, the layouts or the sign-off configuration.
+Figures come from `make signoff` on a clean clone of commit `9fe4c7d` beside the project's checkout, so that the lock item compares the locked limits, and from the own checks on the same build (run `023-eco`), unless the last column names another run. The commits after `9fe4c7d` change documents, open items, the plan's outline row, tools log excerpts, the picture targets and a new bench target (`make random-start-bench`); none changes the RTL, the layouts or the sign-off configuration (`4d510fa` moves three routed-stage edits into one shared script, and CI rebuilt the same DEFs).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -77,7 +77,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the two long runs with their patched copies (`make long-bench`), every bench run from three random register starts with a patched copy that must fail (`make random-start-bench`), the flow of both levels at full size through detailed routing and GDS, the routed-stage ECO of both levels with its GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run passed in 35 min 18 s at commit `b8f5615`, with an empty HOME, and one at `31361b1`, before `make random-start-bench` joined it, in 33 min 16 s; the ECO results of the run at `31361b1` equal those of run `023-eco` byte for byte, and the flow gate holds the two global-route rows open as listed.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the two long runs with their patched copies (`make long-bench`), every bench run from three random register starts with a patched copy that must fail (`make random-start-bench`), the flow of both levels at full size through detailed routing and GDS, the routed-stage ECO of both levels with its GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run passed in 31 min 28 s at commit `4d510fa`, with an empty HOME; its final DEFs of both levels, the flow's and the ECO's, equal those of run `023-eco` byte for byte, and the flow gate holds the two global-route rows open as listed.
 
 `make signoff` rebuilds both levels to GDS, repairs each on the PDK's via resistance in a routed-stage ECO (`make part-eco top-eco`, a flow variant `eco` beside the flow's own results), writes the partition's sign-off views from its ECO (`make part-signoff-views`), runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`; `make own-checks-damaged` feeds each a bad input that it must fail). It stops at the first level whose sign-off fails, and `make own-checks` then runs the own checks on the same build. Run it from a clone beside the project's checkout, where the sign-off command finds the locked limits. `signoff run signoff/icm_part.toml --release` and then the same for `signoff/icm_top.toml` give the release verdicts.
 
