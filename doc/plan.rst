@@ -497,6 +497,13 @@ at the west pins, and the east strip, which holds two free-list SRAMs beside
 each partition with their pins facing a shared allocator band, and the
 egress at the east pins.
 
+Nets from the west strip to the east strip, such as the reset of the
+allocator and egress, cross 3.5 mm through a channel between two partitions.
+Placement's repair in the top puts a repeater on every wire longer than 1,500
+um, so that no such net crosses with one driver at each end; with a buffer at
+each end only, the reset's crossing took 2.4 ns and the top missed setup by
+2.9 ns on the partition views of run ``024-stack-stride``.
+
 Closure after routing
 ---------------------
 
@@ -540,9 +547,11 @@ off just before global routing, since only routing needs the room (runs
 A stack also closes about two Metal3 and two Metal5 tracks at each rail that it
 joins, and the partition's stripes stand 18.9 um apart, VDD and VSS taking
 turns, so every horizontal wire of the partition crosses a column of stacks
-that often. In the partition each rail keeps its stacks at every other stripe
-of its net, neighbouring rails of the net taking turns, so that a column of
-stacks closes half as many tracks and each rail is still fed every 75.6 um.
-Stripes cut short between two SRAMs keep all their stacks, and so does any
-rail that would otherwise keep no stack on a whole stripe (run
-``019-rail-stacks``).
+that often. In the partition each rail keeps its stacks at one stripe of its
+net in four, neighbouring rails of the net taking turns, so that a column of
+stacks closes a quarter of the tracks and each rail is still fed every 151.2
+um. Stripes cut short between two SRAMs keep all their stacks, and so does any
+rail that would otherwise keep no stack on a whole stripe. At one stripe in two
+(run ``019-rail-stacks``) the arbiter fix's placement left one track over at
+two stack columns in the partition's last global route (runs ``023-eco`` and
+``024-stack-stride``).

@@ -57,6 +57,11 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+# The reset and other nets from the west strip to the east strip cross 3.5 mm through a channel; placement's repair
+# puts a repeater on every wire longer than this, so that none crosses with one driver at each end. Without it the
+# reset's 3.5 mm wire to the allocator had a buffer at each end only, and the top missed setup by 2.9 ns on the
+# partition views of run 024-stack-stride.
+export PLACE_MAX_WIRE_LENGTH = 1500
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/after_global_place.tcl
 export DONT_BUFFER_PORTS = 1
 export SCAN_END_SIDE = south

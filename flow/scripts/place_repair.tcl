@@ -1,6 +1,10 @@
 # setup repair after placement, ahead of the clock tree
 estimate_parasitics -placement
-repair_design
+if {[info exists ::env(PLACE_MAX_WIRE_LENGTH)]} {
+  repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
+} else {
+  repair_design
+}
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0 -verbose
 
 # logic out of the channels

@@ -1,13 +1,14 @@
 # A via stack from a cell rail up to a TopMetal1 stripe closes about two Metal3 and two Metal5 tracks at the stripe.
 # The stripes stand 18.9 um apart, VDD and VSS taking turns (pdn_part.tcl), so a horizontal wire crosses a column of
 # stacks that often, and those columns set how many horizontal wires a band of the core can carry. Each rail keeps
-# its stacks at every other stripe of its net, neighbouring rails of the net taking turns, so that a column of stacks
-# closes half as many tracks and each rail is still fed from TopMetal1 every 75.6 um. A stack stays wherever its
-# rail segment keeps no other stack on a whole stripe, or its stripe is cut short, as between two SRAMs. The stacks
-# only matter to routing, so they go just before it.
+# its stacks at one stripe of its net in ROUTE_RAIL_STACK_STRIDE, neighbouring rails of the net taking turns, so that
+# a column of stacks closes that share of the tracks; at a stride of 4 each rail is still fed from TopMetal1 every
+# 151.2 um. A stack stays wherever its rail segment keeps no other stack on a whole stripe, or its stripe is cut
+# short, as between two SRAMs. The stacks only matter to routing, so they go just before it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rail_via [expr {round(1.5 * $dbu)}]
+set stride $::env(ROUTE_RAIL_STACK_STRIDE)
 set core [$block getCoreArea]
 set whole_height [expr {round(0.9 * ([$core yMax] - [$core yMin]))}]
 
@@ -65,7 +66,7 @@ foreach name {VDD VSS} {
   }
 
   # the rail stacks, found by their first vias, with the stripe piece above each; a stack stays where its rail's and
-  # its stripe's indices add up to an even number
+  # its stripe's indices add up to a multiple of the stride
   set stacks {}
   set on_rail [dict create]
   foreach swire [$net getSWires] {
@@ -90,7 +91,7 @@ foreach name {VDD VSS} {
       incr stacks_before
       lassign [lindex $pieces $piece] x1 x2 y1 y2
       set whole [expr {$y2 - $y1 >= $whole_height}]
-      set parity [expr {($rail + $stripe) % 2 == 0}]
+      set parity [expr {($rail + $stripe) % $stride == 0}]
       lappend stacks [list $x $y $stripe $whole $parity]
       if {$parity && $whole} {
         dict lappend on_rail $y $x
@@ -145,5 +146,5 @@ foreach name {VDD VSS} {
     }
   }
 }
-utl::report [format "power grid: rail stacks at every other stripe of each net, %d of %d stacks stay; %d vias and patches taken off, %d stacks kept for short rails and stripes" \
-  $stacks_after $stacks_before $removed $held]
+utl::report [format "power grid: rail stacks at one stripe in %d of each net, %d of %d stacks stay; %d vias and patches taken off, %d stacks kept for short rails and stripes" \
+  $stride $stacks_after $stacks_before $removed $held]
