@@ -419,8 +419,9 @@ review, case 4). D = 4 would add 1,360 flip-flops a partition (0.14 mm2 at
 The partition's outline follows from these cells and its SRAMs (0.285 mm2)
 at 62%, 1.533 mm2, which was 3,496.32 um wide at a height of 438.48 um. The
 arbiter's fix for the longest walk (third review, case 9) changes the
-synthesis a little (29,753 cells in the build of run ``023-eco``, against
-29,861), and the outline at 62% is now 3,498.24 um wide, 1.534 mm2.
+synthesis a little (29,753 cells in the builds of runs ``023-eco`` and
+``024-stack-stride``, against 29,861), and the outline at 62% is now 3,498.24
+um wide, 1.534 mm2.
 
 The outline has a floor that no floorplan can go under at 62%. Counting
 every cell with its scan flip-flop and every SRAM at 62%, with no strip,

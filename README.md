@@ -18,7 +18,7 @@ The RTL is frozen at commit `9fe4c7d`. It is the RTL of `ca98c95`, after the par
 |---|---|---|
 | SIGNOFF PASS at both levels, flat timing met in every mode | not met: the partition passes; the top is open on the outline and its mutant draw (25 of 30, 26 needed) and passes the other 28 checks; flat timing passes in every mode at both corners | `024-stack-stride`, `make own-flat-timing` |
 | BIST of all 24 SRAMs on the routed netlists within 4,000 cycles, functional SRAM paths at 0.4 ns of slack or more | met: 2,831 cycles with no failing bit; SRAM paths 1.134 ns at the least (from a free-list SRAM's DOUT at the top); into the SRAMs 3.665 ns | `make own-bist`, `make own-sram-slack` |
-| hand-off: GDS of both levels, budgets, pin order, chain and BIST maps | delivered by `make handoff` and `doc/integration.rst`; the partition's input and output budgets of the plan are missed at some positions on the routed top (listed there) while timing holds across them, and the allocator outputs' own budget holds with 0.680 ns to spare | `make handoff`, `doc/pin_order.rst` |
+| hand-off: GDS of both levels, budgets, pin order, chain and BIST maps | delivered by `make handoff` and `doc/integration.rst`; the partition's input and output budgets of the plan are missed at some positions on the routed top (listed there) while timing holds across them, and the allocator outputs' own budget holds with 0.578 ns to spare | `make handoff`, `doc/pin_order.rst`, run `024-stack-stride` |
 
 ## Targets and results
 
