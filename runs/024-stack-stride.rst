@@ -99,6 +99,13 @@ sign-off ``slack`` and ``electrical``   fail                pass (+0.461 ns,
                                                             hold +0.047 ns)
 ======================================  ==================  ==================
 
+The limit was also tried on the partition of run ``023-eco`` (a clone of
+``64294fa`` with ``ROUTE_RAIL_STACK_STRIDE = 2``, which rebuilt that
+partition's DEF byte for byte). The top then met sign-off's ``slack`` and
+``electrical`` (setup +0.296 ns, hold +0.046 ns), so the limit costs no
+timing there, but its last global route ended one track over at (36.0,
+1,195.2) um in the west strip, beside the west pins, as in run ``023-eco``.
+
 The top's first global route still ends one track over the adjusted capacity
 in the west strip (it did in run ``023-eco`` too). The strip's middle rows,
 y 420 to 1,340 um, carry about 900 vertical wires against about 1,040 tracks

@@ -64,3 +64,4 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 024-stack-stride trial,2026-12-25,ab2ec62,icm_top,ECO on the partition views of one stripe in four (slack and electrical only),-1.985,-63.880,not run,0,not run,7270700,"a copy of ab2ec62 with the stack change; no wire limit in the top's placement repair; recovery -1.894 ns and port setup -2.802 ns from a 3.5 mm reset crossing with a buffer at each end; one slew over; not kept"
 024-stack-stride,2026-12-25,2a868b5,icm_part,sign-off (whole),0.099,0.000,0.119,0,0,1533908,"SIGNOFF PASS, 29 checks, locked limits compared; rails keep their via stacks at one stripe in four; static IR drop 0.22%"
 024-stack-stride,2026-12-25,2a868b5,icm_top,sign-off (whole),0.461,0.000,0.047,0,0,7270700,"SIGNOFF OPEN: 28 pass (slack, electrical, DRC and LVS included); goals (outline) and mutants (25 of 30) open; placement repair puts a repeater on every wire over 1,500 um; flat timing met"
+024-stack-stride trial,2026-12-25,64294fa,icm_top,ECO on the partition of run 023-eco (slack and electrical only),0.296,0.000,0.046,1,not run,7270700,"a copy of 64294fa with ROUTE_RAIL_STACK_STRIDE = 2; the 1,500 um repeater limit costs no timing there, but the top's last global route ends one track over beside the west pins; not kept"

@@ -65,7 +65,7 @@ Weaknesses known and written down:
 - the ECO's incremental global routes end over capacity in places (in run `024-stack-stride` 14 tracks in the partition, and 293 tracks in the top's first repair and 4,702 before its widening round's detailed route, most of them near the east strip's allocator band at about (3,773, 763) um), which its detailed routes then clear with no violation (`tools/log-excerpts.rst`);
 - the partition's sign-off setup slack is +0.099 ns, the top's hold slack +0.047 ns and flat timing's port hold +0.027 ns (at `rsp_valid[3]`), and the SRAM clock of the top's bank-0 free-list SRAM leads by 0.777 ns against at most 0.8;
 - the top is built from a synthesis that reads the partition's timing views, so any change of the partition's layout gives the top a new netlist and placement. On the views of run `024-stack-stride` the top first missed setup by 2.9 ns, which the 1,500 um repeater limit cured; that limit was found on one build;
-- the top's first global route ends one track over the adjusted capacity in the west strip, whose middle rows carry about 900 vertical wires against about 1,040 tracks of adjusted capacity; the last route, which detailed routing follows, ends with none (run `024-stack-stride`);
+- the top's first global route ends one track over the adjusted capacity in the west strip, whose middle rows carry about 900 vertical wires against about 1,040 tracks of adjusted capacity; the last route, which detailed routing follows, ends with none on the partition of run `024-stack-stride`, but one track over beside the west pins on the partition of run `023-eco` (a trial in run `024-stack-stride`), so the top's clean route has little room to spare;
 - the partition's port budgets, one set for all four positions, are missed at some positions on the routed top (`doc/integration.rst`, Port budgets), and the allocator outputs now have a budget of their own, 5.2 ns, which the partition's ECO and sign-off hold;
 - survivors of the partition's draw: the kind decode of `form[53]` (proved equal from reset by the equivalence checker on a patch written by reading, `tools/README.rst`), the release sequence's bit 3, argued to change no port in `runs/bench.rst`, and, in the control draw, `drained` stuck at 1, since no run starts BIST while a bank's link write queue is full;
 - the third review's case 5 (slot index registers without reset) is run from random register values on the RTL by `make random-start-bench` (three starts, every bench run), and its patched copy also fails in four states, so it shows that the run fails on a bad design, not that the random values reach every register; the different failure it gives from random values (a response with no request, where four states give an unknown credit) shows that they reach the wheel. The longest walk (case 9) and the 1,023 ticks after BIST (case 6) are run by `make long-bench`, outside the sign-off bench. CI runs both.
