@@ -111,6 +111,16 @@ in the west strip (it did in run ``023-eco`` too). The strip's middle rows,
 y 420 to 1,340 um, carry about 900 vertical wires against about 1,040 tracks
 of adjusted capacity, so the last route ends clean with little room to spare.
 
+A probe on the top's saved global-route stage, routed again on its own
+(without timing, so not the flow's route), ended with no gcell edge over the
+adjusted capacity for the tops on both partitions, run ``023-eco``'s and this
+run's. With a region adjustment of 0.05
+on Metal2 and Metal4 over the west strip added, the same route of this run's
+top ended 204 edges over by 300 tracks, so a region adjustment cuts capacity on
+top of the layer's own and cannot give the strip back any of its 10% reserve.
+A lower reserve in the strip alone would need a lower layer adjustment and
+cuts elsewhere. Nothing of this probe was kept.
+
 Whole run
 ---------
 
