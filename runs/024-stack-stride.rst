@@ -119,7 +119,9 @@ on Metal2 and Metal4 over the west strip added, the same route of this run's
 top ended 204 edges over by 300 tracks, so a region adjustment cuts capacity on
 top of the layer's own and cannot give the strip back any of its 10% reserve.
 A lower reserve in the strip alone would need a lower layer adjustment and
-cuts elsewhere. Nothing of this probe was kept.
+cuts elsewhere. The attempt of run ``023-eco``, which set a region adjustment
+of 0 on the overflowing gcells, therefore released no reserve; what changed
+there came from routing again. Nothing of this probe was kept.
 
 Whole run
 ---------
