@@ -78,7 +78,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the two long runs with their patched copies (`make long-bench`), every bench run from three random register starts with a patched copy that must fail (`make random-start-bench`), the flow of both levels at full size through detailed routing and GDS, the routed-stage ECO of both levels with its GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run passed in 44 min 36 s at commit `2a868b5`, with an empty HOME, beside a whole sign-off run on the same machine, and in 41 min 14 s at `64294fa`, beside a flow trial (a run alone took 31 to 35 minutes at earlier commits); its final DEFs of both levels, the flow's and the ECO's, equal those of run `024-stack-stride` byte for byte, and its flow gate reports no gcell edge over the adjusted capacity and no router violation at either level.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the four-state reset check and bench, the unit benches, the two long runs with their patched copies (`make long-bench`), every bench run from three random register starts with a patched copy that must fail (`make random-start-bench`), the flow of both levels at full size through detailed routing and GDS, the routed-stage ECO of both levels with its GDS, the scan shift through every partition chain, the floorplan checks (a failing item passes only while `signoff/pending` lists it, and a damaged layout must fail), the gate on the flow's own reports, the equivalence check of both levels' final netlists with a damaged netlist at each level that must be found different, the pin-order check with a moved pin that must fail, and `signoff run --early` on each level's placed DEF. A clean run passed in 44 min 36 s at commit `2a868b5`, with an empty HOME, beside a whole sign-off run on the same machine, in 41 min 14 s at `64294fa`, beside a flow trial, and in 40 min 24 s at `bc02e1f`, alone on the machine; its final DEFs of both levels, the flow's and the ECO's, equal those of run `024-stack-stride` byte for byte, and its flow gate reports no gcell edge over the adjusted capacity and no router violation at either level.
 
 `make signoff` rebuilds both levels to GDS, repairs each on the PDK's via resistance in a routed-stage ECO (`make part-eco top-eco`, a flow variant `eco` beside the flow's own results), writes the partition's sign-off views from its ECO (`make part-signoff-views`), runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`; `make own-checks-damaged` feeds each a bad input that it must fail). It stops at the first level whose sign-off fails, and `make own-checks` then runs the own checks on the same build. Run it from a clone beside the project's checkout, where the sign-off command finds the locked limits. `signoff run signoff/icm_part.toml --release` and then the same for `signoff/icm_top.toml` give the release verdicts.
 
