@@ -67,9 +67,10 @@ export MEMORY_CLOCK_EARLY = 0.4 0.8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/before_global_route_part.tcl
-# Each rail keeps its via stacks up to TopMetal1 at one stripe of its net in four (rail_stacks.tcl). At one in two the
-# last global route left a horizontal and a vertical gcell edge one track over at stack columns (run 023-eco); at one in four
-# every rail is still fed every 151.2 um, and the IR drop stays far inside the partition's share (run 024-stack-stride).
+# Each rail keeps its via stacks up to TopMetal1 at one stripe of its net in four (rail_stacks.tcl). At one in two
+# the last global route left a horizontal and a vertical gcell edge one track over at stack columns (run 023-eco); at
+# one in four every rail is still fed every 151.2 um, and the IR drop stays far inside the partition's share (run
+# 024-stack-stride).
 export ROUTE_RAIL_STACK_STRIDE = 4
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/after_global_route.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts

@@ -1,10 +1,10 @@
 # setup repair after placement, ahead of the clock tree
 estimate_parasitics -placement
+set design_repair {}
 if {[info exists ::env(PLACE_MAX_WIRE_LENGTH)]} {
-  repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
-} else {
-  repair_design
+  lappend design_repair -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
 }
+repair_design {*}$design_repair
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0 -verbose
 
 # logic out of the channels
@@ -30,7 +30,7 @@ utl::report "place: $moved logic cells moved out of the channels"
 detailed_placement
 if {$moved > 0} {
   estimate_parasitics -placement
-  repair_design
+  repair_design {*}$design_repair
   detailed_placement
 }
 check_placement -verbose

@@ -91,9 +91,9 @@ foreach name {VDD VSS} {
       incr stacks_before
       lassign [lindex $pieces $piece] x1 x2 y1 y2
       set whole [expr {$y2 - $y1 >= $whole_height}]
-      set parity [expr {($rail + $stripe) % $stride == 0}]
-      lappend stacks [list $x $y $stripe $whole $parity]
-      if {$parity && $whole} {
+      set kept [expr {($rail + $stripe) % $stride == 0}]
+      lappend stacks [list $x $y $stripe $whole $kept]
+      if {$kept && $whole} {
         dict lappend on_rail $y $x
       }
     }
@@ -104,8 +104,8 @@ foreach name {VDD VSS} {
   # all its stacks, since its rails may reach no other stripe.
   set going [dict create]
   foreach stack $stacks {
-    lassign $stack x y stripe whole parity
-    if {$parity} continue
+    lassign $stack x y stripe whole kept
+    if {$kept} continue
     set rail_fed 0
     if {[dict exists $on_rail $y]} {
       foreach segment [dict get $rails $y] {
