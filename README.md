@@ -22,7 +22,7 @@ The RTL is frozen at commit `9fe4c7d`. It is the RTL of `ca98c95`, after the par
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone of commit `2a868b5` beside the project's checkout, so that the lock item compares the locked limits, and from the own checks on the same build (run `024-stack-stride`), unless the last column names another run. The commits after `2a868b5` change documents, the open items' text, the generated tables, the run table, the pictures and one comment in a flow script; none changes the RTL, the layouts or the sign-off configuration.
+Figures come from `make signoff` on a clean clone of commit `2a868b5` beside the project's checkout, so that the lock item compares the locked limits, and from the own checks on the same build (run `024-stack-stride`), unless the last column names another run. The commits after `2a868b5` change documents, the open items' text, the generated tables, the run table, the pictures and the flow scripts' comments and names, with the placement repair's options built once for both of its calls; none changes the RTL, the layouts or the sign-off configuration, and a clean rebuild at the last of them gave the same final DEFs.
 
 | target | specification | measured | run |
 |---|---|---|---|
