@@ -32,7 +32,7 @@ check:
 	$(SIGNOFF) run signoff/icm_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/check-icm_top
 
 # what CI runs on every landing
-ci: check xcheck four-state-bench top-eco scan-check floorplan-checks flow-gate check-damaged equiv equiv-damaged equiv-damaged-top pin-order-check pin-order-check-damaged unit-bench long-bench random-start-bench early
+ci: check xcheck four-state-bench top-eco scan-check floorplan-checks flow-gate check-damaged equiv equiv-damaged equiv-damaged-top pin-order-check pin-order-check-damaged unit-bench long-bench random-start-bench early own-port-budgets own-port-budgets-damaged
 
 bench:
 	$(SIGNOFF) run signoff/icm_top.toml --only design,bench --out build/signoff/bench-icm_top

@@ -116,6 +116,27 @@ own-antenna: $(call stage_results,part,$(OWN_STAGE))/$(OWN_STAGE).gds $(call sta
 	status=0; wait $$part || status=1; wait $$top || status=1; \
 	cat $(OWN_WORK)/antenna/icm_part.summary $(OWN_WORK)/antenna/icm_top.summary; exit $$status
 
+# the partition's port budgets against the routed top at all four positions; a miss passes only while signoff/pending lists it
+.PHONY: own-port-budgets own-port-budgets-damaged
+own-port-budgets: $(HANDOFF_WORK)/budgets/done
+	mkdir -p $(OWN_WORK)/budgets
+	$(call port_budgets,$(HANDOFF_WORK)/budgets) > $(OWN_WORK)/budgets/port_budgets.log 2>&1; cat $(OWN_WORK)/budgets/port_budgets.log
+	cd $(FLOW_ROOT) && checks/open_items.sh $(OWN_WORK)/budgets/port_budgets.log port_budgets
+
+# what the routed top and the partition each spend at the partition's ports, for the plan's derivation of the budgets:
+# the partition's room on its own budgets in the functional mode (checks/port_room.tcl), one session a corner
+.PHONY: budget-spend
+BUDGET_WORK = $(OWN_WORK)/budgets
+budget_room = ROOM_CORNER=$(1) ROOM_MODE=func ROOM_LIBS="$(call corner_libs,$(1),$(PART_MEMORIES))" ROOM_DB=$(part_FINAL)/6_final.odb \
+  ROOM_SDC=$(CONSTRAINTS)/icm_part_func.sdc ROOM_SPEF=$(HANDOFF_DIR)/spef/icm_part_$(1).spef ROOM_OUT=$(BUDGET_WORK)/room_$(1).txt \
+  $(call own_layout,$(OWN_CHECKS)/port_room.tcl) > $(BUDGET_WORK)/room_$(1).log 2>&1
+budget-spend: $(HANDOFF_WORK)/budgets/done
+	mkdir -p $(BUDGET_WORK)
+	$(call budget_room,slow) && $(call budget_room,fast)
+	python3 -B $(OWN_CHECKS)/budget_spend.py --sdc $(PORT_BUDGET_SDC) --room-slow $(BUDGET_WORK)/room_slow.txt --room-fast $(BUDGET_WORK)/room_fast.txt \
+	  $(foreach mode,$(HANDOFF_BUDGET_MODES),--mode $(mode) $(HANDOFF_WORK)/budgets/icm_top_$(mode)_slow.txt $(HANDOFF_WORK)/budgets/icm_top_$(mode)_fast.txt) \
+	  --test-ports $(PORT_BUDGET_TEST_PORTS) --period 6.667 --setup-uncertainty 0.2 | tee $(BUDGET_WORK)/spend.txt
+
 # damaged inputs
 own_must_fail = if ( $(1) ) > $(2) 2>&1; then echo "$(3) passed a damaged input"; exit 1; fi; \
   grep -q -E "$(4)" $(2) || { echo "$(3) failed a damaged input, but not on $(4)"; exit 1; }; \
@@ -136,6 +157,13 @@ own-clock-tree-damaged: own-parasitics
 	mkdir -p $(OWN_BAD)
 	python3 -B $(OWN_CHECKS)/own_damage.py late_sram_clock $(OWN_WORK)/icm_part.v $(OWN_BAD)/icm_part_late_clock.v
 	$(call own_must_fail,$(call own_show,$(call own_timing,icm_part,slow,own_clock_tree.tcl,$(OWN_BAD)/clock,,,$(OWN_BAD)/icm_part_late_clock.v),$(OWN_BAD)/clock/clock_tree.txt $(OWN_BAD)/clock/session.log),$(OWN_BAD)/clock.log,clock tree,^FAIL early: g_bank\[0\]\.u_bank\.u_context_sram)
+# one request pin of u_part0 made 10 ns late in the functional mode's figures
+own-port-budgets-damaged: $(HANDOFF_WORK)/budgets/done
+	rm -rf $(OWN_BAD)/budgets && mkdir -p $(OWN_BAD)/budgets
+	cp $(HANDOFF_WORK)/budgets/icm_top_*.txt $(OWN_BAD)/budgets/
+	awk '$$1 == "pin" && $$2 == "u_part0" && $$3 == "req_valid[0]" && $$4 == "input" { $$5 = sprintf("%.4f", $$5 + 10); moved = 1 } { print } END { exit !moved }' \
+	  $(HANDOFF_WORK)/budgets/icm_top_func_slow.txt > $(OWN_BAD)/budgets/icm_top_func_slow.txt
+	$(call own_must_fail,$(call port_budgets,$(OWN_BAD)/budgets),$(OWN_BAD)/port_budgets.log,port budget check,^FAIL [a-z_]+_max: 1[0-9]\.[0-9]+ ns at u_part0/req_valid\[0\])
 own-utilization-damaged:
 	mkdir -p $(OWN_BAD)
 	$(call own_must_fail,$(call own_utilization,$(OWN_BAD)/utilization_detail.log,$(FLOW_ROOT)/tests/cases/own_sparse_part.def),$(OWN_BAD)/utilization.log,utilization,^FAIL utilization)
@@ -155,7 +183,7 @@ own-antenna-damaged:
 	$(call own_must_fail,$(call own_antenna,$(OWN_BAD)/antenna,$(OWN_BAD)/antenna_bad.gds,antenna_bad),$(OWN_BAD)/antenna.log,antenna check,^FAIL Ant\.b_Metal1)
 
 # Every check runs to the end, so one failure does not hide the others.
-OWN_TARGETS = own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-scan-shift own-bist own-clock-tree own-antenna
+OWN_TARGETS = own-flat-timing own-sram-slack own-utilization own-channels own-scan-chains own-scan-shift own-bist own-clock-tree own-port-budgets own-antenna
 .PHONY: own-checks own-checks-damaged
 own-checks: xcheck
 	@mkdir -p $(OWN_DIR); status=0; for target in $(OWN_TARGETS); do \

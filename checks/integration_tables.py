@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+import port_budgets
+
 PARTITIONS = 4
 PARTITION_CHAINS = 10
 TOP_CHAINS = 46
@@ -122,114 +124,52 @@ def bist_block(arguments, failures):
     return lines + [f"- {source}" for source in sources]
 
 
-def sdc_groups(paths):
-    """Port groups and their budgets, in the order of the files; a later file's budget wins for the pins it names."""
-    groups = {}
-    budgets = {}
-    for path in paths:
-        text = read(path)
-        found = {name: patterns.split() for name, patterns in re.findall(r"^set (\w+) \[get_ports \{([^}]*)\}\]", text, re.M)}
-        delays = re.findall(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) ([\d.]+) \$(\w+)", text, re.M)
-        if not found or not delays:
-            raise Missing(f"{path} has no port groups with budgets")
-        groups.update(found)
-        for kind, side, value, group in delays:
-            budgets.setdefault(group, {"kind": kind})[side] = float(value)
-    return groups, budgets
-
-
-def budget_figures(path):
-    figures = {}
-    references = {}
-    for line in read(path).splitlines():
-        words = line.split()
-        if words and words[0] == "pin" and len(words) == 6:
-            figures[(words[1], words[2])] = (words[3], None if words[4] == "-" else float(words[4]), None if words[5] == "-" else float(words[5]))
-        elif words and words[0] == "reference":
-            references[words[1]] = float(words[3])
-    if not figures:
-        raise Missing(f"{path} holds no pin figures")
-    return figures, references
-
-
-def match(port, patterns):
-    bus = re.sub(r"\[\d+\]$", "", port)
-    return any(re.fullmatch(pattern.replace("*", ".*"), bus) or re.fullmatch(pattern.replace("*", ".*"), port) for pattern in patterns)
-
-
 def budgets_block(arguments, failures):
-    groups, budgets = sdc_groups(arguments.part_ports_sdc)
-    late, late_reference = budget_figures(arguments.budgets_slow)
-    early, early_reference = budget_figures(arguments.budgets_fast)
-    instances = sorted({instance for instance, _ in late})
-    if len(instances) != PARTITIONS:
-        failures.append(f"budget figures for {len(instances)} partition positions, {PARTITIONS} expected")
-    rows = []
-    untimed = {}
+    try:
+        instances, rows, missed = port_budgets.evaluate(arguments.part_ports_sdc, {mode: (slow, fast) for mode, slow, fast in arguments.budget_mode},
+                                                        arguments.test_ports)
+    except port_budgets.Missing as error:
+        raise Missing(str(error))
+    failures += missed
+    references = {mode: (port_budgets.figures(slow)[1], port_budgets.figures(fast)[1]) for mode, slow, fast in arguments.budget_mode}
+    late_reference, early_reference = references["func"]
     names = {"input": ("latest arrival", "earliest arrival"), "output": ("output delay", "hold delay")}
-    order = list(groups)
-    for group in groups:
-        if group not in budgets:
-            continue
-        kind = budgets[group]["kind"]
-        side_name = group.replace("_", " ")
-        for side, figures, corner, position in (("max", late, "slow", 1), ("min", early, "fast", 2)):
-            if side not in budgets[group]:
-                continue
-            budget = budgets[group][side]
-            # pins that a later group budgets on this side count there
-            later = [other for other in order[order.index(group) + 1:]
-                     if budgets.get(other, {}).get("kind") == kind and side in budgets.get(other, {})]
-            cells = []
-            worst_all = None
-            for instance in instances:
-                values = [(figure[position], port) for (where, port), figure in figures.items()
-                          if where == instance and match(port, groups[group])
-                          and not any(match(port, groups[other]) for other in later)]
-                timed = [(value, port) for value, port in values if value is not None]
-                untimed[(group, side)] = untimed.get((group, side), 0) + len(values) - len(timed)
-                if not timed:
-                    cells.append("\\-")
-                    continue
-                worst = max(timed) if (kind, side) in (("input", "max"), ("output", "max")) else min(timed)
-                cells.append(f"{worst[0]:.3f}")
-                if worst_all is None or (side == "max" and worst[0] > worst_all[0]) or (side == "min" and worst[0] < worst_all[0]):
-                    worst_all = (worst[0], worst[1], instance)
-            if worst_all is None:
-                failures.append(f"{group} {side}: no timed pin at any position")
-                binds = "no timed pin"
-                status = "unchecked"
-            else:
-                met = worst_all[0] <= budget if side == "max" else worst_all[0] >= budget
-                if not met:
-                    failures.append(f"{group} {side}: {worst_all[0]:.3f} ns at {worst_all[2]}/{worst_all[1]} against {budget} ns")
-                margin = budget - worst_all[0] if side == "max" else worst_all[0] - budget
-                binds = f"``{worst_all[2]}/{worst_all[1]}``"
-                status = f"{margin:+.3f}" if met else f"missed by {-margin:.3f}"
-            label = names[kind][0 if side == "max" else 1]
-            rows.append([side_name, f"{label}, {corner}", f"{side} {budget:g}", *cells, status, binds])
-    notes = [f"{untimed[key]} pin figures of {key[0].replace('_', ' ')} ({key[1]})" for key in untimed if untimed[key]]
+    table_rows = []
+    for row in rows:
+        label = names[row["kind"]][0 if row["side"] == "max" else 1]
+        corner = "slow" if row["side"] == "max" else "fast"
+        cells = [f"{row['worst_at'][instance][0]:.3f}" if instance in row["worst_at"] else "\\-" for instance in instances]
+        if row["worst"] is None:
+            status, binds = "unchecked", "no timed pin"
+        else:
+            value, port, mode, instance = row["worst"]
+            status = f"{row['margin']:+.3f}" if row["met"] else f"missed by {-row['margin']:.3f}"
+            binds = f"``{instance}/{port}``"
+        table_rows.append([row["group"].replace("_", " "), f"{label}, {corner}", ", ".join(row["modes"]), f"{row['side']} {row['budget']:g}",
+                           *cells, status, binds])
     insertion = {}
     for path in (arguments.insertion_slow, arguments.insertion_fast):
         found = re.search(r"^insertion (\w+) ([\d.]+)", read(path), re.M)
         if not found:
             raise Missing(f"{path} gives no insertion delay")
         insertion[found.group(1)] = float(found.group(2))
-    lines = [f"Measured on the routed top in the functional mode, with the partition's views and the top's hand-off "
-             f"parasitics of each corner (``make handoff-budgets``, ``flow/scripts/handoff_budgets.tcl``), and gathered by "
-             f"``checks/integration_tables.py`` at commit ``{arguments.commit}``. Figures are in ns from the mean "
+    lines = [f"Measured on the routed top in each mode, with the partition's views and the top's hand-off "
+             f"parasitics of each corner (``make handoff-budgets``, ``flow/scripts/handoff_budgets.tcl``), judged by "
+             f"``checks/port_budgets.py`` and gathered by ``checks/integration_tables.py`` at commit ``{arguments.commit}``. "
+             f"Each group is judged in the modes in which its pins carry data, and the figure at a position is the worst "
+             f"over its pins and those modes. Figures are in ns from the mean "
              f"clock arrival at the partition's registers at that position. It is taken as the arrival at the instance's "
              f"clock pin and the partition's own mean insertion delay ({insertion.get('slow', 0):.3f} ns at the slow corner "
              f"and {insertion.get('fast', 0):.3f} ns at the fast one, from the routed partition), which gives "
              + ", ".join(f"{late_reference[instance]:.3f}" for instance in instances)
              + " ns at the slow corner and "
              + ", ".join(f"{early_reference[instance]:.3f}" for instance in instances)
-             + f" ns at the fast corner for ``{'``, ``'.join(instances)}``.", ""]
-    lines += table(["ports", "figure", "budget (ns)", *[f"``{instance}``" for instance in instances], "margin", "binds at"], rows)
-    missed = [row for row in rows if row[-2].startswith("missed")]
-    lines += ["", f"{len(missed)} of {len(rows)} budget figures are missed at one position or more."]
+             + f" ns at the fast corner for ``{'``, ``'.join(instances)}`` in the functional mode.", ""]
+    lines += table(["ports", "figure", "modes", "budget (ns)", *[f"``{instance}``" for instance in instances], "margin", "binds at"], table_rows)
+    lines += ["", f"{sum(1 for row in rows if not row['met'])} of {len(rows)} budget figures are missed at one position or more."]
+    notes = [f"{row['untimed']} pin figures of {row['group'].replace('_', ' ')} ({row['side']})" for row in rows if row["untimed"]]
     if notes:
-        lines += ["", "Pins that no path of the functional mode reaches at the top are left out: " + "; ".join(notes) + "."]
+        lines += ["", "Pins that no path of their modes reaches at the top are left out: " + "; ".join(notes) + "."]
     return lines
 
 
@@ -316,8 +256,8 @@ def main():
     parser.add_argument("--own-top-source", required=True)
     parser.add_argument("--bist", required=True)
     parser.add_argument("--part-ports-sdc", required=True, nargs="+")
-    parser.add_argument("--budgets-slow", required=True)
-    parser.add_argument("--budgets-fast", required=True)
+    parser.add_argument("--budget-mode", required=True, nargs=3, action="append", metavar=("MODE", "SLOW", "FAST"))
+    parser.add_argument("--test-ports", nargs="+", required=True)
     parser.add_argument("--insertion-slow", required=True)
     parser.add_argument("--insertion-fast", required=True)
     parser.add_argument("--pending", required=True)

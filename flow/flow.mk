@@ -163,6 +163,16 @@ $(PART_SIGNOFF_VIEWS)/icm_part.lef: $(part_FINAL)/6_final.odb $(SCRIPTS)/views.t
 	test -s $(@D)/icm_part_slow.lib && test -s $(@D)/icm_part_fast.lib && test -s $(@D)/icm_part_typ.lib
 $(PART_SIGNOFF_VIEWS)/icm_part_slow.lib $(PART_SIGNOFF_VIEWS)/icm_part_fast.lib $(PART_SIGNOFF_VIEWS)/icm_part_typ.lib: $(PART_SIGNOFF_VIEWS)/icm_part.lef
 
+# Budget views of the partition (flow/scripts/budget_view.py): its sign-off view with every port arc replaced by its
+# group's budget. The flow does not use them; run 026-budgets timed the top's flow by them.
+PART_BUDGET_VIEWS = $(FLOW_ROOT)/build/flow-part/budget-views
+.PHONY: part-budget-views
+part-budget-views: $(PART_SIGNOFF_VIEWS)/icm_part.lef $(SCRIPTS)/budget_view.py
+	mkdir -p $(PART_BUDGET_VIEWS)
+	$(foreach corner,$(CORNERS),python3 -B $(SCRIPTS)/budget_view.py --lib $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib \
+	  --sdc $(CONSTRAINTS)/icm_part_ports.sdc $(CONSTRAINTS)/icm_part_allocator.sdc --clock $(PART_SIGNOFF_VIEWS)/icm_part_$(corner)_clock.txt \
+	  --period 6.667 --setup-uncertainty 0.2 --hold-uncertainty 0.05 --out $(PART_BUDGET_VIEWS)/icm_part_$(corner).lib &&) true
+
 # the routed levels against their reports: a miss passes only while signoff/pending lists it
 FLOW_GATE = python3 $(FLOW_ROOT)/checks/flow_gate.py
 .PHONY: flow-gate flow-gate-damaged

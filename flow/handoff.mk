@@ -78,26 +78,37 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_FILES)
 	    printf "%-32s %12d  %s\n" $$(md5sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; done; } > $@.new
 	mv $@.new $@
 
-# the partition's port budgets as the routed top meets them at each position, late at the slow corner and early at the fast one
+# the partition's port budgets as the routed top meets them at each position, late at the slow corner and early at the
+# fast one, in each mode; the partition's own reference once a corner
 HANDOFF_BUDGET_CORNERS = slow fast
-handoff_budget = HANDOFF_CORNER=$(1) HANDOFF_DB=$(2)/6_final.odb HANDOFF_LIBS="$(3)" HANDOFF_SDC=$(CONSTRAINTS)/$(4)_func.sdc \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(4)_$(1).spef HANDOFF_OUT=$(HANDOFF_WORK)/budgets/$(4)_$(1).txt
-$(HANDOFF_WORK)/budgets/icm_top_fast.txt: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
+HANDOFF_BUDGET_MODES = func bist shift
+handoff_budget = HANDOFF_CORNER=$(1) HANDOFF_DB=$(2)/6_final.odb HANDOFF_LIBS="$(3)" HANDOFF_SDC=$(CONSTRAINTS)/$(4)_$(5).sdc \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(4)_$(1).spef HANDOFF_OUT=$(HANDOFF_WORK)/budgets/$(6).txt
+HANDOFF_BUDGET_FILES = $(foreach mode,$(HANDOFF_BUDGET_MODES),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(HANDOFF_WORK)/budgets/icm_top_$(mode)_$(corner).txt))
+$(HANDOFF_WORK)/budgets/done: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(HANDOFF_DIR)/spef/$(level)_$(corner).spef)) \
   $(SCRIPTS)/handoff_budgets.tcl \
   $(part_SDCS) $(top_SDCS) $(foreach corner,$(HANDOFF_BUDGET_CORNERS),$(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(foreach corner,$(HANDOFF_BUDGET_CORNERS),\
-	  $(call handoff_budget,$(corner),$(part_FINAL),$(call corner_libs,$(corner),$(PART_MEMORIES)),icm_part) \
+	  $(call handoff_budget,$(corner),$(part_FINAL),$(call corner_libs,$(corner),$(PART_MEMORIES)),icm_part,func,icm_part_$(corner)) \
 	    $(call handoff_layout,$(SCRIPTS)/handoff_budgets.tcl) > $(@D)/icm_part_$(corner).log 2>&1 && \
 	  insertion=$$(awk '$$1 == "insertion" { print $$3 }' $(@D)/icm_part_$(corner).txt) && test -n "$$insertion" && \
-	  HANDOFF_PART_INSERTION=$$insertion $(call handoff_budget,$(corner),$(top_FINAL),$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib,icm_top) \
-	    $(call handoff_layout,$(SCRIPTS)/handoff_budgets.tcl) > $(@D)/icm_top_$(corner).log 2>&1 && \
-	  test $$(grep -c '^pin ' $(@D)/icm_top_$(corner).txt) -gt 0 &&) true
-
-$(HANDOFF_WORK)/budgets/icm_top_slow.txt: $(HANDOFF_WORK)/budgets/icm_top_fast.txt
+	  $(foreach mode,$(HANDOFF_BUDGET_MODES),\
+	  HANDOFF_PART_INSERTION=$$insertion $(call handoff_budget,$(corner),$(top_FINAL),$(call corner_libs,$(corner),$(TOP_MEMORIES)) $(PART_SIGNOFF_VIEWS)/icm_part_$(corner).lib,icm_top,$(mode),icm_top_$(mode)_$(corner)) \
+	    $(call handoff_layout,$(SCRIPTS)/handoff_budgets.tcl) > $(@D)/icm_top_$(mode)_$(corner).log 2>&1 && \
+	  test $$(grep -c '^pin ' $(@D)/icm_top_$(mode)_$(corner).txt) -gt 0 &&)) true
+	touch $@
+$(HANDOFF_BUDGET_FILES) $(HANDOFF_WORK)/budgets/icm_part_slow.txt $(HANDOFF_WORK)/budgets/icm_part_fast.txt: $(HANDOFF_WORK)/budgets/done
 
 .PHONY: handoff-budgets
-handoff-budgets: $(HANDOFF_WORK)/budgets/icm_top_fast.txt
+handoff-budgets: $(HANDOFF_WORK)/budgets/done
+
+# The budgets are the port groups of the partition's port constraints. The test pins carry data only while scan_en
+# is 1, so they are judged in shift mode, and the others in the functional and BIST modes.
+PORT_BUDGET_SDC = $(CONSTRAINTS)/icm_part_ports.sdc $(CONSTRAINTS)/icm_part_allocator.sdc
+PORT_BUDGET_TEST_PORTS = 'scan_en' 'scan_in*' 'scan_out*'
+port_budgets = python3 -B $(FLOW_ROOT)/checks/port_budgets.py --sdc $(PORT_BUDGET_SDC) --test-ports $(PORT_BUDGET_TEST_PORTS) \
+  $(foreach mode,$(HANDOFF_BUDGET_MODES),--mode $(mode) $(1)/icm_top_$(mode)_slow.txt $(1)/icm_top_$(mode)_fast.txt)
 
 # pin order of both routed levels against the committed list, which differs only in its first line, the commit
 PIN_ORDER_DOC = $(FLOW_ROOT)/doc/pin_order.rst
@@ -130,13 +141,13 @@ pin-order-check-damaged: $(PIN_ORDER_INPUTS)
 # the generated tables of the integration notes, from the flow's reports, the hand-off budgets and the project's own clock and BIST runs
 INTEGRATION_DOC = $(FLOW_ROOT)/doc/integration.rst
 .PHONY: integration-tables handoff-docs
-integration-tables: $(HANDOFF_WORK)/budgets/icm_top_fast.txt $(HANDOFF_DIR)/lef/icm_top.lef
+integration-tables: $(HANDOFF_WORK)/budgets/done $(HANDOFF_DIR)/lef/icm_top.lef
 	python3 -B $(FLOW_ROOT)/checks/integration_tables.py --doc $(INTEGRATION_DOC) --commit $$(git -C $(FLOW_ROOT) rev-parse --short HEAD) \
 	  --part-chains $(part_WORK)/reports/ihp-sg13g2/icm_part/base/scan_chains.rpt --top-chains $(top_WORK)/reports/ihp-sg13g2/icm_top/base/scan_chains.rpt \
 	  --clock-part $(OWN_WORK)/clock/icm_part/clock_tree.txt --clock-top $(OWN_WORK)/clock/icm_top/clock_tree.txt \
 	  --own-part-source $(OWN_WORK)/icm_part.source --own-top-source $(OWN_WORK)/icm_top.source --bist $(OWN_SIM_DIR)/bist.log \
-	  --part-ports-sdc $(CONSTRAINTS)/icm_part_ports.sdc $(CONSTRAINTS)/icm_part_allocator.sdc --budgets-slow $(HANDOFF_WORK)/budgets/icm_top_slow.txt \
-	  --budgets-fast $(HANDOFF_WORK)/budgets/icm_top_fast.txt --insertion-slow $(HANDOFF_WORK)/budgets/icm_part_slow.txt \
+	  --part-ports-sdc $(PORT_BUDGET_SDC) $(foreach mode,$(HANDOFF_BUDGET_MODES),--budget-mode $(mode) $(HANDOFF_WORK)/budgets/icm_top_$(mode)_slow.txt \
+	  $(HANDOFF_WORK)/budgets/icm_top_$(mode)_fast.txt) --test-ports $(PORT_BUDGET_TEST_PORTS) --insertion-slow $(HANDOFF_WORK)/budgets/icm_part_slow.txt \
 	  --insertion-fast $(HANDOFF_WORK)/budgets/icm_part_fast.txt --pending $(FLOW_ROOT)/signoff/pending \
 	  --top-def $(top_FINAL)/6_final.def --part-def $(part_FINAL)/6_final.def --top-lef $(HANDOFF_DIR)/lef/icm_top.lef \
 	  --traced $(OWN_WORK)/scan/icm_top.txt
