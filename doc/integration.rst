@@ -8,8 +8,10 @@ specification: the views of the release, the outline and supplies, the clock,
 reset and modes, the port budgets, the test pins with the scan and BIST maps,
 and the items that are still open.
 
-The design is not signed off. Both levels pass the sign-off command, but the
-die exceeds the outline that the specification allows (see Open items).
+The design is not signed off. The partition passes the sign-off command; the
+top passes every check but the outline goal and its mutant draw, and the
+partition's port budgets are missed at some positions on the routed top (see
+Open items).
 
 Tables that carry measured figures are written by
 ``checks/integration_tables.py`` between the ``begin`` and ``end`` comments
@@ -274,16 +276,24 @@ set by the farthest position and each minimum by the nearest one, as the
 partition's port constraints state. Input budgets allow 3.5 ns and 0.1 ns on
 both sides, which leaves 2.967 ns of the cycle inside the partition after the
 setup uncertainty. Output budgets allow 3.0 ns on the west side (credits and
-BIST status, which still cross the west strip to the top's registers or pins)
-and 3.5 ns on the east side (responses, release ports and scan), with a
-minimum of 0.0 ns on both. The allocator outputs ``alloc_take`` allow 5.2 ns
-(``flow/constraints/icm_part_allocator.sdc``), since the slice's free count at
-the top takes more of the cycle after the pin than the plan gave it: the routed
-top of run ``022-signoff`` presented 5.061 ns there. The partition's flow lays
-it out on the plan's 3.5 ns, and its routed-stage ECO and sign-off hold it to
-5.2 ns. The table gives the figure that the routed top
-presents at each position, the margin at the worst position, and the pin
-where the budget binds. A positive margin means that the budget holds there.
+BIST status) and 3.5 ns on the east side (responses, release ports and scan),
+with a minimum of 0.0 ns on both. The allocator outputs ``alloc_take`` allow
+5.2 ns (``flow/constraints/icm_part_allocator.sdc``); the partition's flow lays
+them out on 3.5 ns, and its routed-stage ECO and sign-off hold them to 5.2 ns.
+These are the first budgets of the implementation plan, on which the released
+partition is laid out and signed off. The plan (Port budgets) derives a new set
+from what each side spends, which is not yet in the constraints.
+
+``make own-port-budgets`` (``checks/port_budgets.py``) judges the table below:
+every figure of every pin at each of the four positions must hold its group's
+budget. The test pins ``scan_en``, ``scan_in`` and ``scan_out`` carry data
+only while ``scan_en`` is 1, so their rows (``test``) are judged in shift mode
+alone; the other pins are judged in the functional and BIST modes. A miss
+passes the check only while ``signoff/pending`` lists it, and
+``make own-port-budgets-damaged`` shows that a pin figure made 10 ns late
+fails it. The table gives the figure that the routed top presents at each
+position, the margin at the worst position, and the pin where the budget
+binds. A positive margin means that the budget holds there.
 
 Where the table shows a miss, the partition's sign-off assumed a budget that
 the routed top does not keep. The top's own sign-off reads the partition's
@@ -434,8 +444,60 @@ These are the rows of ``signoff/pending``, copied by ``checks/integration_tables
 
 .. end pending
 
-One further item is not in that list, because no check of the sign-off
-command or of the project holds it: the partition's port budgets are missed
-at some positions on the routed top, as the table under Port budgets shows.
-The top's timing on the partition's views and flat timing both pass, since
-the partition's own paths behind those pins are short.
+The port budgets' rows (``port_budgets_*``) are the misses of
+``make own-port-budgets`` under Port budgets above; runs ``025-slew-limit``
+and ``026-budgets`` record the three attempts that left them open.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These hold for the layouts of this release and are not covered by a failing
+check:
+
+- The flow's databases carry the layout tool's via resistance, a tenth of the
+  kit's, so the flow's own timing, its repairs and the views that the top is
+  built from read long wires fast. The routed-stage ECO repairs each level on
+  the kit's values, with a setup margin of 0.1 ns (partition) and 0.5 ns
+  (top), a slew limit of 0.6 ns (partition) and 2.0 ns (top), and long
+  crossing nets widened at the top (run ``023-eco``). These settings were
+  found on two builds and are not proved for another layout.
+- The top is laid out from the views of the partition's own flow, not from
+  those of its ECO; the pins and the abstract are the same, and the top's ECO
+  and sign-off read the ECO's views.
+- The top's synthesis reads the partition's timing views, so any change of the
+  partition's layout gives the top a new netlist and placement, and both levels
+  then move by up to 3 ns of slack (runs ``024-stack-stride`` and
+  ``026-budgets``). The 1,500 um repeater limit of the top's placement repair
+  was found on one build.
+- The top's first global route ends one track over the adjusted capacity in
+  the west strip, whose middle rows carry about 900 vertical wires against
+  about 1,040 tracks; the last route ends with none on this release's
+  partition, but one over on the partition of run ``023-eco``.
+- The ECO's incremental global routes end over capacity in places (up to
+  4,702 tracks before the top's widening round's detailed route), which its
+  detailed routes then clear with no violation.
+- Thin margins: the partition's setup slack at sign-off is +0.099 ns, the
+  top's hold slack +0.047 ns, flat timing's port hold +0.027 ns (at
+  ``rsp_valid[3]``), and the top's bank-0 free-list SRAM's clock leads by
+  0.777 ns against at most 0.8.
+- The first row east of the lowest free-list SRAM's keep-out has its ground
+  rail on the core's bottom edge, with no via up to the TopMetal1 stripes, and
+  the keep-out cuts it off from the rest of the rail. No cell stands there in
+  this release, but a new placement can put cells there, as one of run
+  ``026-budgets``'s did, and the flow's final report then stops on their
+  ground connection.
+- The top's reset trunk from the synchronizer also feeds every partition's
+  ``rst_n``; a minimum budget on those pins that the top must meet pads the
+  trunk and breaks the top's own recovery paths (run ``026-budgets``).
+- Survivors of the partition's draw: the kind decode of ``form[53]`` (proved
+  equal from reset by the equivalence checker on a patch written by reading),
+  the release sequence's bit 3, argued to change no port in
+  ``runs/bench.rst``, and, in the control draw, ``drained`` stuck at 1, since
+  no run starts BIST while a bank's link write queue is full.
+- The third review's case 5 (slot index registers without reset) is run from
+  random register values on the RTL by ``make random-start-bench``; its
+  patched copy also fails in four states, so the run shows that it fails on a
+  bad design, not that the random values reach every register.
+- The top's mutant draw at a longer time-out (``patience`` 16) decided
+  nothing: the command's equivalence step for survivors 14 and 25 keeps its
+  own CPU limit of 20 s (``runs/bench.rst``).

@@ -371,6 +371,106 @@ are balanced against the top's registers after routing, with a delay cell
 each. Until then the paths that leave a partition stay out of hold repair,
 which would otherwise pad them against clocks that the balance moves.
 
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the partition's registers.
+An input's maximum and minimum are the latest and earliest arrival that the
+partition allows at its pin; an output's maximum is the time that the top's
+paths beyond the pin may take before the next edge, and its minimum the least
+time they take. One set holds in all four positions, so each maximum is set by
+the farthest partition and each minimum by the nearest. A maximum splits the
+cycle left after the setup uncertainty, 6.467 ns, between the two levels,
+and each side keeps a margin.
+
+What each side spends on the routed top and partition of run
+``024-stack-stride`` (``make budget-spend``, ``checks/budget_spend.py``): the
+top's worst figure over the four positions and the modes in which the pins
+carry data (the test pins in shift mode), and the partition's time from its
+pins to its first registers or from its last registers to its pins, at the
+slow corner; the top's earliest figure, and the earliest arrival that the
+partition holds, at the fast corner.
+
+=================  ========================  =========  ======  ============  ============
+bus                top, latest (position)    partition  sum     top, early    partition
+                                                                              holds down to
+=================  ========================  =========  ======  ============  ============
+``req_data``       4.697 (``u_part0``)       2.512      7.210   -0.176        -0.037
+``req_valid``      2.493 (``u_part3``)       2.217      4.710   -0.163        -0.139
+``rst_n``          3.581 (``u_part3``)       2.719      6.300   0.255         -0.056
+``cfg_status``     3.327 (``u_part3``)       2.638      5.965   -0.169        -0.236
+``cfg_class_...``  3.444 (``u_part0``)       1.477      4.921   -0.168        -0.046
+``mbist_hold``     2.658 (``u_part3``)       3.012      5.670   0.015         -0.200
+``mbist_inject``   2.776 (``u_part3``)       2.435      5.211   -0.180        -0.174
+``req_credit``     4.343 (``u_part2``)       1.128      5.471   0.405         -0.155
+``mbist_drained``  4.402 (``u_part0``)       1.577      5.979   0.568         -0.343
+``mbist_fail``     2.584 (``u_part3``)       1.874      4.458   0.478         -0.197
+``rsp_ready``      2.715 (``u_part3``)       2.725      5.440   0.226         -0.355
+``alloc_valid``    1.963 (``u_part3``)       2.873      4.836   0.073         -0.325
+``rsp_data``       1.806 (``u_part1``)       2.930      4.736   0.129         -0.358
+``alloc_take``     4.622 (``u_part2``)       1.255      5.877   0.348         -0.143
+``rel_valid``      4.551 (``u_part2``)       2.323      6.874   0.227         -0.150
+``scan_in``        3.966 (``u_part3``)       1.731      5.696   -0.085        -0.041
+``scan_out``       5.013 (``u_part3``)       1.882      6.894   0.143         -0.119
+=================  ========================  =========  ======  ============  ============
+
+Buses with less at stake are left out; ``make budget-spend`` prints every
+bus. Where a sum exceeds 6.467 ns the worst pins of the
+two sides are different pins, since flat timing passes, so no single budget
+of the group holds both. Three of those stages on the top's side are slow
+for no reason of distance: the station drives the request pins through four
+size-1 buffers in a row with edges of 0.9 to 1.3 ns, the BIST sequencer drives
+81 fF from a size-1 NAND3 after ``mbist_drained``, and a size-1 buffer drives
+235 fF toward ``scan_out`` (run ``025-slew-limit``). The top's flow times the
+partitions by their real views, where these pins lead to short paths, so its
+repairs see slack and leave them. ``rel_valid`` crosses 3.4 ns of an allocator
+slice's logic at the top, and the request header bits cross the packet decode
+in the partition. On the minimum side the top's request, configuration and
+scan paths arrive before the partition's registers' clock at the fast corner,
+while the partition holds them only down to -0.04 ns.
+
+The derived set below keeps each side at least 0.2 ns inside the cycle where
+the figures allow it, and asks for the rest where a side is slow without
+cause:
+
+===================================  =====  =====  ==================================================
+ports                                max    min    what each side must do, against run 024
+===================================  =====  =====  ==================================================
+``req_valid``, ``req_data``          3.5    0.0    top: repeated request wires (3.2 at most); early
+                                                   arrivals up by 0.18
+``rst_n``, ``cfg_*``                 3.5    0.0    top: ``rst_n`` 0.3 earlier
+``mbist_hold``, ``mbist_run``,       3.0    0.0    none (margins 0.22 and 0.46)
+``mbist_inject``
+``req_credit``                       4.8    0.0    none (0.46 and 0.54)
+``mbist_drained``, ``mbist_done``    4.6    0.0    none (0.20 and 0.29)
+``mbist_fail``                       3.5    0.0    none
+``rsp_ready``                        3.3    0.0    none (0.59 and 0.44)
+``alloc_valid``, ``alloc_index``     3.0    0.0    none
+``rsp_valid``, ``rsp_data``          3.0    0.0    none (0.93 and 0.54)
+``alloc_take``                       5.0    0.0    none (0.38 and 0.21)
+``rel_valid``, ``rel_index``         4.2    0.0    top: ``rel_valid`` 0.35 faster; partition: 0.06
+``scan_en``, ``scan_in`` (shift)     4.3    0.0    none (0.33 and 0.44)
+``scan_out`` (shift)                 4.5    0.0    top: a repeated wire (0.51 faster)
+===================================  =====  =====  ==================================================
+
+The test pins carry data only while ``scan_en`` is 1: ``scan_in`` reaches
+only the scan-data pins of the chains' first flip-flops, and ``scan_out`` is
+read at the top only by the next chain segment or a ``scan_out`` pin. Their
+budgets are judged in shift mode alone, and the functional and BIST modes
+take them as written exceptions; they keep the same figures in every mode
+because the flow times the shift paths at the functional period.
+
+The derived set is not in the partition's constraints yet. The released
+partition is laid out and signed off on the first budgets (3.5 and 0.1 ns for
+inputs, 3.0 ns for the west outputs and 3.5 ns for the east outputs, 5.2 ns
+for ``alloc_take``), which the routed top misses at eight figures
+(``make own-port-budgets``, Integration notes, Port budgets). Laying both
+levels out on the derived set, with the top's flow timed by it, did not close
+(runs ``025-slew-limit`` and ``026-budgets``): the top's repairs then pad the
+reset trunk that also resets the top's own registers, to meet the minimum at
+each partition's ``rst_n``. A next layout needs the partitions' reset on a
+branch of its own from the synchronizer.
+
 Test
 ----
 
