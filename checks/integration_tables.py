@@ -130,7 +130,8 @@ def budgets_block(arguments, failures):
                                                         arguments.test_ports)
     except port_budgets.Missing as error:
         raise Missing(str(error))
-    failures += missed
+    # A missed figure is the port budget check's to judge (make own-port-budgets); only what stops the table fails here.
+    failures += [failure for failure in missed if failure.startswith("setup:") or "no timed pin" in failure]
     references = {mode: (port_budgets.figures(slow)[1], port_budgets.figures(fast)[1]) for mode, slow, fast in arguments.budget_mode}
     late_reference, early_reference = references["func"]
     names = {"input": ("latest arrival", "earliest arrival"), "output": ("output delay", "hold delay")}

@@ -65,3 +65,13 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 024-stack-stride,2026-12-25,2a868b5,icm_part,sign-off (whole),0.099,0.000,0.119,0,0,1533908,"SIGNOFF PASS, 29 checks, locked limits compared; rails keep their via stacks at one stripe in four; static IR drop 0.22%"
 024-stack-stride,2026-12-25,2a868b5,icm_top,sign-off (whole),0.461,0.000,0.047,0,0,7270700,"SIGNOFF OPEN: 28 pass (slack, electrical, DRC and LVS included); goals (outline) and mutants (25 of 30) open; placement repair puts a repeater on every wire over 1,500 um; flat timing met"
 024-stack-stride trial,2026-12-25,64294fa,icm_top,ECO on the partition of run 023-eco (slack and electrical only),0.296,0.000,0.046,1,not run,7270700,"a copy of 64294fa with ROUTE_RAIL_STACK_STRIDE = 2; the 1,500 um repeater limit costs no timing there, but the top's last global route ends one track over beside the west pins; not kept"
+025-slew-limit trial A,2026-12-25,2e085e4,icm_top,detailed route (stopped),not run,not run,not run,1232,not run,not run,"0.6 ns slew limit in both levels' flow constraints and the top's ECO; last global route 1,232 tracks over on 874 edges in the west strip; detailed routing stopped on three open nets; not kept"
+025-slew-limit trial C,2026-12-25,2e085e4,icm_top,ECO (flow's extraction),-2.231,not run,0.032,12,not run,not run,"1.0 ns slew limit in the top only; budget figures no better (west inputs 4.618 ns, west outputs 5.189 ns); not kept"
+026-budgets first set,2026-12-25,2e085e4,icm_part,ECO (flow's extraction),-0.527,not run,0.084,not read,not run,not run,"derived budgets with minima of -0.2 ns; about 2,300 more hold buffers; not kept"
+026-budgets first set,2026-12-25,2e085e4,icm_top,ECO (flow's extraction),-1.472,not run,0.110,4,not run,not run,"top's flow timed by budget views; 18 of 22 budget figures held; reset recovery through about 30 buffers; not kept"
+026-budgets second set,2026-12-25,2e085e4,icm_part,sign-off slack and electrical,-0.00002,0.000,0.115,1,not run,not run,"minima of 0.0 ns; one endpoint (mbist_hold to bank 0's context_address[6]); not kept"
+026-budgets second set,2026-12-25,2e085e4,icm_top,routed (final report stopped),0.290,not run,0.047,not read,not run,not run,"16 cells on a ground rail segment without a via in the first row east of the lowest SRAM keep-out; not kept"
+026-budgets third set,2026-12-25,2e085e4,icm_part,ECO (flow's extraction),-0.221,not run,0.102,1,not run,not run,"BIST inputs at 3.0 ns; not kept"
+026-budgets third set,2026-12-25,2e085e4,icm_top,ECO (flow's extraction),-3.331,not run,0.103,1,not run,not run,"keep-out on that row; hold repair padded the reset trunk for the partitions' rst_n minimum; recovery missed; not kept"
+027-release,2026-12-25,a35bae9,icm_part,sign-off (whole and release),0.099,0.000,0.119,0,0,1533908,"release 1.3: SIGNOFF PASS (29 checks with --record, 30 with --release); final DEFs byte-equal to run 024-stack-stride"
+027-release,2026-12-25,a35bae9,icm_top,sign-off (whole and release),0.461,0.000,0.047,0,0,7270700,"release 1.3: SIGNOFF OPEN with --record (28 pass; goals and mutants open), SIGNOFF FAIL with --release on the same two; port budget check 5 of 13 figures, 8 misses open; flat timing met"
