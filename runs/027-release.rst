@@ -79,3 +79,16 @@ What went unchecked
 - The top's abstract and Liberty views and the hand-off parasitics are
   compared with nothing.
 - The top's mutant draw stays at 25 of 30 (``runs/bench.rst``).
+
+The README's commands as a new user runs them
+---------------------------------------------
+
+The release clone was a fresh clone of ``a35bae9`` with an empty ``build/``,
+and its commands were the README's release commands in order. All ran as
+written but ``make handoff-docs``, which wrote every table and then exited 1,
+because the table generator counted the port budget misses as failures. From
+``a849271`` on it leaves them to ``make own-port-budgets``; the same clone,
+brought to ``a849271``, ran ``make handoff-docs`` to the end with exit 0 and
+rebuilt nothing (the final DEFs kept their checksums). The test command ran as
+CI (``.ci/run``, which calls ``make ci``, with an empty home folder) at
+``9f2ac79`` and passed in 39 min 28 s beside the release runs.
