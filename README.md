@@ -32,7 +32,7 @@ Figures are from run `027-release` (`make signoff` on a clean clone of `a35bae9`
 | hold, slow and fast | met | partition +0.119 ns; top +0.047 ns |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at both levels |
 | flat timing, every mode, both corners | met | registers setup +0.058 ns, hold +0.056 ns; ports setup +0.472 ns, hold +0.027 ns (`runs/flat-timing.txt`) |
-| updates per 1,000 cycles, workload / NEW and COMPLETE | 3,960 or more | 4,000 (sign-off bench) / 3,994 (`runs/bench.rst`, RTL of `9fe4c7d`) |
+| updates per 1,000 cycles, workload / NEW and COMPLETE | 3,960 or more | 4,000 (sign-off bench) / 3,994 (`runs/bench.rst`) |
 | latency, west sample to east response | 11 cycles or fewer | 8 (sign-off bench); 6 to 10 during a bank's longest walk (`make long-bench`, passed in CI at `9f2ac79`) |
 | BIST of all 24 SRAMs | 4,000 cycles or fewer | 2,830 on the RTL, 2,831 on the routed netlists |
 | functional SRAM path slack | 0.4 ns | 1.134 ns from a DOUT, 3.665 ns into the SRAMs |
