@@ -66,7 +66,7 @@ The known weaknesses of the released layouts, such as thin margins (partition se
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, the Debian package rumur for `make model`, the installed tools named in `tools/README.rst` (which also says which tool runs each step), and the installed sign-off command `signoff`, which judges every level. `build/` may be a link to a cache folder.
 
-The test command, which CI runs (`.ci/run`), is below. It passed at `9f2ac79` (the release's code and records) with an empty HOME in 39 min 28 s, beside the release runs.
+The test command, which CI runs (`.ci/run`), is below. It passed with an empty HOME at `9f2ac79` (the release's code and records) in 39 min 28 s, beside the release runs, and at `a208898` in 35 min 13 s, alone on the machine.
 
     make ci
 
