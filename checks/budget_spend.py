@@ -50,11 +50,7 @@ def main():
         return 1
 
     def budget(port, kind, side):
-        chosen = None
-        for group in groups:
-            if budgets.get(group, {}).get("kind") == kind and side in budgets[group] and port_budgets.match(port, groups[group]):
-                chosen = budgets[group][side]
-        return chosen
+        return port_budgets.pin_budget(groups, budgets, port, kind, side)
 
     cycle = arguments.period - arguments.setup_uncertainty
     buses = {}

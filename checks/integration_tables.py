@@ -5,23 +5,12 @@ import re
 import sys
 
 import port_budgets
+from port_budgets import Missing, read
 
 PARTITIONS = 4
 PARTITION_CHAINS = 10
 TOP_CHAINS = 46
 CHAIN_LIMIT = 800
-
-
-class Missing(Exception):
-    pass
-
-
-def read(path):
-    try:
-        with open(path) as source:
-            return source.read()
-    except OSError as error:
-        raise Missing(f"{path}: {error.strerror}")
 
 
 def table(headers, rows):
@@ -125,14 +114,10 @@ def bist_block(arguments, failures):
 
 
 def budgets_block(arguments, failures):
-    try:
-        instances, rows, missed = port_budgets.evaluate(arguments.part_ports_sdc, {mode: (slow, fast) for mode, slow, fast in arguments.budget_mode},
-                                                        arguments.test_ports)
-    except port_budgets.Missing as error:
-        raise Missing(str(error))
+    instances, rows, missed, references = port_budgets.evaluate(
+        arguments.part_ports_sdc, {mode: (slow, fast) for mode, slow, fast in arguments.budget_mode}, arguments.test_ports)
     # A missed figure is the port budget check's to judge (make own-port-budgets); only what stops the table fails here.
     failures += [failure for failure in missed if failure.startswith("setup:") or "no timed pin" in failure]
-    references = {mode: (port_budgets.figures(slow)[1], port_budgets.figures(fast)[1]) for mode, slow, fast in arguments.budget_mode}
     late_reference, early_reference = references["func"]
     names = {"input": ("latest arrival", "earliest arrival"), "output": ("output delay", "hold delay")}
     table_rows = []

@@ -69,11 +69,22 @@ def match(port, patterns):
     return any(re.fullmatch(pattern.replace("*", ".*"), bus) or re.fullmatch(pattern.replace("*", ".*"), port) for pattern in patterns)
 
 
+def pin_budget(groups, budgets, port, kind, side):
+    """The budget of one pin on one side: that of the last group that names it, as in the constraints."""
+    chosen = None
+    for group in groups:
+        if budgets.get(group, {}).get("kind") == kind and side in budgets[group] and match(port, groups[group]):
+            chosen = budgets[group][side]
+    return chosen
+
+
 def evaluate(sdc_paths, modes, test_ports):
     """modes: {mode: (slow figures file, fast figures file)}; test_ports: patterns of the pins that carry data in shift
-    mode alone. Returns the instances, one row for each group, kind of pin and side, and the failures."""
+    mode alone. Returns the instances, one row for each group, kind of pin and side, the failures, and each mode's
+    references at the slow and the fast corner."""
     groups, budgets = sdc_groups(sdc_paths)
     loaded = {mode: (figures(slow), figures(fast)) for mode, (slow, fast) in modes.items()}
+    references = {mode: (slow[1], fast[1]) for mode, (slow, fast) in loaded.items()}
     failures = []
     instances = sorted({instance for (slow_pins, _), _ in loaded.values() for instance, _ in slow_pins})
     if len(instances) != PARTITIONS:
@@ -81,7 +92,7 @@ def evaluate(sdc_paths, modes, test_ports):
     functional_modes = [mode for mode in loaded if mode != "shift"]
     if not functional_modes or "shift" not in loaded:
         failures.append(f"setup: figures of {', '.join(loaded)} only; a functional mode and shift are needed")
-        return instances, [], failures
+        return instances, [], failures, references
     order = list(groups)
     rows = []
     for group in order:
@@ -130,7 +141,7 @@ def evaluate(sdc_paths, modes, test_ports):
                     if not row["met"]:
                         failures.append(f"{name}_{side}: {worst[0]:.3f} ns at {worst[3]}/{worst[1]} ({worst[2]}) against {budget:g} ns")
                 rows.append(row)
-    return instances, rows, failures
+    return instances, rows, failures, references
 
 
 def main():
@@ -141,7 +152,7 @@ def main():
     parser.add_argument("--test-ports", nargs="+", required=True, help="pins that carry data in shift mode alone, judged there")
     arguments = parser.parse_args()
     try:
-        instances, rows, failures = evaluate(arguments.sdc, {mode: (slow, fast) for mode, slow, fast in arguments.mode}, arguments.test_ports)
+        instances, rows, failures, _ = evaluate(arguments.sdc, {mode: (slow, fast) for mode, slow, fast in arguments.mode}, arguments.test_ports)
     except Missing as error:
         print(f"FAIL read: {error}")
         return 1

@@ -4,7 +4,8 @@
 A top's flow that times the partitions by this view, from synthesis to its last routed repair, repairs each path at a
 partition pin against the budget of that pin's group and not against the room that the partition happens to leave.
 The project's flow does not use it; run 026-budgets did. Budgets count from the partition's mean register clock
-arrival, which sits the partition's insertion delay after its clock pin. With period P, setup and hold uncertainty Us and Uh, and insertion I:
+arrival, which sits the partition's insertion delay after its clock pin. With period P, setup and hold uncertainty
+Us and Uh, and insertion I:
 - an input with budgets max B and min b gets a setup constraint of P - Us - I - B and a hold constraint of I + b - Uh,
   so that the top meets its check exactly when the pin's latest arrival is at most B and its earliest at least b;
 - an output with budgets max B and min b gets a clock-to-output delay of I + P - Us - B (late) and I + Uh - b (early),
@@ -74,14 +75,9 @@ def main():
         return 1
     insertion = float(found.group(1))
     groups, budgets = port_budgets.sdc_groups(arguments.sdc)
-    order = list(groups)
 
     def budget(port, kind, side):
-        chosen = None
-        for group in order:
-            if budgets.get(group, {}).get("kind") == kind and side in budgets[group] and port_budgets.match(port, groups[group]):
-                chosen = budgets[group][side]
-        return chosen
+        return port_budgets.pin_budget(groups, budgets, port, kind, side)
 
     period, setup_uncertainty, hold_uncertainty = arguments.period, arguments.setup_uncertainty, arguments.hold_uncertainty
     pieces = []
