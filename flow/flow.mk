@@ -59,7 +59,7 @@ $$($(1)_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(TOOLS_DIR)/synth.tcl $$($(1)_SDCS) 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_FLOORPLAN)
 	$$(call orfs,$(2),$(3)) do-1_synth do-floorplan
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/place_repair.tcl
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/after_global_place.tcl $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/reset_tree.tcl
 	$$(call orfs,$(2),$(3)) do-place
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(SCRIPTS)/cts_pre.tcl $(SCRIPTS)/cts_post.tcl $(SCRIPTS)/memory_clock.tcl

@@ -44,6 +44,10 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_part.tcl
 # placement and scan
 export PLACE_DENSITY = 0.66
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
+# rst_n reaches every register through a tree built by location ahead of setup repair (reset_tree.tcl)
+export RESET_TREE_PORTS = rst_n
+export RESET_TREE_BUFFER = sg13g2_buf_16
+export RESET_TREE_LEAF_BUFFER = sg13g2_buf_4
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_END_SIDE = east
 export SCAN_MAX_LENGTH = 800

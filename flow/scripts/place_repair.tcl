@@ -4,6 +4,10 @@ set design_repair {}
 if {[info exists ::env(PLACE_MAX_WIRE_LENGTH)]} {
   lappend design_repair -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
 }
+set reset_ports [expr {[info exists ::env(RESET_TREE_PORTS)] ? $::env(RESET_TREE_PORTS) : {}}]
+if {$reset_ports ne {}} {
+  source [file join [file dirname [info script]] reset_tree.tcl]
+}
 repair_design {*}$design_repair
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin 0.0 -verbose
 
@@ -34,6 +38,11 @@ if {$moved > 0} {
   detailed_placement
 }
 check_placement -verbose
+
+# The reset tree is free again once it stands, so that later steps can repair and protect its wires.
+if {$reset_ports ne {}} {
+  ::reset_tree_hold $block $reset_ports 0
+}
 estimate_parasitics -placement
 
 # reports at the slow corner

@@ -90,6 +90,49 @@ proc rail_kept {rails staying name x y} {
   return 0
 }
 
+# TopMetal1 pieces with no via to TopMetal2, such as a stub between the core's edge and an SRAM's keep-out. Their rails
+# may reach a supply only through another rail under the same piece, so their stacks stay.
+set stubs [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+  set anchors {}
+  set pieces {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {[[[box_via $box] getBottomLayer] getName] eq "TopMetal1"} {
+          lappend anchors [list [box_middle $box x] [box_middle $box y]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach piece $pieces {
+    lassign $piece x_min y_min x_max y_max
+    set anchored 0
+    foreach anchor $anchors {
+      lassign $anchor x y
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        set anchored 1
+        break
+      }
+    }
+    if {!$anchored} {
+      dict lappend stubs $name $piece
+    }
+  }
+}
+
+proc on_stub {stubs name x y} {
+  foreach piece [dict get $stubs $name] {
+    lassign $piece x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # rail stacks with the patches between their vias; the SRAMs' straps join TopMetal1 through taller vias
 set rail_via [expr {round(1.5 * $dbu)}]
 set removed 0
@@ -106,7 +149,8 @@ foreach name {VDD VSS} {
       foreach stripe $cleared {
         lassign $stripe low high
         if {[$box xMin] < $low - $rail_via || [$box xMax] > $high + $rail_via} continue
-        if {![rail_kept $rails $staying $name [box_middle $box x] [box_middle $box y]]} {
+        if {![rail_kept $rails $staying $name [box_middle $box x] [box_middle $box y]]
+            || [on_stub $stubs $name [box_middle $box x] [box_middle $box y]]} {
           incr held
           break
         }
