@@ -1,20 +1,33 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 from pathlib import Path
 
-level, work, pending_file = sys.argv[1:4]
-views = Path(sys.argv[4]) if len(sys.argv) > 4 else None
-results = Path(work) / "results/ihp-sg13g2" / level / "base"
-reports = Path(work) / "reports/ihp-sg13g2" / level / "base"
-logs = Path(work) / "logs/ihp-sg13g2" / level / "base"
-pending = {line.split()[0] for line in Path(pending_file).read_text().splitlines() if line.strip()}
+parser = argparse.ArgumentParser()
+parser.add_argument("level")
+parser.add_argument("work")
+parser.add_argument("pending")
+parser.add_argument("views", nargs="?")
+parser.add_argument("--variant", default="base")
+args = parser.parse_args()
+
+level, variant = args.level, args.variant
+views = Path(args.views) if args.views else None
+results = Path(args.work) / "results/ihp-sg13g2" / level / variant
+reports = Path(args.work) / "reports/ihp-sg13g2" / level / variant
+logs = Path(args.work) / "logs/ihp-sg13g2" / level / variant
+pending = {line.split()[0] for line in Path(args.pending).read_text().splitlines() if line.strip()}
+eco = variant != "base"
 
 passed = failed = 0
 
 
+# items of a variant other than the base carry its name, as do their keys in signoff/pending
 def verdict(item, ok, text):
     global passed, failed
+    if eco:
+        item = f"{variant}_{item}"
     key = f"flow_{level}_{item}"
     if ok:
         passed += 1
@@ -69,17 +82,28 @@ if summary is not None:
         else:
             verdict(item, int(found[1]) == 0, f"{found[1]} found")
 
-# router violations left at the end of detailed routing, from the router's own marker file; an
-# iteration's count in the log can read 0 while a later round leaves markers
-route_log = read(logs / "5_2_route.log")
-markers = read(reports / "5_route_drc.rpt")
+# Router violations left at the end of detailed routing, from the router's own marker file, since an
+# iteration's count in the log can read 0 while a later round leaves markers. The ECO routes again
+# incrementally and several times, so its final database is checked whole by the router afterwards.
+if eco:
+    route_log = read(logs / "6_final_route_check.log")
+    if route_log is not None and not re.search(r"^route check: done$", route_log, re.M):
+        verdict("route_check", None, "6_final_route_check.log does not end its checks")
+    markers = read(reports / "6_final_drc.rpt")
+else:
+    route_log = read(logs / "5_2_route.log")
+    markers = read(reports / "5_route_drc.rpt")
 if markers is not None:
     count = markers.count("violation type")
     kinds = sorted(set(re.findall(r"violation type: (.*)", markers)))
     verdict("router_drc", count == 0, f"{count} markers left" + (f" ({', '.join(kinds)})" if kinds else ""))
 
+# The ECO builds no clock tree and has no global route of its own to report. Its SRAM clocks are
+# judged by the final report above, and its routing by the markers and unrouted nets.
+memory_clock = None if eco else read(reports / "4_cts_memory_clock.rpt")
+congestion = None if eco else read(reports / "congestion_final.rpt")
+
 # SRAM clock branches inside their window ahead of the registers, at the slow corner
-memory_clock = read(reports / "4_cts_memory_clock.rpt")
 if memory_clock is not None:
     branches = re.findall(r"early by (-?[\d.]+) ns, (within|outside)", memory_clock)
     if not branches or "register mean latency" not in memory_clock:
@@ -90,7 +114,6 @@ if memory_clock is not None:
                 f"{len(branches)} branches early by {min(float(e) for e, _ in branches):.3f} to {max(float(e) for e, _ in branches):.3f} ns")
 
 # overflow left by the last global route, before detailed routing
-congestion = read(reports / "congestion_final.rpt")
 if congestion is not None:
     edges = re.findall(r"congestion:(\d+)", congestion)
     if not edges and congestion.strip() != "no gcell edge over the adjusted capacity":
@@ -101,12 +124,12 @@ if congestion is not None:
         tracks = sum(int(value) for value in edges)
         verdict("overflow", tracks == 0, f"{tracks} tracks over the adjusted capacity on {len(edges)} gcell edges")
 
-# antennas after detailed routing, as the route stage's own check counts them
+# antennas after detailed routing, as the route stage's own check or the check of the ECO's database counts them
 if route_log is not None:
     nets = re.findall(r"Found (\d+) net violations", route_log)
     pins = re.findall(r"Found (\d+) pin violations", route_log)
     if not nets or not pins:
-        verdict("antenna", None, "no antenna count in 5_2_route.log")
+        verdict("antenna", None, "no antenna count in the route log")
     else:
         verdict("antenna", nets[-1] == "0" and pins[-1] == "0", f"{nets[-1]} nets and {pins[-1]} pins over the ratio")
 
@@ -123,6 +146,17 @@ else:
     for line in empty[:10]:
         print(f"  {line}")
     verdict("sdc", not empty, f"{len(empty)} constraints match nothing in {len(stage_logs)} stage logs")
+
+# The ECO's own summary is timed with its extra budgets and output loads and the kit's via resistance,
+# unlike the final report, so it is shown and not judged. The run must have reached it.
+if eco:
+    eco_log = read(logs / "6_0_eco.log")
+    if eco_log is not None:
+        after = re.findall(r"^eco after: .*$", eco_log, re.M)
+        for line in after:
+            print(f"  {line}")
+        corners = re.findall(r"^eco after: (\S+) setup -?[\d.]+ ns, hold -?[\d.]+ ns$", eco_log, re.M)
+        verdict("finished", sorted(corners) == ["fast", "slow"], f"{len(after)} summary lines after the ECO in 6_0_eco.log")
 
 # layout files that sign-off reads
 for name in ("6_final.def", "6_final.gds"):

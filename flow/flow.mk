@@ -173,17 +173,41 @@ part-budget-views: $(PART_SIGNOFF_VIEWS)/icm_part.lef $(SCRIPTS)/budget_view.py
 	  --sdc $(CONSTRAINTS)/icm_part_ports.sdc $(CONSTRAINTS)/icm_part_allocator.sdc --clock $(PART_SIGNOFF_VIEWS)/icm_part_$(corner)_clock.txt \
 	  --period 6.667 --setup-uncertainty 0.2 --hold-uncertainty 0.05 --out $(PART_BUDGET_VIEWS)/icm_part_$(corner).lib &&) true
 
-# the routed levels against their reports: a miss passes only while signoff/pending lists it
+# The router's own check of each level's ECO database, for the gate: rule markers and antennas, since the ECO routes
+# again after the flow's detailed route has written its markers. $(call route_check,database,reports,logs)
+route_check = rm -f $(2)/6_final_drc.rpt $(2)/6_final_antenna.rpt && \
+  ROUTE_CHECK_DB=$(1) ROUTE_CHECK_DRC=$(2)/6_final_drc.rpt ROUTE_CHECK_ANTENNA=$(2)/6_final_antenna.rpt \
+  $(call layout,$(FLOW_ROOT)/checks/route_check.tcl) > $(3)/6_final_route_check.log 2>&1
+eco_reports = $($(1)_WORK)/reports/ihp-sg13g2/$(2)/$(ECO_VARIANT)
+eco_logs = $($(1)_WORK)/logs/ihp-sg13g2/$(2)/$(ECO_VARIANT)
+part_ROUTE_CHECK = $(call eco_logs,part,icm_part)/6_final_route_check.log
+top_ROUTE_CHECK = $(call eco_logs,top,icm_top)/6_final_route_check.log
+$(part_ROUTE_CHECK): $(part_FINAL)/6_final.gds $(FLOW_ROOT)/checks/route_check.tcl
+	$(call route_check,$(part_FINAL)/6_final.odb,$(call eco_reports,part,icm_part),$(call eco_logs,part,icm_part))
+$(top_ROUTE_CHECK): $(top_FINAL)/6_final.gds $(FLOW_ROOT)/checks/route_check.tcl
+	$(call route_check,$(top_FINAL)/6_final.odb,$(call eco_reports,top,icm_top),$(call eco_logs,top,icm_top))
+
+# The routed levels against their reports, the flow's own and the ECO's, which are the delivered layouts. A miss
+# passes only while signoff/pending lists it, under a key that names the ECO variant for the ECO's items.
 FLOW_GATE = python3 $(FLOW_ROOT)/checks/flow_gate.py
 .PHONY: flow-gate flow-gate-damaged
-flow-gate: $(part_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds $(PART_VIEWS)/icm_part.lef
+flow-gate: $(part_RESULTS)/6_final.gds $(top_RESULTS)/6_final.gds $(PART_VIEWS)/icm_part.lef $(PART_SIGNOFF_VIEWS)/icm_part.lef \
+  $(part_ROUTE_CHECK) $(top_ROUTE_CHECK)
 	status=0; \
 	$(FLOW_GATE) icm_part $(part_WORK) signoff/pending $(PART_VIEWS) || status=1; \
+	$(FLOW_GATE) icm_part $(part_WORK) signoff/pending $(PART_SIGNOFF_VIEWS) --variant $(ECO_VARIANT) || status=1; \
 	$(FLOW_GATE) icm_top $(top_WORK) signoff/pending || status=1; \
+	$(FLOW_GATE) icm_top $(top_WORK) signoff/pending --variant $(ECO_VARIANT) || status=1; \
 	exit $$status
 
-# copies of the partition's reports with a hold line dropped, a router marker added and an SRAM branch out of its window, on which the gate must fail
-flow-gate-damaged: $(part_RESULTS)/6_final.gds
+# Copies of the partition's reports with a hold line dropped, a router marker added and an SRAM branch out of its
+# window, then of its ECO reports with negative setup slack and an unrouted net, and the router's check run on a copy
+# of the ECO's database with one cell moved onto its neighbour. The gate must fail on each. The ECO's copies are judged
+# once with the flow's key of the slack listed, which must not excuse the ECO, once with the ECO's key, which must,
+# and once without their marker file.
+DAMAGED_ECO = $(part_WORK)/damaged_eco_gate
+DAMAGED_ECO_REPORTS = $(DAMAGED_ECO)/reports/ihp-sg13g2/icm_part/$(ECO_VARIANT)
+flow-gate-damaged: $(part_RESULTS)/6_final.gds $(part_ROUTE_CHECK) $(PART_SIGNOFF_VIEWS)/icm_part.lef $(FLOW_ROOT)/checks/route_damage.tcl
 	rm -rf $(part_WORK)/damaged_gate && mkdir -p $(part_WORK)/damaged_gate
 	cp -r $(part_WORK)/reports $(part_WORK)/logs $(part_WORK)/damaged_gate/
 	mkdir -p $(part_WORK)/damaged_gate/results/ihp-sg13g2/icm_part/base
@@ -197,6 +221,32 @@ flow-gate-damaged: $(part_RESULTS)/6_final.gds
 	grep -q "^FAIL router_drc: [1-9][0-9]* markers left" $(part_WORK)/flow_gate_damaged.log
 	grep -q "^FAIL memory_clock" $(part_WORK)/flow_gate_damaged.log
 	grep -E "^FAIL (hold_fast|router_drc|memory_clock)" $(part_WORK)/flow_gate_damaged.log
+	rm -rf $(DAMAGED_ECO) && mkdir -p $(DAMAGED_ECO)/reports/ihp-sg13g2/icm_part $(DAMAGED_ECO)/logs/ihp-sg13g2/icm_part \
+	  $(DAMAGED_ECO)/results/ihp-sg13g2/icm_part/$(ECO_VARIANT)
+	cp -r $(call eco_reports,part,icm_part) $(DAMAGED_ECO)/reports/ihp-sg13g2/icm_part/
+	cp -r $(call eco_logs,part,icm_part) $(DAMAGED_ECO)/logs/ihp-sg13g2/icm_part/
+	ln -s $(part_FINAL)/6_final.def $(part_FINAL)/6_final.gds $(DAMAGED_ECO)/results/ihp-sg13g2/icm_part/$(ECO_VARIANT)/
+	sed -i 's/^setup slow wns .*/setup slow wns -0.250 tns -3.100/; s/^unrouted nets .*/unrouted nets 1/' $(DAMAGED_ECO_REPORTS)/6_final_checks.rpt
+	ROUTE_DAMAGE_DB=$(part_FINAL)/6_final.odb ROUTE_DAMAGE_OUT=$(DAMAGED_ECO)/6_final_moved.odb \
+	  $(call layout,$(FLOW_ROOT)/checks/route_damage.tcl) > $(DAMAGED_ECO)/route_damage.log 2>&1
+	$(call route_check,$(DAMAGED_ECO)/6_final_moved.odb,$(DAMAGED_ECO_REPORTS),$(DAMAGED_ECO)/logs/ihp-sg13g2/icm_part/$(ECO_VARIANT))
+	{ cat signoff/pending; echo "flow_icm_part_setup_slow  the flow's own key, which must not excuse the ECO"; } > $(DAMAGED_ECO)/pending_flow
+	{ cat signoff/pending; echo "flow_icm_part_$(ECO_VARIANT)_setup_slow  the ECO's key"; } > $(DAMAGED_ECO)/pending_eco
+	if $(FLOW_GATE) icm_part $(DAMAGED_ECO) $(DAMAGED_ECO)/pending_flow $(PART_SIGNOFF_VIEWS) --variant $(ECO_VARIANT) > $(part_WORK)/flow_gate_damaged_eco.log 2>&1; then \
+	  echo "flow gate passed damaged ECO reports"; exit 1; fi
+	grep -q "^FAIL $(ECO_VARIANT)_setup_slow: WNS -0.250 ns" $(part_WORK)/flow_gate_damaged_eco.log
+	grep -q "^FAIL $(ECO_VARIANT)_unrouted: 1 found" $(part_WORK)/flow_gate_damaged_eco.log
+	grep -q "^FAIL $(ECO_VARIANT)_router_drc: [1-9][0-9]* markers left (.*Short" $(part_WORK)/flow_gate_damaged_eco.log
+	if $(FLOW_GATE) icm_part $(DAMAGED_ECO) $(DAMAGED_ECO)/pending_eco $(PART_SIGNOFF_VIEWS) --variant $(ECO_VARIANT) > $(part_WORK)/flow_gate_damaged_eco_listed.log 2>&1; then \
+	  echo "flow gate passed damaged ECO reports with one item listed"; exit 1; fi
+	grep -q "^OPEN $(ECO_VARIANT)_setup_slow: .*as flow_icm_part_$(ECO_VARIANT)_setup_slow" $(part_WORK)/flow_gate_damaged_eco_listed.log
+	grep -q "^FAIL $(ECO_VARIANT)_unrouted" $(part_WORK)/flow_gate_damaged_eco_listed.log
+	rm $(DAMAGED_ECO_REPORTS)/6_final_drc.rpt
+	if $(FLOW_GATE) icm_part $(DAMAGED_ECO) $(DAMAGED_ECO)/pending_eco $(PART_SIGNOFF_VIEWS) --variant $(ECO_VARIANT) > $(part_WORK)/flow_gate_damaged_eco_missing.log 2>&1; then \
+	  echo "flow gate passed ECO reports without their router markers"; exit 1; fi
+	grep -q "^FAIL $(ECO_VARIANT)_6_final_drc.rpt: .* is missing" $(part_WORK)/flow_gate_damaged_eco_missing.log
+	grep -h -E "^(FAIL|OPEN) $(ECO_VARIANT)_(setup_slow|unrouted|router_drc|6_final_drc)" $(part_WORK)/flow_gate_damaged_eco.log \
+	  $(part_WORK)/flow_gate_damaged_eco_listed.log $(part_WORK)/flow_gate_damaged_eco_missing.log
 
 # vertical track use across the top's west strip, from the routed DEF
 .PHONY: top-strip

@@ -7,8 +7,10 @@ module icm_top_scan_tb;
   localparam int LIMIT = 800;
   localparam int PATTERN = 300;
   localparam int DEPTH = LIMIT + 8;
+  localparam int SRAMS = 24;
 
   logic               clk = 1'b0;
+  logic               scan_en = 1'b1;
   logic [CHAINS-1:0]  scan_in = '0;
   logic [CHAINS-1:0]  scan_out;
   logic [CHAINS-1:0]  idle;
@@ -27,7 +29,7 @@ module icm_top_scan_tb;
   icm_top dut (
     .clk         (clk),
     .rst_n       (1'b1),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .test_mode   (1'b1),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
@@ -41,6 +43,14 @@ module icm_top_scan_tb;
     .rsp_data    (rsp_data),
     .rsp_ready   ('1)
   );
+
+  // SRAM enables through every shift cycle, in the top and in every partition
+  bind RM_IHPSG13_1P_256x64_c2_bm_bist icm_sram_shift_watch u_shift_watch (
+    .clk (A_CLK), .scan_en (icm_top_scan_tb.scan_en), .men (A_MEN), .bist_men (A_BIST_MEN), .bist_en (A_BIST_EN));
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist icm_sram_shift_watch u_shift_watch (
+    .clk (A_CLK), .scan_en (icm_top_scan_tb.scan_en), .men (A_MEN), .bist_men (A_BIST_MEN), .bist_en (A_BIST_EN));
+  bind RM_IHPSG13_1P_256x16_c2_bm_bist icm_sram_shift_watch u_shift_watch (
+    .clk (A_CLK), .scan_en (icm_top_scan_tb.scan_en), .men (A_MEN), .bist_men (A_BIST_MEN), .bist_en (A_BIST_EN));
 
   task automatic fail(input string text);
     errors++;
@@ -94,8 +104,11 @@ module icm_top_scan_tb;
       end
     end
 
+    // SRAM enables in shift
+    errors += icm_sram_shift_watch_pkg::report(SRAMS);
+
     if (errors == 0)
-      $display("SCAN PASS %0d chains", CHAINS);
+      $display("SCAN PASS %0d chains, %0d SRAMs", CHAINS, SRAMS);
     else
       $error("SCAN FAIL %0d errors", errors);
     $finish;

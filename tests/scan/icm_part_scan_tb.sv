@@ -4,8 +4,10 @@ module icm_part_scan_tb;
   localparam int CHAINS = 10;
   localparam int MAX_LENGTH = 800;
   localparam int PATTERN = 256;
+  localparam int SRAMS = 4;
 
   logic                clk = 1'b0;
+  logic                scan_en = 1'b1;
   logic [CHAINS-1:0]   scan_in = '0;
   logic [CHAINS-1:0]   scan_out;
   logic [CHAINS-1:0]   sent [MAX_LENGTH + PATTERN];
@@ -39,10 +41,16 @@ module icm_part_scan_tb;
     .alloc_take      (),
     .rel_valid       (),
     .rel_index       (),
-    .scan_en         (1'b1),
+    .scan_en         (scan_en),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+  // SRAM enables through every shift cycle
+  bind RM_IHPSG13_1P_256x64_c2_bm_bist icm_sram_shift_watch u_shift_watch (
+    .clk (A_CLK), .scan_en (icm_part_scan_tb.scan_en), .men (A_MEN), .bist_men (A_BIST_MEN), .bist_en (A_BIST_EN));
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist icm_sram_shift_watch u_shift_watch (
+    .clk (A_CLK), .scan_en (icm_part_scan_tb.scan_en), .men (A_MEN), .bist_men (A_BIST_MEN), .bist_en (A_BIST_EN));
 
   initial begin
     // flush with zeros, then one marker per chain to measure its length
@@ -80,6 +88,10 @@ module icm_part_scan_tb;
               $display("SCAN FAIL chain %0d cycle %0d got %b", chain, cycle, scan_out[chain]);
           end
     end
+
+    // SRAM enables in shift
+    errors += icm_sram_shift_watch_pkg::report(SRAMS);
+
     if (errors == 0)
       $display("SCAN PASS");
     else
