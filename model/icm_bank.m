@@ -17,6 +17,7 @@ const
   IN_ORDER_WRITES: true;
   UNLINK_ONLY_ACTIVE: true;
   HOLD_ON_SLOT_CHANGE: true;
+  FORWARD_READ: true;
 
 type
   tag_t: scalarset(TAGS);
@@ -75,6 +76,8 @@ type
     link_address: tag_t;
     link_word: word_t;
     context_state: state_t;
+    forward: boolean;
+    forward_next: pointer_t;
     issue_flops: flops_t;
   end;
 
@@ -439,6 +442,7 @@ var
   view: flops_t;
   found: boolean;
   e: word_t;
+  next: pointer_t;
 begin
   if SLOTS_AT_FORMING then
     view := flops;
@@ -459,15 +463,22 @@ begin
   for s: slot_t do
     if !found & points_to(view.successor[s], op.tag) then
       found := true;
-      assert !is_stale(w.next) "successor unlinked through a stale link word";
-      flops.successor[s] := w.next;
-      if !w.next.none then
+      if op.forward then
+        next := op.forward_next;
+      else
+        next := w.next;
+      end;
+      assert !is_stale(next) "successor unlinked through a stale link word";
+      flops.successor[s] := next;
+      if !next.none then
         undefine e;
         e.previous := view.head[s];
-        enqueue(w.next.id, PREVIOUS_FIELD, e, op.tag);
+        enqueue(next.id, PREVIOUS_FIELD, e, op.tag);
       end;
     end;
   end;
+
+  assert found | !op.forward "forwarded removal of a tag behind the successor";
 
   -- elsewhere
   if !found then
@@ -484,6 +495,24 @@ begin
 
   clear_slot(expected_slot[op.tag]);
   undefine expected_residual[op.tag];
+end;
+
+-- The op one window ahead reads the word of t, the successor of a slot, so it takes the head
+-- of that slot or is itself forwarded just ahead of t. A COMPLETE or ABORT of t is then not
+-- held: it reads the successor that the op ahead finds in that word, and keeps the word's own
+-- successor in case t is still a successor when it forms.
+function forwarded(op: op_t): boolean;
+begin
+  if !HOLD_ON_SLOT_CHANGE | !forming.valid | !forming.reads_link | forming.link_address != op.tag
+     | !(op.kind = COMPLETE | op.kind = ABORT) then
+    return false;
+  end;
+  for s: slot_t do
+    if points_to(flops.successor[s], op.tag) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 procedure write_context(t: tag_t; s: state_t);
@@ -581,6 +610,20 @@ begin
   if issued.valid then
     issued.context_state := context[issued.tag];
   end;
+  if issued.valid & issued.forward then
+    assert op.valid & op.reads_link & op.link_address = issued.tag "forwarded without the op ahead";
+    assert !is_stale(w.next) "forwarded from a stale link word";
+    issued.forward_next := w.next;
+    if FORWARD_READ then
+      if w.next.none then
+        issued.reads_link := false;
+      else
+        issued.link_address := w.next.id;
+      end;
+    else
+      issued.forward := false;
+    end;
+  end;
   if issued.valid & issued.reads_link then
     issued.link_word := link[issued.link_address];
     if !MERGE_AHEAD_WRITES then
@@ -649,7 +692,7 @@ begin
     if forming.tag = op.tag then
       return true;
     end;
-    if HOLD_ON_SLOT_CHANGE & changes_slots(forming.kind) & in_slot_flops(op.tag) then
+    if HOLD_ON_SLOT_CHANGE & changes_slots(forming.kind) & in_slot_flops(op.tag) & !forwarded(op) then
       return true;
     end;
     pending := pending + max_writes(forming.kind);
@@ -671,6 +714,8 @@ begin
     return false;
   end;
   op := candidate;
+  op.forward := forwarded(candidate);
+  undefine op.forward_next;
 
   if op.kind = NEW then
     free[op.tag] := false;
@@ -1133,6 +1178,13 @@ cover "cascade into a slot that is not empty"
 
 cover "ABORT of a timed-out tag"
   SCENARIO != 0 | (forming.valid & forming.kind = ABORT & forming.context_state = TIMED_OUT);
+
+cover "forwarded read of a new head"
+  SCENARIO != 0 | (forming.valid & forming.forward & forming.reads_link & in_slot_flops(forming.tag)
+                   & exists s: slot_t do points_to(flops.head[s], forming.tag) end);
+
+cover "forwarded removal behind a forwarded removal"
+  SCENARIO != 0 | QUEUE = 2 | (issued.valid & issued.forward & forming.valid & forming.forward);
 
 cover "COMPLETE of a tag behind the successor"
   SCENARIO != 0

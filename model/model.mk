@@ -8,7 +8,7 @@ MODEL_PASS := tag bank_free bank_short_queue $(foreach n,1 2 3 4 5 6 7 8,bank_se
 # one run per rule switched off, each must find its counterexample
 MODEL_FAIL := tag_off_read tag_off_reuse tag_off_bist \
 	bank_off_merge bank_off_forming bank_off_order bank_off_unlink \
-	bank_off_hold bank_off_hold_new bank_off_hold_cascade
+	bank_off_hold bank_off_hold_new bank_off_hold_cascade bank_off_forward
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAIL:%=$(MODEL_OUT)/%.found)
@@ -37,6 +37,8 @@ $(MODEL_OUT)/bank_off_hold_new.m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENARIO:
 	-e 's/^  HOLD_ON_SLOT_CHANGE: true;/  HOLD_ON_SLOT_CHANGE: false;/'
 $(MODEL_OUT)/bank_off_hold_cascade.m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENARIO: 5;/' \
 	-e 's/^  HOLD_ON_SLOT_CHANGE: true;/  HOLD_ON_SLOT_CHANGE: false;/'
+$(MODEL_OUT)/bank_off_forward.m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENARIO: 6;/' \
+	-e 's/^  FORWARD_READ: true;/  FORWARD_READ: false;/'
 
 .PRECIOUS: $(MODEL_OUT)/%.m $(MODEL_OUT)/%.c $(MODEL_OUT)/%.run
 

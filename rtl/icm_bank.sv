@@ -66,6 +66,8 @@ module icm_bank
     logic       head;
     logic       successor;
     logic       late_successor;
+    logic       forward;
+    logic       link_bad;
     logic [5:0] slot;
     logic [4:0] residual;
     logic [4:0] target;
@@ -84,8 +86,11 @@ module icm_bank
 
   localparam int COUNT_WIDTH = $clog2(WRITE_QUEUE_DEPTH) + 1;
 
-  // two stored entries are still in flight to the SRAM
-  localparam int WRITE_SPACE = WRITE_QUEUE_DEPTH - 2;
+  // The whole queue is counted as space. An op's writes are pushed three edges after
+  // its issue, and by then every entry that was in flight at the issue has been freed
+  // while every entry that leaves in between is still stored, so the pending count and
+  // the writes of the op one window ahead bound the entries the push finds.
+  localparam int WRITE_SPACE = WRITE_QUEUE_DEPTH;
   localparam int RELEASE_WIDTH = $clog2(RELEASE_DEPTH + 1);
 
   function automatic logic [30:0] link_word(
@@ -218,6 +223,7 @@ module icm_bank
   logic [7:0]            written_target_next_index;
   logic [REQUESTERS-1:0] nominee_valid;
   logic                  nominee_affected;
+  logic                  nominee_forward;
   logic                  affected_written;
   logic                  affected_target;
   logic                  affected_kept;
@@ -281,6 +287,7 @@ module icm_bank
   logic [2:0]  link_groups;
   logic [31:0] link_bmask;
   logic [31:0] link_rdata;
+  logic [7:0]  link_access_address;
 
   logic        context_bist_en;
   logic        context_bist_men;
@@ -300,6 +307,10 @@ module icm_bank
   logic [31:0] link_bist_bmask;
   logic        link_bist_busy;
   logic        link_bist_done;
+  logic        context_enable;
+  logic        context_bist_enable;
+  logic        link_enable;
+  logic        link_bist_enable;
 
   // initialization
   init_t      init_state;
@@ -328,6 +339,8 @@ module icm_bank
   logic        new_successor_valid;
   logic [7:0]  new_successor_index;
   logic        late_successor;
+  logic        link_read_error;
+  logic        forward_head;
 
   // release queue
   logic [7:0]  release_index [RELEASE_DEPTH];
@@ -443,7 +456,13 @@ module icm_bank
                          < (RELEASE_WIDTH+1)'(RELEASE_DEPTH);
   assign write_space_none = write_load <= (COUNT_WIDTH+2)'(WRITE_SPACE);
   assign write_space_two = write_load + 2 <= (COUNT_WIDTH+2)'(WRITE_SPACE);
-  assign nominee_ok = nominee_valid != '0 && !nominee_affected
+  // The op one window ahead reads the nominee's word, so it takes out the head in front of
+  // the nominee or is itself a forwarded removal just ahead of it. The nominee goes anyway,
+  // and its first cycle sends its read to the successor that this word names.
+  assign nominee_forward = second.valid && second.link_read && (second.head || second.forward)
+                           && second.link_index == nominee_key && current_successor && !current_head;
+
+  assign nominee_ok = nominee_valid != '0 && (!nominee_affected || nominee_forward)
                       && (current_head ? write_space_none
                           : current_successor ? write_space_one : write_space_two);
 
@@ -578,6 +597,7 @@ module icm_bank
         issue.link_index = nominee_link_index;
         issue.writes = nominee_writes;
         issue.releases = (nominee & head_complete) != '0;
+        issue.forward = nominee_forward;
       end else if (pop_new) begin
         issue.allocated = alloc_valid;
         issue.context_read = alloc_valid;
@@ -651,6 +671,11 @@ module icm_bank
         second.late_successor <= 1'b1;
         second.slot <= form.slot;
       end
+      if (first.forward) begin
+        second.link_read <= merged_word[8];
+        second.link_index <= merged_word[7:0];
+        second.link_bad <= link_read_error;
+      end
 
       affect_valid <= 1'b0;
       affect_target_valid <= 1'b0;
@@ -710,7 +735,11 @@ module icm_bank
   assign context_generation = context_rdata[59:57];
   assign form_fields = request_t'({20'd0, form_request});
   assign context_error = ^context_rdata;
-  assign link_error = form.link_read && ((!merged_groups[0] && ^link_rdata[9:0])
+  // A forwarded removal that is still the successor has its own word from the op ahead, so
+  // that word's parity counts, and the word it read itself is not used.
+  assign forward_head = form.forward && slot_head_valid && slot_head_index == form.index;
+  assign link_error = form.forward && !forward_head ? form.link_bad : link_read_error;
+  assign link_read_error = form.link_read && ((!merged_groups[0] && ^link_rdata[9:0])
                                           || (!merged_groups[1] && ^link_rdata[18:10])
                                           || (!merged_groups[2] && ^link_rdata[30:19]));
   assign tick_apply = form.valid && form.kind == KIND_TICK;
@@ -873,7 +902,7 @@ module icm_bank
                 endcase
 
                 if (unlinking) begin
-                  if (form.head) begin
+                  if (form.head || forward_head) begin
                     wheel_write = 1'b1;
                     wheel_head_valid = slot_next_valid;
                     wheel_head_index = slot_next_index;
@@ -881,6 +910,16 @@ module icm_bank
                     wheel_next_index = merged_word[7:0];
                     wheel_residual = merged_word[23:19];
                     new_successor_valid = slot_next_valid && merged_word[8];
+                  end else if (form.forward) begin
+                    wheel_write = 1'b1;
+                    wheel_next_valid = form.link_read;
+                    wheel_next_index = form.link_index;
+                    new_successor_valid = form.link_read;
+                    new_successor_index = form.link_index;
+                    push_first = form.link_read;
+                    push_first_address = form.link_index;
+                    push_first_groups = GROUPS_PREVIOUS;
+                    push_first_word = link_word(1'b0, 8'd0, slot_head_index, 6'd0, 5'd0);
                   end else if (form.successor || form.late_successor) begin
                     wheel_write = 1'b1;
                     wheel_next_valid = merged_word[8];
@@ -1116,17 +1155,27 @@ module icm_bank
 
   assign link_bmask = {{13{link_groups[2]}}, {9{link_groups[1]}}, {10{link_groups[0]}}};
 
+  // the read of a forwarded removal is sent on to its successor in its first cycle
+  assign link_access_address = first.forward ? merged_word[7:0] : link_address;
+
+  // Both enables are blocked while the chains shift, because A_BIST_EN
+  // follows the scanned controller state and may change in any cycle.
+  assign context_enable = context_men && !scan_en;
+  assign context_bist_enable = context_bist_men && !scan_en;
+  assign link_enable = link_men && !scan_en;
+  assign link_bist_enable = link_bist_men && !scan_en;
+
   icm_sram_256x64 u_context_sram (
     .clk        (clk),
     .rst_n      (rst_n),
-    .men        (context_men),
+    .men        (context_enable),
     .wen        (context_wen),
     .ren        (context_ren),
     .addr       (context_address),
     .din        (context_din),
     .bmask      ('1),
     .bist_en    (context_bist_en),
-    .bist_men   (context_bist_men),
+    .bist_men   (context_bist_enable),
     .bist_wen   (context_bist_wen),
     .bist_ren   (context_bist_ren),
     .bist_addr  (context_bist_addr),
@@ -1138,14 +1187,14 @@ module icm_bank
   icm_sram_256x32 u_link_sram (
     .clk        (clk),
     .rst_n      (rst_n),
-    .men        (link_men),
+    .men        (link_enable),
     .wen        (link_wen),
     .ren        (link_ren),
-    .addr       (link_address),
+    .addr       (link_access_address),
     .din        (link_din),
     .bmask      (link_bmask),
     .bist_en    (link_bist_en),
-    .bist_men   (link_bist_men),
+    .bist_men   (link_bist_enable),
     .bist_wen   (link_bist_wen),
     .bist_ren   (link_bist_ren),
     .bist_addr  (link_bist_addr),
@@ -1301,6 +1350,44 @@ module icm_bank
   issue_in_window : assert property (
     @(posedge clk) disable iff (!rst_n)
     !issuing || (window_phase && init_done && !hold)
+  );
+
+  // the queue space rests on these two
+  writes_within_space : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !issuing || issue.writes == 2'd0 || write_load + (COUNT_WIDTH+2)'(issue.writes) <= (COUNT_WIDTH+2)'(WRITE_SPACE)
+  );
+
+  pushes_within_writes : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !form.valid || 2'(push_first) + 2'(push_second) <= form.writes
+  );
+
+  // a forwarded removal is the successor of the slot whose head or successor the op ahead takes
+  forward_from_successor : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(window_phase && nominee_valid != '0 && nominee_forward)
+    || current_slot == second.slot
+  );
+
+  forward_redirects_a_read : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !first.forward || (link_men && link_ren && !link_wen && link_address == first.index)
+  );
+
+  // the slot, read after the op ahead wrote it, agrees with the forwarded successor
+  forward_matches_slot : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !form.forward
+    || (forward_head ? slot_next_valid == form.link_read && (!form.link_read || slot_next_index == form.link_index)
+                     : slot_next_valid && slot_next_index == form.index)
+  );
+
+  // a head removal promotes exactly the successor it read
+  removal_promotes_read_successor : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(form.valid && form.head && form.link_read && wheel_write)
+    || (wheel_head_valid && wheel_head_index == form.link_index)
   );
 
 endmodule

@@ -64,6 +64,7 @@ module icm_link_wq #(
     return {^stored_word[27:17], stored_word[27:17], ^stored_word[16:9], stored_word[16:9],
             ^stored_word[8:0], stored_word[8:0]};
   endfunction
+  logic [POINTER_WIDTH-1:0] entry_age [DEPTH];
   logic [DEPTH-1:0] age_order [DEPTH];
   logic [DEPTH-1:0] select [3];
   logic [DEPTH-1:0] select_next [3];
@@ -121,15 +122,20 @@ module icm_link_wq #(
     end
   end
 
+  // entry ages, counted from the oldest stored entry
+  // They are kept unsigned, because a signed age from four places on ranks the newest
+  // entries below the oldest and the merge then takes a stale write.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age
+    assign entry_age[i] = POINTER_WIDTH'(i) - free_pointer[POINTER_WIDTH-1:0];
+  end
+
   // newest stored write per field group, chosen in the read's second cycle;
   // no push falls on the edge that ends that cycle, so the choice still holds in the forming cycle
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      stored[i] = POINTER_WIDTH'(i - int'(free_pointer[POINTER_WIDTH-1:0])) < occupied[POINTER_WIDTH-1:0]
-                  || occupied[POINTER_WIDTH];
+      stored[i] = entry_age[i] < occupied[POINTER_WIDTH-1:0] || occupied[POINTER_WIDTH];
       for (int j = 0; j < DEPTH; j++)
-        age_order[i][j] = POINTER_WIDTH'(i - int'(free_pointer[POINTER_WIDTH-1:0]))
-                          > POINTER_WIDTH'(j - int'(free_pointer[POINTER_WIDTH-1:0]));
+        age_order[i][j] = entry_age[i] > entry_age[j];
     end
     for (int g = 0; g < 3; g++) begin
       logic [DEPTH-1:0] match;
@@ -180,6 +186,14 @@ module icm_link_wq #(
   pending_matches_pointers : assert property (
     @(posedge clk) disable iff (!rst_n)
     pending == write_pointer - read_pointer
+  );
+
+  // the entry pushed last ranks above every other stored entry
+  newest_ranks_first : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    occupied == '0
+    || ((age_order[POINTER_WIDTH'(write_pointer - 1'b1)] | (DEPTH'(1) << POINTER_WIDTH'(write_pointer - 1'b1)))
+        & stored) == stored
   );
 
   pop_only_when_pending : assert property (

@@ -77,7 +77,7 @@ module icm_wheel (
 
   walk_t      walk_state;
   logic [9:0] tick_count;
-  logic [1:0] tick_pending;
+  logic [9:0] tick_pending;
   logic [9:0] expiry;
   logic [9:0] walk_tick;
   logic       walk_cascade_next;
@@ -127,7 +127,7 @@ module icm_wheel (
   end
 
   // walk sequencing
-  assign tick_waiting = tick_pending != 2'd0;
+  assign tick_waiting = tick_pending != 10'd0;
   assign walk_cascade = walk_state == WALK_CASCADE;
   assign walk_timeout = walk_state == WALK_TIMEOUT;
   assign walk_slot = walk_cascade ? {1'b1, tick_count[9:5]} : {1'b0, tick_count[4:0]};
@@ -136,17 +136,19 @@ module icm_wheel (
     if (!rst_n) begin
       walk_state <= WALK_IDLE;
       tick_count <= 10'd0;
-      tick_pending <= 2'd0;
+      tick_pending <= 10'd0;
     end else if (clear) begin
       walk_state <= WALK_IDLE;
       tick_count <= 10'd0;
-      tick_pending <= 2'd0;
+      tick_pending <= 10'd0;
     end else begin
-      // a tick that finds the counter full is lost, which needs a walk longer than three tick periods
-      if (cfg_tick && !tick_take && tick_pending != 2'd3)
-        tick_pending <= tick_pending + 2'd1;
+      // Ticks held back by a stalled walk are counted up to 1,023, the longest
+      // timeout, so every tag armed before the stall still expires once the
+      // walk resumes. Ticks beyond that change no outcome and are not counted.
+      if (cfg_tick && !tick_take && tick_pending != 10'd1023)
+        tick_pending <= tick_pending + 10'd1;
       else if (tick_take && !cfg_tick)
-        tick_pending <= tick_pending - 2'd1;
+        tick_pending <= tick_pending - 10'd1;
 
       if (tick_apply) begin
         tick_count <= tick_count + 10'd1;
