@@ -1,13 +1,13 @@
--- 0 lets every request and tick happen in any order, 1 to 8 replay one directed sequence
+-- 0 lets every request and tick happen in any order, 1 to 9 replay one directed sequence
 const
   SCENARIO: 0;
 
 -- sizes
-  TAGS: (SCENARIO = 3 | SCENARIO = 8) ? 6 : 4;
+  TAGS: (SCENARIO = 3 | SCENARIO = 8 | SCENARIO = 9) ? 6 : 4;
   LEVEL0_SLOTS: 2;
   SLOTS: 3;
   LEVEL1_SLOT: 2;
-  QUEUE: (SCENARIO = 8) ? 2 : 4;
+  QUEUE: (SCENARIO = 8) ? 2 : ((SCENARIO = 9) ? 5 : 4);
   SCRIPT_STEPS: 12;
   REFERENCES: 6;
 
@@ -18,6 +18,7 @@ const
   UNLINK_ONLY_ACTIVE: true;
   HOLD_ON_SLOT_CHANGE: true;
   FORWARD_READ: true;
+  MERGE_WAITING_ONLY: true;
 
 type
   tag_t: scalarset(TAGS);
@@ -29,7 +30,7 @@ type
   state_t: enum { FREE, ACTIVE, ABORTED, TIMED_OUT };
   kind_t: enum { NEW, COMPLETE, ABORT, RELEASE, TIMER_STEP, CASCADE_STEP };
   request_t: enum { COMPLETE_REQUEST, ABORT_REQUEST, RELEASE_REQUEST };
-  field_t: enum { NEXT_FIELD, PREVIOUS_FIELD, WHOLE_WORD };
+  field_t: enum { NEXT_FIELD, PREVIOUS_FIELD, LINK_FIELDS, WHOLE_WORD };
   walk_t: enum { WALK_IDLE, CASCADING, WALKING };
   step_kind_t: enum { STEP_NEW, STEP_COMPLETE, STEP_ABORT, STEP_RELEASE, STEP_TICK, STEP_END };
   step_index_t: 0..SCRIPT_STEPS;
@@ -56,7 +57,7 @@ type
     address: tag_t;
     field: field_t;
     data: word_t;
-    owner: tag_t;
+    owners: array[tag_t] of boolean;
     releases: array[tag_t] of boolean;
   end;
 
@@ -179,6 +180,9 @@ begin
     w.next := e.data.next;
   case PREVIOUS_FIELD:
     w.previous := e.data.previous;
+  case LINK_FIELDS:
+    w.next := e.data.next;
+    w.previous := e.data.previous;
   case WHOLE_WORD:
     w := e.data;
   endswitch;
@@ -238,7 +242,7 @@ end;
 
 function names_tag(e: write_t; t: tag_t): boolean;
 begin
-  if e.address = t | e.owner = t then
+  if e.address = t | e.owners[t] then
     return true;
   end;
   if e.field != PREVIOUS_FIELD & points_to(e.data.next, t) then
@@ -279,17 +283,53 @@ begin
   free[t] := true;
 end;
 
-procedure enqueue(address: tag_t; field: field_t; data: word_t; owner: tag_t);
+function joined_fields(a: field_t; b: field_t): field_t;
 begin
-  assert queue_count < QUEUE "write queue overflow";
-  queue[queue_count].address := address;
-  queue[queue_count].field := field;
-  queue[queue_count].data := data;
-  queue[queue_count].owner := owner;
-  for t: tag_t do
-    queue[queue_count].releases[t] := false;
+  if a = b then
+    return a;
+  elsif a = WHOLE_WORD | b = WHOLE_WORD then
+    return WHOLE_WORD;
   end;
-  queue_count := queue_count + 1;
+  return LINK_FIELDS;
+end;
+
+-- A push to the address of a waiting write is merged into the newest such write. The head
+-- leaves at every push, so a write merged into it would never reach the link word.
+procedure enqueue(address: tag_t; field: field_t; data: word_t; owner: tag_t);
+var
+  target: 0..QUEUE;
+  e: write_t;
+begin
+  target := QUEUE;
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].address = address & (i > 0 | !MERGE_WAITING_ONLY) then
+        target := i;
+      end;
+    end;
+  end;
+
+  if target = QUEUE then
+    assert queue_count < QUEUE "write queue overflow";
+    queue[queue_count].address := address;
+    queue[queue_count].field := field;
+    queue[queue_count].data := data;
+    for t: tag_t do
+      queue[queue_count].owners[t] := false;
+      queue[queue_count].releases[t] := false;
+    end;
+    queue[queue_count].owners[owner] := true;
+    queue_count := queue_count + 1;
+  else
+    queue[target].owners[owner] := true;
+    if target > 0 then
+      e := queue[target];
+      e.field := field;
+      e.data := data;
+      apply_write(queue[target].data, e);
+      queue[target].field := joined_fields(queue[target].field, field);
+    end;
+  end;
 end;
 
 -- a release waits for the last queued write of the tag's own removal
@@ -300,7 +340,7 @@ begin
   last := QUEUE;
   for i: queue_index_t do
     if i < queue_count then
-      if queue[i].owner = t then
+      if queue[i].owners[t] then
         last := i;
       end;
     end;
@@ -830,7 +870,7 @@ begin
 end;
 
 -- directed sequences, with references naming the tags their NEW steps receive
-function script(scenario: 0..8; index: step_index_t): step_t;
+function script(scenario: 0..9; index: step_index_t): step_t;
 var
   k: step_t;
   n: 0..SCRIPT_STEPS;
@@ -939,6 +979,18 @@ begin
     elsif n < 9 then
       k.kind := STEP_COMPLETE;
       k.reference := 10 - n;
+    end;
+  case 9:
+    -- completions of b, c, d and a, each write to a pushed onto one still waiting (list f e d c b a)
+    if n < 6 then
+      k.kind := STEP_NEW;
+      k.reference := n + 1;
+    elsif n < 9 then
+      k.kind := STEP_COMPLETE;
+      k.reference := n - 4;
+    elsif n = 9 then
+      k.kind := STEP_COMPLETE;
+      k.reference := 1;
     end;
   endswitch;
   return k;
@@ -1169,6 +1221,11 @@ cover "read merges a queued write"
 cover "release waits behind queued writes"
   SCENARIO != 0
   | exists i: queue_index_t do i < queue_count & exists t: tag_t do queue[i].releases[t] end end;
+
+cover "a waiting write carries the pushes of two ops"
+  SCENARIO != 9
+  | exists i: queue_index_t do i < queue_count
+      & exists t: tag_t do exists u: tag_t do t != u & queue[i].owners[t] & queue[i].owners[u] end end end;
 
 cover "tick arrives during a walk"
   SCENARIO != 0 | (tick_pending & walk != WALK_IDLE);

@@ -3,12 +3,13 @@ MODEL_THREADS := 4
 MODEL_TIME_LIMIT := 300
 
 # checked runs, every rule on
-MODEL_PASS := tag bank_free bank_short_queue $(foreach n,1 2 3 4 5 6 7 8,bank_sequence_$(n))
+MODEL_PASS := tag bank_free bank_short_queue $(foreach n,1 2 3 4 5 6 7 8 9,bank_sequence_$(n))
 
 # one run per rule switched off, each must find its counterexample
 MODEL_FAIL := tag_off_read tag_off_reuse tag_off_bist \
 	bank_off_merge bank_off_forming bank_off_order bank_off_unlink \
-	bank_off_hold bank_off_hold_new bank_off_hold_cascade bank_off_forward
+	bank_off_hold bank_off_hold_new bank_off_hold_cascade bank_off_forward \
+	bank_off_merge_waiting
 
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAIL:%=$(MODEL_OUT)/%.found)
@@ -19,7 +20,7 @@ $(MODEL_OUT)/tag.m: MODEL_SOURCE = model/icm_tag.m
 $(MODEL_OUT)/tag_%.m: MODEL_SOURCE = model/icm_tag.m
 $(MODEL_OUT)/bank_%.m: MODEL_SOURCE = model/icm_bank.m
 $(MODEL_OUT)/bank_short_queue.m: MODEL_EDIT = -e 's/^  QUEUE: .*;/  QUEUE: 2;/'
-$(foreach n,1 2 3 4 5 6 7 8,$(eval $(MODEL_OUT)/bank_sequence_$(n).m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENARIO: $(n);/'))
+$(foreach n,1 2 3 4 5 6 7 8 9,$(eval $(MODEL_OUT)/bank_sequence_$(n).m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENARIO: $(n);/'))
 $(MODEL_OUT)/tag_off_read.m: MODEL_EDIT = -e 's/^  READ_ANY_STATE: true;/  READ_ANY_STATE: false;/'
 $(MODEL_OUT)/tag_off_reuse.m: MODEL_EDIT = -e 's/^  REUSE_BOUND: true;/  REUSE_BOUND: false;/'
 $(MODEL_OUT)/tag_off_bist.m: MODEL_EDIT = -e 's/^  BIST_BOUND: true;/  BIST_BOUND: false;/'
@@ -39,6 +40,8 @@ $(MODEL_OUT)/bank_off_hold_cascade.m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENA
 	-e 's/^  HOLD_ON_SLOT_CHANGE: true;/  HOLD_ON_SLOT_CHANGE: false;/'
 $(MODEL_OUT)/bank_off_forward.m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENARIO: 6;/' \
 	-e 's/^  FORWARD_READ: true;/  FORWARD_READ: false;/'
+$(MODEL_OUT)/bank_off_merge_waiting.m: MODEL_EDIT = -e 's/^  SCENARIO: 0;/  SCENARIO: 9;/' \
+	-e 's/^  MERGE_WAITING_ONLY: true;/  MERGE_WAITING_ONLY: false;/'
 
 .PRECIOUS: $(MODEL_OUT)/%.m $(MODEL_OUT)/%.c $(MODEL_OUT)/%.run
 

@@ -89,7 +89,8 @@ module icm_bank
   // The whole queue is counted as space. An op's writes are pushed three edges after
   // its issue, and by then every entry that was in flight at the issue has been freed
   // while every entry that leaves in between is still stored, so the pending count and
-  // the writes of the op one window ahead bound the entries the push finds.
+  // the writes of the op one window ahead bound the entries the push finds. A push merged
+  // into a waiting entry takes none, so the bound still holds.
   localparam int WRITE_SPACE = WRITE_QUEUE_DEPTH;
   localparam int RELEASE_WIDTH = $clog2(RELEASE_DEPTH + 1);
 
@@ -268,6 +269,7 @@ module icm_bank
   logic [COUNT_WIDTH-1:0] queue_pending;
   logic        queue_empty;
   logic [4:0]  push_sequence;
+  logic [1:0]  push_entries;
   logic [4:0]  land_sequence;
   logic [30:0] merged_word;
   logic [2:0]  merged_groups;
@@ -1101,6 +1103,7 @@ module icm_bank
     .pending             (queue_pending),
     .empty               (queue_empty),
     .push_sequence       (push_sequence),
+    .new_entries         (push_entries),
     .land_sequence       (land_sequence),
     .lookup_address      (second.link_index),
     .sram_word           (link_rdata[30:0]),
@@ -1282,6 +1285,8 @@ module icm_bank
   assign rsp_data = form_rsp;
 
   // release queue: an index goes back once every link write pushed before it has landed
+  // A write merged into a waiting entry is carried by an entry counted earlier, so the
+  // count of new entries is enough.
   assign release_ready = release_count != '0 && 5'(land_sequence - release_sequence[0]) < 5'd16;
   assign release_pop = release_ready;
 
@@ -1305,7 +1310,7 @@ module icm_bank
     for (int i = 0; i < RELEASE_DEPTH; i++) begin
       if (form_release && RELEASE_WIDTH'(i) == tail) begin
         release_index[i] <= form.index;
-        release_sequence[i] <= push_sequence + 5'(push_first) + 5'(push_second);
+        release_sequence[i] <= push_sequence + 5'(push_entries);
       end else if (release_pop && i < RELEASE_DEPTH - 1) begin
         release_index[i] <= release_index[i+1];
         release_sequence[i] <= release_sequence[i+1];
@@ -1361,6 +1366,23 @@ module icm_bank
   pushes_within_writes : assert property (
     @(posedge clk) disable iff (!rst_n)
     !form.valid || 2'(push_first) + 2'(push_second) <= form.writes
+  );
+
+  // a waiting release never names a sequence ahead of the pushes, and none is left waiting on an empty queue
+  for (genvar i = 0; i < RELEASE_DEPTH; i++) begin : g_release_checks
+    logic [4:0] waited;
+
+    assign waited = release_sequence[i];
+
+    release_behind_pushes : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      RELEASE_WIDTH'(i) >= release_count || 5'(push_sequence - waited) < 5'd16
+    );
+  end
+
+  release_on_empty_queue : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    release_count == '0 || !queue_empty || release_ready
   );
 
   // a forwarded removal is the successor of the slot whose head or successor the op ahead takes

@@ -23,6 +23,7 @@ module icm_link_wq #(
   output logic [$clog2(DEPTH):0] pending,
   output logic        empty,
   output logic [4:0]  push_sequence,
+  output logic [1:0]  new_entries,
   output logic [4:0]  land_sequence,
 
   input  logic [7:0]  lookup_address,
@@ -54,6 +55,23 @@ module icm_link_wq #(
 
   logic [DEPTH-1:0] stored;
 
+  // coalescing
+  logic [DEPTH-1:0] waiting;
+  logic [DEPTH-1:0] first_address_match;
+  logic [DEPTH-1:0] second_address_match;
+  logic             first_merges;
+  logic             second_joins;
+  logic             second_merges;
+  logic             first_new;
+  logic             second_new;
+  logic [POINTER_WIDTH-1:0] first_entry;
+  logic [POINTER_WIDTH-1:0] second_entry;
+  logic [DEPTH-1:0] first_hit;
+  logic [DEPTH-1:0] second_hit;
+  logic [DEPTH-1:0] allocated;
+  logic [2:0]       next_groups [DEPTH];
+  logic [27:0]      next_word [DEPTH];
+
   // the parity bits of a queued group are left zero, and the bank checks
   // parity only on groups read from the SRAM
   function automatic logic [30:0] unpack_bare(input logic [27:0] stored_word);
@@ -64,6 +82,15 @@ module icm_link_wq #(
     return {^stored_word[27:17], stored_word[27:17], ^stored_word[16:9], stored_word[16:9],
             ^stored_word[8:0], stored_word[8:0]};
   endfunction
+
+  function automatic logic [27:0] merge_groups(input logic [27:0] old_word, input logic [27:0] new_word,
+                                               input logic [2:0] groups);
+    logic [27:0] mask;
+
+    mask = {{11{groups[2]}}, {8{groups[1]}}, {9{groups[0]}}};
+    return (old_word & ~mask) | (new_word & mask);
+  endfunction
+
   logic [POINTER_WIDTH-1:0] entry_age [DEPTH];
   logic [DEPTH-1:0] age_order [DEPTH];
   logic [DEPTH-1:0] select [3];
@@ -96,29 +123,79 @@ module icm_link_wq #(
       push_sequence <= 5'd0;
       land_sequence <= 5'd0;
     end else begin
-      write_pointer <= write_pointer + (POINTER_WIDTH+1)'(push_first) + (POINTER_WIDTH+1)'(push_second);
+      write_pointer <= write_pointer + (POINTER_WIDTH+1)'(new_entries);
       // kept as a count, since the bank's issue decision starts from it
-      pending <= pending + (POINTER_WIDTH+1)'(push_first) + (POINTER_WIDTH+1)'(push_second)
-                 - (POINTER_WIDTH+1)'(pop);
+      pending <= pending + (POINTER_WIDTH+1)'(new_entries) - (POINTER_WIDTH+1)'(pop);
       read_pointer <= read_pointer + (POINTER_WIDTH+1)'(pop);
       flight_pointer <= read_pointer;
       free_pointer <= flight_pointer;
       flight_valid <= pop;
-      push_sequence <= push_sequence + 5'(push_first) + 5'(push_second);
+      push_sequence <= push_sequence + 5'(new_entries);
       land_sequence <= land_sequence + 5'(flight_valid);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_first) begin
-      entry_address[write_pointer[POINTER_WIDTH-1:0]] <= push_first_address;
-      entry_groups[write_pointer[POINTER_WIDTH-1:0]] <= push_first_groups;
-      entry_word[write_pointer[POINTER_WIDTH-1:0]] <= {push_first_word[29:19], push_first_word[17:10], push_first_word[8:0]};
+  // Merge candidates are the entries still waiting, less the head. Pushes come only in the
+  // forming cycle, where no link read is issued, so the head leaves at the same edge and is
+  // never merged into. Waiting entries thus hold distinct addresses and at most one matches.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [POINTER_WIDTH-1:0] offset;
+
+      offset = POINTER_WIDTH'(i) - read_pointer[POINTER_WIDTH-1:0];
+      waiting[i] = offset != '0 && (offset < pending[POINTER_WIDTH-1:0] || pending[POINTER_WIDTH]);
+      first_address_match[i] = waiting[i] && entry_address[i] == push_first_address;
+      second_address_match[i] = waiting[i] && entry_address[i] == push_second_address;
     end
-    if (push_second) begin
-      entry_address[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_address;
-      entry_groups[POINTER_WIDTH'(write_pointer + 1'b1)] <= push_second_groups;
-      entry_word[POINTER_WIDTH'(write_pointer + 1'b1)] <= {push_second_word[29:19], push_second_word[17:10], push_second_word[8:0]};
+  end
+
+  assign first_merges = push_first && first_address_match != '0;
+  assign second_joins = push_second && push_first && push_second_address == push_first_address;
+  assign second_merges = push_second && !second_joins && second_address_match != '0;
+  assign first_new = push_first && !first_merges;
+  assign second_new = push_second && !second_joins && !second_merges;
+  assign new_entries = 2'(first_new) + 2'(second_new);
+  assign first_entry = write_pointer[POINTER_WIDTH-1:0];
+  assign second_entry = POINTER_WIDTH'(write_pointer + (POINTER_WIDTH+1)'(first_new));
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      allocated[i] = (first_new && POINTER_WIDTH'(i) == first_entry)
+                     || (second_new && POINTER_WIDTH'(i) == second_entry);
+      first_hit[i] = (first_new && POINTER_WIDTH'(i) == first_entry) || (first_merges && first_address_match[i]);
+      second_hit[i] = (second_new && POINTER_WIDTH'(i) == second_entry)
+                      || (second_merges && second_address_match[i]) || (second_joins && first_hit[i]);
+    end
+  end
+
+  // a new entry starts from no groups, a merged one keeps its own and takes the pushed
+  // groups over them, the second push last
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_groups[i] = allocated[i] ? 3'b000 : entry_groups[i];
+      next_word[i] = entry_word[i];
+      if (first_hit[i]) begin
+        next_groups[i] = next_groups[i] | push_first_groups;
+        next_word[i] = merge_groups(next_word[i], {push_first_word[29:19], push_first_word[17:10], push_first_word[8:0]},
+                                    push_first_groups);
+      end
+      if (second_hit[i]) begin
+        next_groups[i] = next_groups[i] | push_second_groups;
+        next_word[i] = merge_groups(next_word[i], {push_second_word[29:19], push_second_word[17:10], push_second_word[8:0]},
+                                    push_second_groups);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (allocated[i])
+        entry_address[i] <= first_new && POINTER_WIDTH'(i) == first_entry ? push_first_address
+                                                                             : push_second_address;
+      if (first_hit[i] || second_hit[i]) begin
+        entry_groups[i] <= next_groups[i];
+        entry_word[i] <= next_word[i];
+      end
     end
   end
 
@@ -194,6 +271,47 @@ module icm_link_wq #(
     occupied == '0
     || ((age_order[POINTER_WIDTH'(write_pointer - 1'b1)] | (DEPTH'(1) << POINTER_WIDTH'(write_pointer - 1'b1)))
         & stored) == stored
+  );
+
+  // coalescing rests on the head leaving at every push
+  head_leaves_at_push : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(push_first || push_second) || clear || pop == head_valid
+  );
+
+  waiting_addresses_distinct : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (first_address_match & (first_address_match - 1'b1)) == '0
+    && (second_address_match & (second_address_match - 1'b1)) == '0
+  );
+
+  // an entry that left, or leaves at this edge, takes no merge
+  for (genvar i = 0; i < DEPTH; i++) begin : g_merge_checks
+    logic       left;
+    logic [2:0] groups;
+    logic [2:0] grown;
+
+    assign groups = entry_groups[i];
+    assign grown = next_groups[i];
+
+    assign left = (stored[i] && entry_age[i] < POINTER_WIDTH'(occupied - pending))
+                  || (pop && POINTER_WIDTH'(i) == read_pointer[POINTER_WIDTH-1:0]);
+
+    merged_entry_not_left : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !(first_merges && first_address_match[i] || second_merges && second_address_match[i]) || !left
+    );
+
+    groups_only_grow : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !waiting[i] || !(first_hit[i] || second_hit[i]) || (grown & groups) == groups
+    );
+  end
+
+  // every entry counted at its push lands, so the landing count catches up with it
+  landing_within_pushes : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    5'(push_sequence - land_sequence) <= 5'(DEPTH) && (!empty || push_sequence == land_sequence)
   );
 
   pop_only_when_pending : assert property (
