@@ -70,6 +70,9 @@
       "tb/icm_test_hazards.sv",
       "tb/icm_test_longwalk.sv",
       "tb/icm_test_bistticks.sv",
+      "tb/icm_test_stall.sv",
+      "tb/icm_test_headrun.sv",
+      "tb/icm_test_lifo.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
@@ -82,8 +85,8 @@
       "+test=bist",
       "+test=ordering",
       "+test=wheel",
-      "+test=timer",
-      "+test=limits",
+      "+test=timer,stall",
+      "+test=limits,headrun,lifo",
       "+test=reset",
       "+test=slots",
       "+test=hold",

@@ -445,10 +445,10 @@ module icm_bank_tb;
       if (dut.push_first && dut.push_first_groups == 3'b111)
         link_bad[dut.push_first_address] = 1'b0;
 
-      // a release waits for every link write pushed up to its own forming edge
+      // a release waits for every write queue entry taken up to its own forming edge, since a merged write lands with its entry
       if (dut.form_release)
-        release_after[dut.form.index] = pushes + longint'(dut.push_first) + longint'(dut.push_second);
-      pushes += longint'(dut.push_first) + longint'(dut.push_second);
+        release_after[dut.form.index] = pushes + longint'(dut.push_entries);
+      pushes += longint'(dut.push_entries);
 
       if (int'(dut.queue_pending) > max_queue)
         max_queue = int'(dut.queue_pending);
@@ -1037,11 +1037,11 @@ module icm_bank_tb;
     fill(0, 4, list);
     fill(1, 4, other);
 
-    // head, then its successor
+    // head, then its successor, which goes in the next window on the word that the head removal reads
     send(1, make_tagged(OP_COMPLETE, list[0]));
     send(2, make_tagged(OP_COMPLETE, list[1]), 1);
     settle();
-    expect_spacing("successor after head", 1, 2, 4);
+    expect_spacing("successor after head", 1, 2, 2);
     check_state("interlock successor");
 
     // head, then the new successor, which is no slot register at issue
