@@ -61,16 +61,19 @@ unit-bench:
 	test $$failed = 0
 	@echo "unit-bench: every unit bench passes"
 
-# long runs kept out of the sign-off bench: the longest walk of a full bank and every tick that a timeout can
-# reach after BIST, each also on a patched copy of the RTL that must fail on the property it breaks
+# long runs kept out of the sign-off bench: the longest walk of a full bank, every tick that a timeout can
+# reach after BIST, and a 40-period response stall, each also on a patched copy of the RTL that must fail on the
+# property it breaks
 LONG_BENCH_DIR = build/long-bench
 LONG_BENCH_SECONDS ?= 1200
-LONG_BENCH_RUNS = longwalk bistticks
+LONG_BENCH_RUNS = longwalk bistticks longstall
 LONG_BENCH_FILES = $(BENCH_FILES) tb/icm_walk_probe.sv tb/icm_input_check.sv
 LONG_BENCH_PATCH_longwalk = tests/cases/longwalk_new_unheld.patch
 LONG_BENCH_PATCH_bistticks = tests/cases/bistticks_level1_kept.patch
+LONG_BENCH_PATCH_longstall = tests/cases/longstall_count_capped.patch
 LONG_BENCH_DAMAGE_longwalk = NEW from requester [0-9]+ was taken at cycle [0-9]+, during the walk|timeout of tag 0x[0-9a-f]+ at cycle [0-9]+ is early
 LONG_BENCH_DAMAGE_bistticks = response of bank [0-9] with no request taken: type 7 requester 15
+LONG_BENCH_DAMAGE_longstall = long stall: tag 0x[0-9a-f]+ due at tick [0-9]+ timed out at cycle|tag 0x[0-9a-f]+ of class [0-9] did not time out
 # a run listed in signoff/pending as long_bench_NAME may fail on these lines alone
 LONG_BENCH_MISS_longwalk = bank 5: a request (during the walk|that met its tag's timeout) took [0-9]+ cycles
 
@@ -92,6 +95,7 @@ long-bench: $(RTL_FILES) $(LONG_BENCH_FILES) $(foreach run,$(LONG_BENCH_RUNS),$(
 	done
 	patch -s -d $(LONG_BENCH_DIR)/longwalk-damaged -p1 < $(LONG_BENCH_PATCH_longwalk)
 	patch -s -d $(LONG_BENCH_DIR)/bistticks-damaged -p1 < $(LONG_BENCH_PATCH_bistticks)
+	patch -s -d $(LONG_BENCH_DIR)/longstall-damaged -p1 < $(LONG_BENCH_PATCH_longstall)
 	for lane in 1 2; do \
 	  core=$$(echo $(LONG_BENCH_CORES) | cut -d ' ' -f $$lane); \
 	  if [ $$lane = 1 ]; then jobs="$(LONG_BENCH_RUNS)"; else jobs="$(addsuffix -damaged,$(LONG_BENCH_RUNS))"; fi; \
@@ -122,7 +126,8 @@ long-bench: $(RTL_FILES) $(LONG_BENCH_FILES) $(foreach run,$(LONG_BENCH_RUNS),$(
 	done; \
 	for run in $(LONG_BENCH_RUNS); do \
 	  stem=$(LONG_BENCH_DIR)/$$run-damaged; cpu=$$($(call long_bench_cpu,$$stem)); \
-	  case $$run in longwalk) damage="$(LONG_BENCH_DAMAGE_longwalk)";; *) damage="$(LONG_BENCH_DAMAGE_bistticks)";; esac; \
+	  case $$run in longwalk) damage="$(LONG_BENCH_DAMAGE_longwalk)";; longstall) damage="$(LONG_BENCH_DAMAGE_longstall)";; \
+	    *) damage="$(LONG_BENCH_DAMAGE_bistticks)";; esac; \
 	  if $(call four_state_passed,$$stem); then echo "FAIL  $$run passed a patched copy of the RTL"; failed=1; \
 	  elif grep -qE "$$damage" $$stem.log; then \
 	    echo "PASS  $$run fails on a patched copy of the RTL, $$cpu s of CPU:"; grep -m 2 -E "$$damage" $$stem.log; \
@@ -132,7 +137,7 @@ long-bench: $(RTL_FILES) $(LONG_BENCH_FILES) $(foreach run,$(LONG_BENCH_RUNS),$(
 	  fi; \
 	done; \
 	test $$failed = 0
-	@echo "long-bench: both long runs pass or fail only as listed, and each fails on its patched copy of the RTL"
+	@echo "long-bench: every long run passes or fails only as listed, and each fails on its patched copy of the RTL"
 
 # every bench run from random register values in the RTL, the third review's case 5 (index flip-flops without reset),
 # and the wheel run once more on a patched copy whose slots keep an old successor, which must fail
