@@ -100,6 +100,10 @@ export ROUTED_GATE_SLEW = 0.5
 export ECO_SETUP_MARGIN = 0.1
 export ECO_MAX_SLEW = 0.6
 export ECO_HOLD_MARGIN = 0.05
+# Delay cells on paths that miss setup go where hold keeps 0.4 ns without them, and the repair may spend 20% of area
+# for 1% of the period, since its setup repair stopped on that price with room to spare (run 028-update-rate).
+export ECO_SURPLUS_HOLD = 0.4
+export ECO_AREA_PER_PERIOD = 20
 export ECO_BUDGETS = $(FLOW_DIR)/constraints/icm_part_allocator.sdc
 export ECO_OUTPUT_LOAD = 0.03
 export ECO_MEMORY_LEAD = 0.75

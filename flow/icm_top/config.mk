@@ -131,6 +131,11 @@ export ECO_MAX_SLEW = 2.0
 export ECO_WIDE_SLEW = 1.0
 export ECO_HOLD_MARGIN = 0.05
 export ECO_PORT_HOLD = 0.15
+# Hold repair ahead of routing left up to eight delay cells on south outputs that then had 1.9 ns of hold to spare and
+# missed setup by 2.4 ns; such cells go where hold keeps 0.4 ns, and the repair may spend 20% of area for 1% of the
+# period (run 028-update-rate).
+export ECO_SURPLUS_HOLD = 0.4
+export ECO_AREA_PER_PERIOD = 20
 
 # final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

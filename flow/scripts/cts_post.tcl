@@ -147,13 +147,17 @@ close $report
 # repair against the built tree
 # The partitions' clock pins are balanced against the top's registers only once routed, so the paths that leave a partition
 # stay out of hold repair until then. Repaired against the tree's estimates, where the partitions run about half a
-# nanosecond early, they took some 3,000 delay cells in the strips that the balance then left as surplus.
+# nanosecond early, they took some 3,000 delay cells in the strips that the balance then left as surplus. The top's output
+# ports wait as well: their delays count from the mean register arrival, which the tree's estimates put up to 1.4 ns
+# later than the routed tree has it, and the delay cells that hold repair added there for it cost up to 2 ns of setup.
 set partition_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == icm_part" *] -filter "direction == output"]
 if {[llength $partition_outputs] > 0} {
   set_false_path -hold -through $partition_outputs
+  set_false_path -hold -to [all_outputs]
 }
 repair_timing_helper
 if {[llength $partition_outputs] > 0} {
   unset_path_exceptions -hold -through $partition_outputs
+  unset_path_exceptions -hold -to [all_outputs]
 }
 detailed_placement

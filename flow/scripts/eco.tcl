@@ -7,6 +7,8 @@
 # - ECO_OUTPUT_LOAD: a load on every output in place of the constraints' own, near what the top hangs on a pin;
 # - ECO_MEMORY_LEAD: the most that an SRAM's clock may lead its bank's registers before it takes a delay cell;
 # - ECO_PORT_HOLD: hold of the port paths, repaired against the mean clock arrival of all registers, partitions included;
+# - ECO_SURPLUS_HOLD: the hold slack that a delay cell on a path missing setup must leave for it to be taken out;
+# - ECO_AREA_PER_PERIOD: the cell area, in percent, that the repair may spend for one percent of the period;
 # - ECO_WIDE_SLEW: the slew at the far end of a net longer than ROUTED_WIDE_LENGTH above which it is widened;
 # - ECO_MAX_SLEW: a slew limit below the kit's, since sign-off's slow corner reads each wire with 12% more capacitance,
 #   which moves a slow edge's delay the most;
@@ -111,10 +113,35 @@ if {[info exists ::env(ECO_PORT_HOLD)]} {
   set_output_delay {*}$outside -min [expr {-$::env(ECO_PORT_HOLD)}] [get_ports {req_credit* rsp_valid* rsp_data* scan_out*}]
 }
 
+# Delay cells that an earlier hold repair put on a path which now misses setup are taken out one at a time while hold
+# keeps more than ECO_SURPLUS_HOLD at the cell's output. The flow repairs hold against the tree's estimates, which at
+# the top's ports can lie well off the routed tree, and such cells once held a BIST result pin 2.4 ns over its setup
+# budget with 1.9 ns of hold to spare.
+if {[info exists ::env(ECO_SURPLUS_HOLD)]} {
+  eco_extract
+  set surplus 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set setup [get_property $output slack_max]
+    set hold [get_property $output slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} continue
+    if {$setup >= 0 || $hold <= $::env(ECO_SURPLUS_HOLD)} continue
+    remove_buffers [get_full_name $cell]
+    incr surplus
+  }
+  utl::report "eco: $surplus delay cells taken off paths that miss setup"
+  if {$surplus > 0} {
+    source $::env(ROUTED_EDIT_TCL)
+  }
+}
+
 # setup, hold, slew and capacitance, routed again after each round, with the ECO's own margins, since the extraction is
 # now the one that sign-off reads
 set ::env(ROUTED_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(ROUTED_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+if {[info exists ::env(ECO_AREA_PER_PERIOD)]} {
+  set ::env(ROUTED_AREA_PER_PERIOD) $::env(ECO_AREA_PER_PERIOD)
+}
 source $::env(ROUTED_REPAIR_TCL)
 
 # a buffer that a repair round left with no load goes
