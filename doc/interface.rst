@@ -57,7 +57,8 @@ test_mode      1      in    south  test mode (scan and reset bypass)
 scan_in        46     in    south  scan chain inputs
 scan_out       46     out   south  scan chain outputs
 mbist_start    1      in    south  starts BIST of all 24 SRAMs on a rising level
-mbist_done     1      out   south  BIST finished, high until the next start
+mbist_done     1      out   south  BIST finished, high from the end of a run until the
+                                   next start request, also one that is refused
 mbist_fail     24     out   south  fail bit per SRAM, valid while mbist_done is high
 req_valid      10     in    west   request valid, one per requester
 req_data       840    in    west   request of requester r at [84r+83:84r]
@@ -162,11 +163,15 @@ bits       field            description
 [63:0]     data             see below
 =========  ===============  ==================================================
 
+CONFIG_ACK, STATUS and DROPPED with code OPCODE read no context. They carry
+the request's tag and generation 0.
+
 ======  ===========  =====================================================
 code    type         data
 ======  ===========  =====================================================
 1       ALLOC        the new context
-2       ALLOC_FAIL   zero; the tag field holds the requested bank in [2:0]
+2       ALLOC_FAIL   zero, and the tag field holds the requested bank in
+                     [2:0] and zero in [10:3]
 3       CONTEXT      the context
 4       COMPLETED    the context as it was before the completion
 5       ABORTED      the context as it was before the abort
@@ -242,12 +247,22 @@ CONFIG    (not a tag)         \-                     CONFIG_ACK, or STATUS for
 STATUS    (not a tag)         \-                     STATUS
 ========  ==================  =====================  ==========================
 
+COMPLETE and RELEASE change only the state and, with it, the parity bit. The
+other fields of the context keep their values.
+
 NEW does not check a generation or epoch. It takes the index that the bank's
 free list offers, reads that context, writes the fields of the request with
-state ACTIVE and the next generation, and starts the timer. The tag returns
-to the bank's free list when COMPLETE or RELEASE frees it. A freed tag is
-offered again only after every link write of its removal from the wheel has
-landed.
+state ACTIVE and the next generation, and starts the timer. The tag returns to
+the bank's free list when COMPLETE or RELEASE frees it. A freed tag is offered
+again only after every link write of its removal from the wheel has landed.
+Its index returns to the free list at most 18 cycles after the edge at which
+the bank takes the COMPLETE or RELEASE, and can be offered to a NEW from the
+next cycle. The bound is reached when the bank's link write queue holds all of
+its eight entries, the last of them pushed by the freeing operation, and a link
+read takes every issue window, so that one queued write leaves every other
+cycle. Two cycles after the last write lands, the index reaches the free list.
+The free list does not offer indices in the order in which they return,
+so the time until a given freed index is offered again has no bound.
 
 A request that is dropped changes nothing.
 
@@ -270,9 +285,17 @@ slot, each with a TIMEOUT response. Two steps of one walk are at least two
 windows apart, because each step needs the successor that the previous step
 reads, and the windows between them serve requests that do not change the
 wheel. A walk of ``m`` tags therefore takes about 4m cycles, and a NEW waits
-until the walk has ended, so that it never joins the slot being walked. Up to
-three ticks that arrive during a walk are counted and served after it, and a
-tick period of at least 2,048 cycles keeps the count below that.
+until the walk has ended, so that it never joins the slot being walked.
+
+Ticks that arrive while a walk is in progress, or while the bank cannot issue,
+are counted up to 1,023, the largest CLASS_TICKS, and are applied one after
+another once the bank can go on. The bank cannot issue while its partition's
+response buffer is full, which may last any time. A counted tick whose level-0
+slot is empty takes six cycles, or eight when it also moves an empty level-1
+slot, and every tag that it times out adds about four cycles. A NEW waits until
+every counted tick has been applied and its walk has ended. Ticks beyond 1,023
+are not counted. This changes no outcome, because the counted ticks bring every
+tag on the wheel to its timeout and no NEW is taken while ticks are pending.
 
 A walk step that meets a parity error in the tag's context or link word sends
 DROPPED with code PARITY and requester 15 in place of TIMEOUT. A tag whose link
@@ -327,11 +350,11 @@ address     register        reset    description
                                      [15] fail injection enable
 ==========  ==============  =======  ===========================================
 
-A write of 0 to CLASS_TICKS, or of less than 2,048 to TICK_PERIOD, is refused:
-the register keeps its value and the CONFIG_ACK has code 1. A write to an
-unknown address is acknowledged with code 1 and changes nothing. A change of
-CLASS_TICKS applies to NEW requests that the bank takes after it. A change of
-TICK_PERIOD restarts the tick counter.
+A write to CLASS_TICKS whose bits [9:0] are 0, or of less than 2,048 to
+TICK_PERIOD, is refused: the register keeps its value and the CONFIG_ACK has
+code 1. A write to an unknown address is acknowledged with code 1 and changes
+nothing. A change of CLASS_TICKS applies to NEW requests that the bank takes
+after it. A change of TICK_PERIOD restarts the tick counter.
 
 The status word that STATUS returns:
 
@@ -339,9 +362,10 @@ The status word that STATUS returns:
 bits     field
 =======  ===================================================
 [23:0]   BIST fail bit per SRAM, as mbist_fail
-[24]     BIST done
+[24]     BIST done, as ``mbist_done``
 [25]     BIST busy (from the start request to the end of the sweep)
-[26]     the last BIST start was a packet start and was refused (any later start clears it)
+[26]     the last BIST start was a packet start and was refused (any later start
+         request clears it)
 [28:27]  current epoch
 [31:29]  zero
 =======  ===================================================
@@ -359,6 +383,9 @@ contexts as FREE and all link words (about 260 cycles), the allocator starts
 from index 0, the timer wheels are empty, and then the credits return. The
 first request may be sent in the cycle after its credit arrives.
 
+Outside test mode, ``mbist_start`` is first sampled at the third rising edge of
+``clk`` after ``rst_n`` rises, and a high level there counts as a rise.
+
 Memory BIST
 -----------
 
@@ -372,9 +399,15 @@ take or a free-list read issued as the barrier closed is counted:
 
 - A start by packet is refused if any tag is allocated (not FREE) at that
   moment. Normal operation then resumes, and status bit [26] is set.
+  ``mbist_done`` stays low and ``mbist_fail`` zero until the next run ends.
 - A start by ``mbist_start`` is never refused. It destroys every context
-  and every allocation, and serves boot and the tester. A rising edge of
-  ``mbist_start`` while a run is in progress is ignored.
+  and every allocation, and serves boot and the tester. A start is under way
+  from its start request until ``mbist_done`` rises or a packet start is
+  refused. A rise of ``mbist_start`` sampled while a start is under way, up to
+  the edge before the one at which ``mbist_done`` rises, starts no second run,
+  and a packet start not yet decided can then no longer be refused. A packet
+  start taken while another start is under way starts nothing more, and its
+  STATUS shows the status word at the time its bank answers it.
 
 When a run starts, the epoch advances, the 24 controllers run March C-, then
 every bank sweeps its contexts and link words and the allocator returns to its
@@ -394,7 +427,9 @@ for a run).
 
 Fail injection (BIST_CTRL[15] with a macro number in [12:8], numbered as the
 bits of ``mbist_fail``) makes that macro's controller invert bit 0 of every
-word it writes in the second March element, so its fail bit must rise. It serves to test the fail path.
+word it writes in the second March element, so its fail bit must rise. It
+serves to test the fail path, and applies only to the run that the same CONFIG
+write starts.
 
 Order is free, and the result is stated, where a BIST start meets traffic:
 
