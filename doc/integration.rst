@@ -5,7 +5,7 @@ Batticaloa-ICM is delivered as the hardened top ``icm_top``, which holds four
 placed instances of the hardened partition ``icm_part`` and eight free-list
 SRAMs. This page gives what a chip integration team needs beyond the interface
 specification: the views of the release, the outline and supplies, the clock,
-reset and modes, the port budgets, the test pins with the scan and BIST maps,
+reset and modes, the update rate, the port budgets, the test pins with the scan and BIST maps,
 and the items that are still open.
 
 The design is not signed off. The partition passes the sign-off command; the
@@ -245,6 +245,30 @@ A BIST run started by ``mbist_start`` destroys every context and allocation
 without waiting for the tags to be released. It serves boot and the tester.
 A run started by a CONFIG packet is refused while any tag is allocated.
 Outside the tester, ``test_mode`` and ``scan_en`` must be held at 0.
+
+Update rate
+-----------
+
+Each bank takes one operation every two cycles while its requests come, so the
+block takes 4,000 in 1,000 cycles when they spread over the eight banks. The
+link SRAM of a bank serves two accesses in that time, and the removal of a tag
+from the middle of its timer list needs a link read and two link writes. A run
+of completions of such tags therefore goes at two updates in three windows,
+below the rate that the requirements ask for, and the dispatch and completion
+engine must plan with 2,667 updates in 1,000 cycles for the block while only
+completions arrive. Queued writes to one word are merged, which gives a little
+more in practice. The figures of the sign-off bench are those of run
+``028-update-rate``:
+
+======================================================  ==============================
+traffic over all eight banks                            updates in 1,000 cycles
+======================================================  ==============================
+workload mix                                            4,000
+NEW and COMPLETE, a random active tag completed         3,999
+NEW and COMPLETE, the newest active tag completed       3,989 (worst bank 497)
+COMPLETE only, each naming the head of its list         4,000 (150 a bank in 300 cycles)
+COMPLETE only, in random order                          2,771
+======================================================  ==============================
 
 Port budgets
 ------------

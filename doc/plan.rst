@@ -215,15 +215,18 @@ STATUS
 =================================  ==============================  ==============  ==============================
 
 The link SRAM serves one access per cycle, two per window. Every link write
-goes through one in-order write queue, and every link read merges the pending
-writes, newest first, together with any write that landed after the read. A
-NEW and a COMPLETE together need at most four accesses in their two windows.
-Each bank arbiter prefers operations that write no link word while the write
-queue is filling and completions while it is empty, so that the slots which a
-NEW leaves free are used by the writes of a later completion. A run of
-completions with no NEW between them, longer than the write queue, falls to
-two updates in three windows, because a single-port link SRAM cannot serve a
-read and two writes in one window.
+goes through one in-order write queue of eight entries, and every link read
+merges the pending writes, newest first, together with any write that landed
+after the read. A write to a word that already has a write waiting in the
+queue joins that entry, so that one SRAM write carries both. A NEW and a
+COMPLETE together need at most four accesses in their two windows. Each bank
+arbiter prefers operations that write no link word while the write queue is
+filling and completions while it is empty, so that the slots which a NEW
+leaves free are used by the writes of a later completion. Completions of heads
+and successors need at most one write and go at one a window. A run of
+completions of tags elsewhere in their lists, with no NEW between them and
+longer than the write queue, falls to two updates in three windows, because a
+single-port link SRAM cannot serve a read and two writes in one window.
 
 A head that has waited 24 windows is urgent, and while any head is urgent the
 bank issues only urgent heads, so that the write-queue preference cannot
@@ -267,7 +270,8 @@ rule   operation and effect                        condition
                                                    read
 3      COMPLETE or ABORT waits a window            after rule 2, its tag is the head or the
                                                    successor of a slot that the previous
-                                                   operation changes
+                                                   operation changes, unless the previous
+                                                   operation reads the tag's link word
 4      timeout or cascade step waits a window      its slot is one that the previous operation
                                                    changes
 5      COMPLETE or ABORT of a tag that was         the previous operation, in its forming cycle,
@@ -294,27 +298,40 @@ Rule 3 is needed because a head removal reads the link word that the
 successor flop names, and a successor removal rewrites the slot that its
 lookup found, while the previous operation may still change either. Whether a
 removal takes a head, a successor or a tag elsewhere is therefore fixed at
-issue, except by rule 5. Rule 5 never matches a slot left with one tag, whose
-successor field holds its head.
+issue, except by rule 5 and by forwarding. Rule 5 never matches a slot left
+with one tag, whose successor field holds its head.
+
+A successor whose link word the previous operation reads does not wait. That
+operation removes the slot's head (a COMPLETE, an ABORT, a timeout or a
+cascade step), or is itself such a successor, so the tag is about to become
+the head. Its own link read is sent in its first cycle to the tag that this
+word names as next, from the read data register through the merge. At forming
+the tag is removed as the head if the slot's flops show it there, and
+otherwise, when the operation ahead was dropped, as the successor with the
+next tag carried from that operation. A run of completions of the newest
+tags, each the head that the previous completion leaves, therefore goes at
+one a window.
 
 Rule 8 fixes the order of a walk step and a request that meet on one slot.
 When both could issue in a window, the step goes first, and the request
-follows in a later window with its lookup corrected. For a slot {H, S, N}, a
-timeout step of H at edge 0 makes S the head at edge 3. A COMPLETE of S
-nominated for edge 2 waits (rule 3), and so does the next step (rule 4). At
-edge 4 both could issue, and the step takes S. The COMPLETE then finds S's
-context in TIMEOUT and is dropped with code STATE. Bank arrival order is the
-order of issue, so this is the outcome that the interface specification
-gives for a timeout followed by a COMPLETE.
+follows in a later window with its lookup corrected. For a slot {H, S, N}
+whose walk has reached H, a timeout step of H and a COMPLETE of H could both
+issue at edge 0, and the step takes H. The COMPLETE waits another window
+(rule 1), then finds H's context in TIMEOUT and is dropped with code STATE.
+Bank arrival order is the order of issue, so this is the outcome that the
+interface specification gives for a timeout followed by a COMPLETE. A
+COMPLETE of S nominated for edge 2 issues there, because the step reads S's
+word, while the next step waits (rule 4). S is then COMPLETED, and the walk
+goes on with N.
 
 For example, slot 5 holds tags 12 (head), 40 and 77, and 77 is the tail. A
 COMPLETE of 12 issues at edge 0. It reads the link word of 40, and at edge 3
 it writes slot 5 with head 40 and successor 77. A COMPLETE of 40 nominated
-for edge 2 finds 40 as the successor of slot 5, which the previous operation
-changes, so it waits (rule 3). Nominated again for edge 4, its lookup,
-corrected by the write of edge 3 (rule 2), finds 40 as the head. It reads the
-word of 77, whose next valid bit is low, and writes slot 5 with head 77 and
-successor 77, a slot of one tag.
+for edge 2 finds 40 as the successor of slot 5, whose word the previous
+operation reads, so it issues at edge 2. In its first cycle its read goes to
+the word of 77, which that word names as next, and whose own next valid bit
+is low. At forming it finds 40 as the head of slot 5 and writes slot 5 with
+head 77 and successor 77 at edge 5, a slot of one tag.
 
 If a COMPLETE of 77 issues at edge 2 instead, 77 is neither a head nor a
 successor at issue, and it reads its own word. During its first cycle the
@@ -356,7 +373,11 @@ shift   40 ns     ``scan_en`` = 1, ``test_mode`` = 1
 
 There is one clock and no asynchronous domain. Timer ticks are enables.
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in the top, which ``test_mode`` bypasses. Every SRAM is clocked
+synchronizer in the top, which ``test_mode`` bypasses. In each partition
+``rst_n`` reaches its 1,153 reset registers through a buffer tree that the
+placement step builds by location, a trunk buffer at the middle of the
+registers and below it groups halved down to eight registers a buffer, since
+setup repair buffers a net of that fanout as a chain from the pin. Every SRAM is clocked
 early, from a branch ahead of the register tree, by 0.4 to 0.8 ns at the slow
 corner. The SRAM inputs have a negative setup time and a hold requirement of
 up to 1.05 ns at the slow corner, so the early clock serves both. The lead
@@ -485,7 +506,11 @@ every slot valid bit, the walk state, the tick count and the ticks still
 pending, its link write queue and its release queue, so the wheel starts
 empty after every run. Ticks that arrive during the run and the sweep are
 lost. A_MEN and A_BIST_MEN are both 0 in the cycle before and the cycle after
-every change of A_BIST_EN, which an assertion in each wrapper checks.
+every change of A_BIST_EN, which an assertion in each wrapper checks. While
+``scan_en`` is 1, a gate ahead of every macro holds both enables at 0, because
+the enable registers and the controllers' state are scan flip-flops that take
+chain bits in every shift cycle. The gate-level scan checks of the partition
+and the top watch the enables of every macro through each shift cycle.
 
 Scan is full. Flip-flops are swapped for scan flip-flops after the floorplan
 and stitched by location after global placement, with at most 800 flip-flops
