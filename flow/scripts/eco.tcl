@@ -114,7 +114,8 @@ if {[info exists ::env(ECO_PORT_HOLD)]} {
 }
 
 # Delay cells that an earlier hold repair put on a path which now misses setup are taken out one at a time while hold
-# keeps more than ECO_SURPLUS_HOLD at the cell's output. The flow repairs hold against the tree's estimates, which at
+# keeps more than ECO_SURPLUS_HOLD at the cell's output. A cell on a port's net stays, since hold repair also turns
+# the port's own buffer into a delay cell. The flow repairs hold against the tree's estimates, which at
 # the top's ports can lie well off the routed tree, and such cells once held a BIST result pin 2.4 ns over its setup
 # budget with 1.9 ns of hold to spare.
 if {[info exists ::env(ECO_SURPLUS_HOLD)]} {
@@ -122,6 +123,7 @@ if {[info exists ::env(ECO_SURPLUS_HOLD)]} {
   set surplus 0
   foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell]]]] > 0} continue
     set setup [get_property $output slack_max]
     set hold [get_property $output slack_min]
     if {![string is double -strict $setup] || ![string is double -strict $hold]} continue
