@@ -257,17 +257,17 @@ of completions of such tags therefore goes at two updates in three windows,
 below the rate that the requirements ask for, and the dispatch and completion
 engine must plan with 2,667 updates in 1,000 cycles for the block while only
 completions arrive. Queued writes to one word are merged, which gives a little
-more in practice. The figures of the sign-off bench are those of run
-``028-update-rate``:
+more in practice. The figures are those of the sign-off bench in run
+``029-release``:
 
 ======================================================  ==============================
 traffic over all eight banks                            updates in 1,000 cycles
 ======================================================  ==============================
 workload mix                                            4,000
 NEW and COMPLETE, a random active tag completed         3,999
-NEW and COMPLETE, the newest active tag completed       3,989 (worst bank 497)
+NEW and COMPLETE, the newest active tag completed       3,987 (worst bank 496)
 COMPLETE only, each naming the head of its list         4,000 (150 a bank in 300 cycles)
-COMPLETE only, in random order                          2,771
+COMPLETE only, in random order                          2,769
 ======================================================  ==============================
 
 Port budgets
@@ -505,31 +505,36 @@ check:
   then move by up to 3 ns of slack (runs ``024-stack-stride`` and
   ``026-budgets``). The 1,500 um repeater limit of the top's placement repair
   was found on one build.
-- The top's first global route ends one track over the adjusted capacity in
-  the west strip, whose middle rows carry about 900 vertical wires against
-  about 1,040 tracks; the last route ends with none on this release's
-  partition, but one over on the partition of run ``023-eco``.
+- The flows' last global routes end 3 tracks (partition) and 5 tracks (top)
+  over the adjusted capacity; the detailed routes then end with no violation.
 - The ECO's incremental global routes end over capacity in places (up to
   4,702 tracks before the top's widening round's detailed route), which its
   detailed routes then clear with no violation.
-- Thin margins: the partition's setup slack at sign-off is +0.099 ns, the
-  top's hold slack +0.047 ns, flat timing's port hold +0.027 ns (at
-  ``rsp_valid[3]``), and the top's bank-0 free-list SRAM's clock leads by
-  0.777 ns against at most 0.8.
-- The first row east of the lowest free-list SRAM's keep-out has its ground
-  rail on the core's bottom edge, with no via up to the TopMetal1 stripes, and
-  the keep-out cuts it off from the rest of the rail. No cell stands there in
-  this release, but a new placement can put cells there, as one of run
-  ``026-budgets``'s did, and the flow's final report then stops on their
-  ground connection.
+- Thin margins: the partition's setup slack at sign-off is +0.087 ns.
+- The top's clock tree puts its registers 3.4 to 5.3 ns after the clock pin
+  with 1.7 to 1.9 ns of skew, and its depth and latency changed by 2 ns
+  between layouts of the same inputs at different thread counts (run
+  ``028-update-rate``). The tree's estimates read the mean register arrival
+  1.4 ns later than the routed tree, so hold repair and the SRAM branches set
+  against them are off, and the ECO takes surplus delay cells off afterwards
+  (143 in this release).
+- The partition's reset tree (``flow/scripts/reset_tree.tcl``) and the ECO's
+  delay-cell removal and area price were found on the builds of run
+  ``028-update-rate`` and are not proved for another layout.
+- The testbench's twelve runs take 53 s together, above the 40 s that the
+  sign-off command asks for, which makes its gate-level and mutant runs slow.
 - The top's reset trunk from the synchronizer also feeds every partition's
   ``rst_n``; a minimum budget on those pins that the top must meet pads the
   trunk and breaks the top's own recovery paths (run ``026-budgets``).
-- Survivors of the partition's draw: the kind decode of ``form[53]`` (proved
-  equal from reset by the equivalence checker on a patch written by reading),
-  the release sequence's bit 3, argued to change no port in
-  ``runs/bench.rst``, and, in the control draw, ``drained`` stuck at 1, since
-  no run starts BIST while a bank's link write queue is full.
+- Survivors of the partition's draw of release 1.4 (27 of 30 and 18 of 20
+  caught, both above their bars): a link word's next-group merge flag stuck at
+  0 in the link read's parity check, ``form[55]`` stuck at 0 in the forming
+  cycle's opcode case, bit 3 of a slot's residual stuck at 0 where a head is
+  removed, and in the control draw the write queue's merge of a second push
+  into the first one's entry inverted (two pushes to one word in a cycle,
+  which valid lists never make) and ``drained`` stuck at 1, since no run
+  starts BIST while a bank's link write queue is full. No better test was
+  written for them in this release.
 - The third review's case 5 (slot index registers without reset) is run from
   random register values on the RTL by ``make random-start-bench``; its
   patched copy also fails in four states, so the run shows that it fails on a

@@ -545,8 +545,10 @@ The partition's outline follows from these cells and its SRAMs (0.285 mm2)
 at 62%, 1.533 mm2, which was 3,496.32 um wide at a height of 438.48 um. The
 arbiter's fix for the longest walk (third review, case 9) changes the
 synthesis a little (29,753 cells in the builds of runs ``023-eco`` and
-``024-stack-stride``, against 29,861), and the outline at 62% is now 3,498.24
-um wide, 1.534 mm2.
+``024-stack-stride``, against 29,861), and the outline at 62% was then
+3,498.24 um wide, 1.534 mm2. The merged link writes and the forwarded
+successor removals add about 1,500 cells (31,471 in the build of run
+``029-release``), and the outline at 62% is now 3,562.56 um wide, 1.562 mm2.
 
 The outline has a floor that no floorplan can go under at 62%. Counting
 every cell with its scan flip-flop and every SRAM at 62%, with no strip,
@@ -564,7 +566,9 @@ all at 62%                   7.11 mm2               6.87 mm2
 
 (figures from the floorplan step of each build). With the RTL of
 ``d94631c`` the floor alone is above 7 mm2, and with the smaller partition
-it leaves 0.13 mm2 for everything that is not cells at 62%. The request
+it leaves 0.13 mm2 for everything that is not cells at 62%. With the RTL of
+``3941ce9`` the partition's cells take 683,116 um2 and the top's 231,184
+um2, and the floor is 6.98 mm2. The request
 corridor alone takes more than that, because it is sized by its wires and
 not by its cells, and the channels take 0.08 mm2.
 
@@ -582,8 +586,8 @@ egress registers, which also holds a VDD and a VSS TopMetal1 stripe at any
 alignment of the partitions' grid; it would widen where the allocator's and
 egress cells needed more than 70% of the room beside the SRAMs. The channels
 between the partitions carry only the nets between the strips and are 7.56
-um. The die is 4,092.48 x 1,776.60 um, 7.27 mm2, and misses the outline by
-0.27 mm2.
+um. The die is 4,156.80 x 1,776.60 um, 7.38 mm2, and misses the outline by
+0.38 mm2.
 
 The wheel's lookup of a nominated tag takes about 0.055 mm2 a partition and
 stays. Its successor comparisons (0.022 mm2) could move to the forming cycle
@@ -603,7 +607,7 @@ station's hold cells then had too little room and the top missed setup by
 ===========================  ==============================  ==============================
 item                         partition                       top
 ===========================  ==============================  ==============================
-outline                      3,498.24 x 438.48 um, 1.53 mm2  4,092.48 x 1,776.60 um, 7.27 mm2
+outline                      3,562.56 x 438.48 um, 1.56 mm2  4,156.80 x 1,776.60 um, 7.38 mm2
 SRAMs                        4, 0.285 mm2                    8 own, 0.225 mm2, and four partitions
 starting utilization         62%                             set by the strips
 west and east strips         \-                              295.20 um and 299.04 um

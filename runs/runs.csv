@@ -75,3 +75,8 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 026-budgets third set,2026-12-25,2e085e4,icm_top,ECO (flow's extraction),-3.331,not run,0.103,1,not run,not run,"keep-out on that row; hold repair padded the reset trunk for the partitions' rst_n minimum; recovery missed; not kept"
 027-release,2026-12-25,a35bae9,icm_part,sign-off (whole and release),0.099,0.000,0.119,0,0,1533908,"release 1.3: SIGNOFF PASS (29 checks with --record, 30 with --release); final DEFs byte-equal to run 024-stack-stride"
 027-release,2026-12-25,a35bae9,icm_top,sign-off (whole and release),0.461,0.000,0.047,0,0,7270700,"release 1.3: SIGNOFF OPEN with --record (28 pass; goals and mutants open), SIGNOFF FAIL with --release on the same two; port budget check 5 of 13 figures, 8 misses open; flat timing met"
+028-update-rate first partition,2026-12-26,a0dc6d5+,icm_part,ECO (flow's extraction),-0.547,-91.539,0.094,not read,not run,1562111,"rst_n buffered as a chain of up to 27 buf_16; not kept"
+028-update-rate reset tree,2026-12-26,3941ce9+,icm_part,ECO (flow's extraction),0.257,0.000,0.047,not read,not run,1562111,"4 threads; reset tree by location; ECO on the kit's vias +0.077"
+028-update-rate first top,2026-12-26,3941ce9+,icm_top,ECO (flow's extraction),-2.086,-228.796,-0.051,not read,not run,7384970,"south outputs padded with delay cells; SRAM branches set against a tree estimate 1.4 ns late"
+028-update-rate outputs out of tree hold repair,2026-12-26,3941ce9+,icm_top,ECO (flow's extraction),-2.362,-89.993,-0.102,not read,not run,7384970,"delay cells added by later repairs instead"
+028-update-rate surplus delay cells,2026-12-26,6790ee6,icm_top,ECO (flow's extraction),-0.664,-16.457,0.045,5,0,7384970,"190 delay cells taken off; area price 20; partition ECO +0.125 (+0.096 on the kit's vias)"
