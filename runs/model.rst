@@ -60,3 +60,34 @@ generation width (the tag model uses a small counter), parity, BIST other than
 as a clearing event with a new epoch, the response FIFO and its back-pressure,
 and the arbiter's choice by write-queue fill. The throughput of the pipeline is
 not a property of the model.
+
+Forwarded removals and merged link writes
+-----------------------------------------
+
+The bank model follows the RTL of ``3941ce9``. Its hold rule lets a successor
+go in the next window when the operation ahead reads its link word
+and sends its read on to the next tag (``FORWARD_READ``), and its queue writes carry the operations that pushed
+them, a push merging into the newest waiting write of its word and never into
+the one leaving for the SRAM (``MERGE_WAITING_ONLY``). Directed scenario 9
+(list f e d c b a, COMPLETE of b, c, d and a, queue of five) reaches a waiting
+write that carries the pushes of two operations, which the free-order run
+never does. ``make model`` with two threads, during run ``029-release``:
+
+============================================  ===========  =========  ======
+run                                           result       states     time
+============================================  ===========  =========  ======
+tag messages                                  no error     30,810     2 s
+bank, free order, write queue of 4            no error     781,968    245 s
+bank, free order, write queue of 2            no error     583,262    129 s
+bank, directed sequences 1 to 9               no error     30 to 117  < 1 s
+============================================  ===========  =========  ======
+
+Every rule switched off still finds its counterexample; the two new switches
+find these:
+
+=========================  ==================================================
+rule switched off          first violated property
+=========================  ==================================================
+forwarded read redirect    a tag is in two lists, twice in one or in a loop
+merge only into waiting    previous pointer disagrees with the list
+=========================  ==================================================

@@ -76,7 +76,7 @@ The test command, which CI runs (`.ci/run`), is below. It passed with an empty H
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the project's benches and long runs, the flow and routed-stage ECO of both levels to GDS, the floorplan, flow, equivalence, pin-order and port budget checks, each with a damaged input that must fail, and `signoff run --early` on each level's placed DEF.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, the project's benches and long runs, the flow and routed-stage ECO of both levels to GDS, the floorplan check, the flow gate on both the flow's and the ECO's reports of each level, the scan check with every SRAM's enables watched, the equivalence, pin-order and port budget checks, each with a damaged input that must fail, and `signoff run --early` on each level's placed DEF.
 
 A release, from a clone beside the project's checkout, where the sign-off command finds the locked limits:
 
@@ -87,7 +87,7 @@ A release, from a clone beside the project's checkout, where the sign-off comman
     make own-flat-timing-record
     make handoff-docs
 
-`make signoff` rebuilds both levels, runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`). `make handoff` writes the hand-off views into `build/handoff`; `make handoff-docs` rewrites the pin order and the integration notes' tables from the final build.
+`make signoff` rebuilds both levels, runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`). `make handoff` writes the hand-off views into `build/handoff`; `make handoff-docs` rewrites the pin order and the integration notes' tables from the final build, and exits with a failure while the clock tree check fails, as it does on this release at three free-list SRAMs.
 
 ## Layout of the repository
 
