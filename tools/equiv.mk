@@ -44,10 +44,16 @@ equiv-top: $(call stage_results,top,$(EQUIV_STAGE))/$(EQUIV_STAGE).def
 	$(call equiv_run,$(EQUIV_DIR)/icm_top,icm_top $(EQUIV_STAGE),0)
 
 # an AND gate before a partition register becomes an OR, and only a found difference passes
+# In the partition a gate ahead of a register of the response merge is changed, whose registers reach the response
+# pins within an edge or two. A gate deeper in a bank, the first AND2 found before, left the checker without an answer
+# after 254 s on the RTL of 3941ce9.
+EQUIV_PART_DAMAGE ?= --scope u_merge. --from-cell sg13g2_and2_1 --to-cell sg13g2_or2_1 \
+  --from-cell sg13g2_nand2_1 --to-cell sg13g2_nor2_1
+
 equiv-damaged: $(call stage_results,part,$(EQUIV_STAGE))/$(EQUIV_STAGE).def
 	$(call equiv_inputs,$(EQUIV_DIR)/icm_part-damaged,icm_part,$<,$(EQUIV_PART_LIBS),)
 	cp -r $(part_WORK)/synth/stages $(EQUIV_DIR)/icm_part-damaged/in/stages
-	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_part-damaged/in/netlist.v $(EQUIV_DIR)/icm_part-damaged/in/netlist.v
+	python3 $(EQUIV_JOBS)/damage.py $(EQUIV_DIR)/icm_part-damaged/in/netlist.v $(EQUIV_DIR)/icm_part-damaged/in/netlist.v $(EQUIV_PART_DAMAGE)
 	$(call equiv_run,$(EQUIV_DIR)/icm_part-damaged,icm_part $(EQUIV_STAGE) damaged,1)
 
 # At the top a gate of the station's partition decode is changed. Its register drives a partition pin one
