@@ -12,6 +12,8 @@ The routed top of release 1.4 (run `029-release`), drawn by `flow/scripts/pictur
 
 The partition is SIGNOFF PASS (29 checks in the whole run, 30 with the release bars). The top passes 26 checks in the whole run, DRC on the merged GDS, LVS and the bench included, and is SIGNOFF FAIL there on its setup slack (-0.403 ns) and the clock skew at its port registers (0.703 ns against 0.5), with the outline goal, the completion-run goal and its mutant draw open. Those two misses now stand in `signoff/pending`, so its next whole run reads OPEN; with the release bars, which count open items as failed, it is FAIL. Release 1.3 (`a35bae9`) met the top's timing but broke the four rules that 1.4 mends.
 
+The RTL is frozen at commit `3941ce9`.
+
 ## Exit criteria
 
 | criterion | state | run |
@@ -72,7 +74,7 @@ The known weaknesses of the released layouts, such as the partition's thin setup
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, the Debian package rumur for `make model`, the installed tools named in `tools/README.rst` (which also says which tool runs each step), and the installed sign-off command `signoff`, which judges every level. `build/` may be a link to a cache folder.
 
-The test command, which CI runs (`.ci/run`), is below. It passed with an empty HOME at `9f2ac79` (the release's code and records) in 39 min 28 s, beside the release runs, and at `a208898` in 35 min 13 s, alone on the machine.
+The test command, which CI runs (`.ci/run`), is below. At `a0974f7` it ran with an empty HOME for 32 min 41 s and stopped at the damaged equivalence input of the partition, on which the checker found no answer within its budget. Commit `fa0d71a` moves that damage to a gate ahead of a response merge register; on the same build that target and every later CI target then passed (`make equiv-damaged equiv-damaged-top pin-order-check pin-order-check-damaged unit-bench long-bench random-start-bench early own-port-budgets own-port-budgets-damaged`, 12 min 41 s). A whole CI run at `fa0d71a` was still running when this release was recorded.
 
     make ci
 
