@@ -222,8 +222,11 @@ queue joins that entry, so that one SRAM write carries both. A NEW and a
 COMPLETE together need at most four accesses in their two windows. Each bank
 arbiter prefers operations that write no link word while the write queue is
 filling and completions while it is empty, so that the slots which a NEW
-leaves free are used by the writes of a later completion. Completions of heads
-and successors need at most one write and go at one a window. A run of
+leaves free are used by the writes of a later completion. A run of
+completions in which each takes the head that the one before leaves, or the
+tail of a list, goes at one a window. A head completed right after its
+successor waits a window (rule 3), so other runs of completions can fall to
+two updates in three windows, as removals elsewhere in a list do. A run of
 completions of tags elsewhere in their lists, with no NEW between them and
 longer than the write queue, falls to two updates in three windows, because a
 single-port link SRAM cannot serve a read and two writes in one window.
