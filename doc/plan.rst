@@ -389,11 +389,16 @@ Each branch has its own buffer, fed from a tree net near the SRAM, or else
 from a repeated wire from the clock pin. After routing the lead is measured
 on extracted parasitics and set with delay cells ahead of the branch buffer.
 
-The top reads a partition's clock through its view, and the top's long tree
-wires route faster than the tree's estimates, so the partitions' clock pins
-are balanced against the top's registers after routing, with a delay cell
-each. Until then the paths that leave a partition stay out of hold repair,
-which would otherwise pad them against clocks that the balance moves.
+The top's tree is built for its own registers alone. Each partition's clock
+pin is then fed by a branch of its own, a buffer beside the pin behind one
+buffer at the clock port, and the partitions' registers are set 0.4 ns ahead
+of the top's at the tree's estimates, by delay cells ahead of the register
+tree or of a branch buffer. The mean arrival inside a partition comes from
+its view. The top's long tree wires route faster than the tree's estimates,
+so after routing each partition takes a delay cell ahead of its pin until its
+registers run at most 0.125 ns ahead of the top's. Until then the paths that
+leave a partition stay out of hold repair, which would otherwise pad them
+against clocks that the balance moves.
 
 Port budgets
 ------------

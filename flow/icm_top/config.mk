@@ -84,6 +84,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export MEMORY_CLOCK_EARLY = 0.4 0.8
+# The routed top's long tree wires come out faster than the tree's estimates, and the routed stage can only delay a
+# partition, so its registers start this far ahead of the top's.
+export PARTITION_CLOCK_AHEAD = 0.4
 export PARTITION_CLOCK = $(PARTITION_VIEWS)/icm_part_slow_clock.txt
 
 # routing and fill

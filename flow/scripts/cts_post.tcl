@@ -49,6 +49,94 @@ proc memory_arrival {inst corner} {
   return $arrival
 }
 
+# partition branches
+# Each partition's clock pin gets a buffer beside it, fed from one buffer at the clock pin. The partitions' registers are
+# then set PARTITION_CLOCK_AHEAD ahead of the top's: delay cells go ahead of the register tree while the partitions come
+# late, and ahead of a partition's buffer while it comes early. The routed stage adds delay cells ahead of the partitions
+# to take up the rest, since the long tree wires route faster than these estimates.
+if {[llength $::partition_clock_pins] > 0} {
+  set clock_root [$block findNet [lindex $::partition_clock_pins 1]]
+  set port_box [[lindex [[lindex [$clock_root getBTerms] 0] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set branch_master [$db findMaster sg13g2_buf_16]
+  set partition_root [odb::dbNet_create $block partition_clock_root_net]
+  $partition_root setSigType CLOCK
+  set root_buffer [odb::dbInst_create $block $branch_master partition_clock_root]
+  [$root_buffer findITerm A] connect $clock_root
+  [$root_buffer findITerm X] connect $partition_root
+  $root_buffer setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$branch_master getWidth])}] \
+    [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$branch_master getHeight])}]
+  $root_buffer setPlacementStatus PLACED
+
+  set partition_buffers {}
+  foreach {inst net_name} $::partition_clock_pins {
+    set index [expr {[llength $partition_buffers] / 2}]
+    set buffer [odb::dbInst_create $block $branch_master partition_clock_$index]
+    set net [odb::dbNet_create $block partition_clock_${index}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $partition_root
+    [$buffer findITerm X] connect $net
+    [$inst findITerm clk] connect $net
+    lassign [pin_center [$inst findITerm clk]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend partition_buffers $buffer $inst
+  }
+  detailed_placement
+  repair_clock_nets
+  detailed_placement
+  estimate_parasitics -placement
+
+  # The register tree is whatever the clock pin drives besides the SRAM and partition branches.
+  set inside [partition_inside]
+  set ahead_target $::env(PARTITION_CLOCK_AHEAD)
+  set register_root $clock_root
+  set report [open $::env(REPORTS_DIR)/4_cts_partition_clock.rpt w]
+  for {set round 0} {$round < 8} {incr round} {
+    lassign [own_register_mean] own count
+    set late [tcl::mathfunc::max {*}[lmap {buffer inst} $partition_buffers {
+      expr {[clock_arrival [get_pins [$inst getName]/clk] slow] + $inside + $ahead_target - $own}
+    }]]
+    puts $report [format "round %d: registers at %.3f ns, partitions at most %.3f ns late" $round $own $late]
+    if {$late <= 0.125} break
+    set loads [lmap iterm [$register_root getITerms] {
+      set name [[$iterm getInst] getName]
+      expr {[$iterm isInputSignal] && ![string match memory_clock_* $name] && $name ne "partition_clock_root" ? $iterm : [continue]}
+    }]
+    set size [expr {$late > 0.75 ? 3 : ($late > 0.375 ? 2 : 1)}]
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] partition_balance_$round]
+    set net [odb::dbNet_create $block partition_balance_${round}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $register_root
+    [$delay findITerm X] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set first [[lindex $loads 0] getInst]
+    $delay setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+    $delay setPlacementStatus PLACED
+    set register_root $net
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [own_register_mean] own count
+    set added 0
+    foreach {buffer inst} $partition_buffers {
+      set early [expr {$own - $ahead_target - ([clock_arrival [get_pins [$inst getName]/clk] slow] + $inside)}]
+      puts $report [format "%s: %.3f ns earlier than %.3f ns ahead of the top's registers" [$inst getName] $early $ahead_target]
+      if {$early <= 0.125} continue
+      delay_ahead $buffer [expr {$early > 0.75 ? 3 : ($early > 0.375 ? 2 : 1)}] "[$buffer getName]_delay_$round"
+      incr added
+    }
+    if {$added == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  close $report
+}
+
 # Each branch is then fed from the nearest tree net that still has a free load and arrives early enough for the window,
 # so that no root wire runs across the die to the SRAMs and the port keeps its fanout. Taps further out are tried in turn,
 # then taps 0.2 ns later, and a branch with none stays on the root. Root wires read far slower in the estimates than once

@@ -167,6 +167,55 @@ if {[info exists ::env(ECO_WIDE_SLEW)]} {
     incr widened [llength $slow]
   }
   utl::report "eco: $widened crossing nets widened in $round rounds"
+
+  # A long net that is still slow after widening has taken a farther channel, as a BIST status net from the allocator
+  # did in run 030-partition-clocks, whose 6.1 mm route read 3.13 ns of slew at sign-off against 2.51. It gets a buffer
+  # where its longest straight wire ends towards its loads, if a row stands there, so that the far end is driven afresh.
+  eco_extract
+  set dbu [$block getDbUnitsPerMicron]
+  set cut 0
+  foreach net [slow_long_nets $::env(ROUTED_WIDE_LENGTH) $::env(ECO_WIDE_SLEW)] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { [[$iterm getInst] getBBox] xMin }]] / [llength $loads]}]
+    set longest {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} continue
+      set length [expr {[$shape xMax] - [$shape xMin]}]
+      if {$longest eq "" || $length > [lindex $longest 0]} {
+        set longest [list $length [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      }
+    }
+    lassign $longest length low high y
+    set x [expr {abs($low - $load_x) < abs($high - $load_x) ? $low - 2 * $dbu : $high + 2 * $dbu}]
+    set rows [lmap row [$block getRows] {
+      set box [$row getBBox]
+      expr {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] ? $row : [continue]}
+    }]
+    if {[llength $rows] == 0} {
+      utl::report [format "eco: %s left, since its wire ends at %.1f %.1f um where no row stands" [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] crossing_cut_$cut]
+    set far [odb::dbNet_create $block crossing_cut_${cut}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $far
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    odb::dbWire_destroy [$net getWire]
+    utl::report [format "eco: %s cut at %.1f %.1f um" [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr cut
+  }
+  if {$cut > 0} {
+    source $::env(ROUTED_EDIT_TCL)
+  }
+  utl::report "eco: $cut slow wide nets cut by a buffer"
 }
 
 # the constraints as they stand, for the summary and the final report

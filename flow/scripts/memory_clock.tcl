@@ -23,20 +23,8 @@ proc delay_ahead {buffer size name} {
   return $delay
 }
 
-# partition clocks
-# The tree sees a partition only through its view, and its estimates of the top's long tree wires differ from the
-# extracted ones by up to half a nanosecond, so the partitions' registers are balanced against the top's after routing. A partition whose registers, by the mean that its views step writes, run ahead of the mean of the
-# top's registers by more than half the smallest delay cell takes one delay cell of about 0.25, 0.5 or 1.0 ns at the slow
-# corner ahead of its clock pin. Returns the number of cells added.
-proc partition_clock_delays {suffix report} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set dbu [$block getDbUnitsPerMicron]
-  set stream [open $::env(PARTITION_CLOCK)]
-  if {![regexp {mean register clock arrival ([0-9.]+) ns} [read $stream] -> inside]} {
-    utl::error FLW 932 "no mean clock arrival in $::env(PARTITION_CLOCK)"
-  }
-  close $stream
+# mean slow-corner clock arrival at the top's own registers, SRAMs and partitions left out
+proc own_register_mean {} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set ref [get_property [get_cells -of_objects $pin] ref_name]
@@ -46,7 +34,30 @@ proc partition_clock_delays {suffix report} {
       lappend arrivals $arrival
     }
   }
-  set own [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  list [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] [llength $arrivals]
+}
+
+# mean clock arrival inside the partition, from the file that its views step writes
+proc partition_inside {} {
+  set stream [open $::env(PARTITION_CLOCK)]
+  if {![regexp {mean register clock arrival ([0-9.]+) ns} [read $stream] -> inside]} {
+    utl::error FLW 932 "no mean clock arrival in $::env(PARTITION_CLOCK)"
+  }
+  close $stream
+  return $inside
+}
+
+# partition clocks
+# The tree sees a partition only through its view, and its estimates of the top's long tree wires differ from the
+# extracted ones by up to half a nanosecond, so the partitions' registers are balanced against the top's after routing. A partition whose registers, by the mean that its views step writes, run ahead of the mean of the
+# top's registers by more than half the smallest delay cell takes one delay cell of about 0.25, 0.5 or 1.0 ns at the slow
+# corner ahead of its clock pin. Returns the number of cells added.
+proc partition_clock_delays {suffix report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set inside [partition_inside]
+  lassign [own_register_mean] own count
   set added 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "icm_part"} continue
@@ -55,7 +66,7 @@ proc partition_clock_delays {suffix report} {
       utl::error FLW 933 "no clock arrival at [$inst getName]/clk"
     }
     set ahead [expr {$own - ($arrival + $inside)}]
-    puts $report [format "%s: registers %.3f ns ahead of the mean of the top's %d registers, %.3f ns" [$inst getName] $ahead [llength $arrivals] $own]
+    puts $report [format "%s: registers %.3f ns ahead of the mean of the top's %d registers, %.3f ns" [$inst getName] $ahead $count $own]
     if {$ahead <= 0.125} continue
     set size [expr {$ahead > 0.75 ? 3 : ($ahead > 0.375 ? 2 : 1)}]
     set iterm [$inst findITerm clk]
