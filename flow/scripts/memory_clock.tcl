@@ -49,9 +49,11 @@ proc partition_inside {} {
 
 # partition clocks
 # The tree sees a partition only through its view, and its estimates of the top's long tree wires differ from the
-# extracted ones by up to half a nanosecond, so the partitions' registers are balanced against the top's after routing. A partition whose registers, by the mean that its views step writes, run ahead of the mean of the
-# top's registers by more than half the smallest delay cell takes one delay cell of about 0.25, 0.5 or 1.0 ns at the slow
-# corner ahead of its clock pin. Returns the number of cells added.
+# extracted ones by up to half a nanosecond, so the partitions' registers are balanced against the top's after routing. A
+# partition whose registers, by the mean that its views step writes, run more than 0.05 ns ahead of the mean of the top's
+# registers takes one cell ahead of its clock pin, a delay cell of about 0.25, 0.5 or 1.0 ns at the slow corner or, up to
+# 0.125 ns, a buf_1. The minimum budgets of the partition's outputs count from its mean, and with u_part0 0.064 ns ahead
+# they missed by up to 0.044 ns (run 030-partition-clocks). Returns the number of cells added.
 proc partition_clock_delays {suffix report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -67,10 +69,10 @@ proc partition_clock_delays {suffix report} {
     }
     set ahead [expr {$own - ($arrival + $inside)}]
     puts $report [format "%s: registers %.3f ns ahead of the mean of the top's %d registers, %.3f ns" [$inst getName] $ahead $count $own]
-    if {$ahead <= 0.125} continue
-    set size [expr {$ahead > 0.75 ? 3 : ($ahead > 0.375 ? 2 : 1)}]
+    if {$ahead <= 0.05} continue
+    set master [expr {$ahead > 0.75 ? "sg13g2_dlygate4sd3_1" : ($ahead > 0.375 ? "sg13g2_dlygate4sd2_1" : ($ahead > 0.125 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"))}]
     set iterm [$inst findITerm clk]
-    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd${size}_1] "[$inst getName]_$suffix"]
+    set delay [odb::dbInst_create $block [$db findMaster $master] "[$inst getName]_$suffix"]
     set net [odb::dbNet_create $block "[$inst getName]_${suffix}_net"]
     $net setSigType CLOCK
     [$delay findITerm A] connect [$iterm getNet]
