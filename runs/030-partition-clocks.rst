@@ -43,11 +43,24 @@ the ECO's 1.0 ns, only this one ended in a strip, and it was cut at
 (292.5, 1336.4) um. The other seven end in channels and read under the limit
 at sign-off.
 
+The port budget check then found two new misses, both at ``u_part0``, whose
+registers the routed stage had left 0.064 ns ahead of the top's: the
+minimum budgets of its outputs, which count from the partition's mean, read
+-0.017 ns (``rsp_data[0]``) and -0.044 ns (``scan_out[0]`` in shift mode)
+against 0. The routed stage now gives a partition that runs 0.05 to
+0.125 ns ahead a ``buf_1`` ahead of its clock pin. ``u_part0`` took one and
+runs 0.096 ns behind, and on a rebuild of the same copy both figures pass
+(+0.080 and +0.002 ns). Six of the 13 budget figures hold at all four
+positions (five in release 1.4), and the seven that miss were listed already.
+That rebuild's ECO ends at +0.321 ns of setup and +0.103 ns of hold in its
+final report.
+
 Result
 ------
 
 On a copy of release 1.4's build (the partition's ECO and views unchanged),
-from the top's clock tree onwards, at commit ``1d71211`` and the ECO's cut:
+from the top's clock tree onwards, at commit ``1d71211`` and the ECO's cut,
+before the ``buf_1`` step:
 
 =============================================  ===============  ===============
 figure (top)                                   release 1.4      this change
