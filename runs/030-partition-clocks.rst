@@ -4,12 +4,9 @@ Partition clock branches at the top
 Release 1.4 (run ``029-release``) lost the top's timing that release 1.3
 met. The cause was the top's clock tree. Given the four partitions' clock
 pins as sinks, the tree builder balanced them through the insertion delay of
-the partition's view against the top's 2,764 registers and built paths of 19
-to 40 buffers::
-
-   [INFO CTS-0102]  Path depth 19 - 40
-   [INFO CTS-0901]  Latency 3362.2 - 5298.8 ps, skew 1936.6 ps, largest slew at a register 96.0 ps, wire 66233 um
-
+the partition's view against the top's 2,764 registers. Its paths were 19 to
+40 buffers deep, with latencies of 3.362 to 5.299 ns and 1.937 ns of skew
+(the tool's lines are in ``tools/log-excerpts.rst``).
 Hold repair and the SRAM branches were set against the tree's estimate of the
 mean register arrival, 6.722 ns, which the routed tree had at 5.338 ns. Setup
 repair after the tree started from 796 failing endpoints at -2.277 ns.
@@ -18,11 +15,9 @@ Fix
 ---
 
 The partitions' clock pins now leave the tree before it is built, as the
-SRAMs' already did, and the tree builder sees the top's registers alone::
-
-   [INFO CTS-0102]  Path depth 21 - 27
-   [INFO CTS-0901]  Latency 2967.5 - 3029.3 ps, skew 61.9 ps, largest slew at a register 103.0 ps, wire 56627 um
-
+SRAMs' already did, and the tree builder sees the top's registers alone.
+Its paths are then 21 to 27 buffers deep, with latencies of 2.968 to
+3.029 ns and 62 ps of skew.
 Each partition then gets a ``buf_16`` beside its pin, behind one ``buf_16`` at
 the clock port. The partitions' registers are set 0.4 ns ahead of the top's
 at the tree's estimates. They came early here, so each branch took one or two
