@@ -520,19 +520,22 @@ check:
   then move by up to 3 ns of slack (runs ``024-stack-stride`` and
   ``026-budgets``). The 1,500 um repeater limit of the top's placement repair
   was found on one build.
-- The flows' last global routes end 3 tracks (partition) and 5 tracks (top)
-  over the adjusted capacity; the detailed routes then end with no violation.
+- The partition flow's last global route ends 3 tracks over the adjusted
+  capacity; its detailed route then ends with no violation.
 - The ECO's incremental global routes end over capacity in places (up to
   4,702 tracks before the top's widening round's detailed route), which its
   detailed routes then clear with no violation.
 - Thin margins: the partition's setup slack at sign-off is +0.087 ns.
-- The top's clock tree puts its registers 3.4 to 5.3 ns after the clock pin
-  with 1.7 to 1.9 ns of skew, and its depth and latency changed by 2 ns
-  between layouts of the same inputs at different thread counts (run
-  ``028-update-rate``). The tree's estimates read the mean register arrival
-  1.4 ns later than the routed tree, so hold repair and the SRAM branches set
-  against them are off, and the ECO takes surplus delay cells off afterwards
-  (143 in this release).
+- The top's tree is built for its own registers, and each partition's clock
+  pin is fed by a branch of its own, balanced after routing by one cell ahead
+  of the pin (run ``030-partition-clocks``). The balance is measured on the
+  partition's flow views at the slow corner and leaves up to 0.05 ns ahead
+  and about 0.1 ns behind; the outputs' minimum budget in shift mode holds
+  with 0.002 ns to spare at ``u_part0``.
+- The ECO cuts a long net that stays slow after widening with a buffer where
+  its route leaves a channel for a strip. It was written for one net of one
+  build (a 6.1 mm BIST status route through the farther channel), and a net
+  whose route ends in a channel is left as it is.
 - The partition's reset tree (``flow/scripts/reset_tree.tcl``) and the ECO's
   delay-cell removal and area price were found on the builds of run
   ``028-update-rate`` and are not proved for another layout.
