@@ -170,7 +170,8 @@ if {[info exists ::env(ECO_WIDE_SLEW)]} {
 
   # A long net that is still slow after widening has taken a farther channel, as a BIST status net from the allocator
   # did in run 030-partition-clocks, whose 6.1 mm route read 3.13 ns of slew at sign-off against 2.51. It gets a buffer
-  # where its longest straight wire ends towards its loads, if a row stands there, so that the far end is driven afresh.
+  # in the first row within 150 um beyond the end of its longest straight wire towards its loads, so that the far end
+  # is driven afresh, or else beyond the other end, where SRAM keep-outs leave no row at the loads' channel mouth.
   eco_extract
   set dbu [$block getDbUnitsPerMicron]
   set cut 0
@@ -189,23 +190,34 @@ if {[info exists ::env(ECO_WIDE_SLEW)]} {
       }
     }
     lassign $longest length low high y
-    set x [expr {abs($low - $load_x) < abs($high - $load_x) ? $low - 2 * $dbu : $high + 2 * $dbu}]
-    set rows [lmap row [$block getRows] {
-      set box [$row getBBox]
-      expr {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] ? $row : [continue]}
-    }]
+    set near [expr {abs($low - $load_x) < abs($high - $load_x) ? $low : $high}]
+    set far [expr {$near == $low ? $high : $low}]
+    set rows {}
+    foreach end [list $near $far] step [list [expr {$far < $near ? $dbu : -$dbu}] [expr {$far < $near ? -$dbu : $dbu}]] {
+      for {set x [expr {$end + 2 * $step}]} {abs($x - $end) <= 150 * $dbu && [llength $rows] == 0} {set x [expr {$x + $step}]} {
+        set rows [lmap row [$block getRows] {
+          set box [$row getBBox]
+          expr {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] ? $row : [continue]}
+        }]
+      }
+      set x [expr {$x - $step}]
+      if {[llength $rows] > 0} break
+    }
     if {[llength $rows] == 0} {
-      utl::report [format "eco: %s left, since its wire ends at %.1f %.1f um where no row stands" [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      utl::report "eco: [$net getName] left, since no row stands within 150 um of either end of its longest wire"
       continue
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] crossing_cut_$cut]
-    set far [odb::dbNet_create $block crossing_cut_${cut}_net]
+    set cut_net [odb::dbNet_create $block crossing_cut_${cut}_net]
     foreach iterm $loads {
       $iterm disconnect
-      $iterm connect $far
+      $iterm connect $cut_net
     }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $far
+    [$buffer findITerm X] connect $cut_net
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      assign_ndr -ndr [[$net getNonDefaultRule] getName] -net [$cut_net getName]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     odb::dbWire_destroy [$net getWire]
