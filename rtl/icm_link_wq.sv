@@ -279,11 +279,16 @@ module icm_link_wq #(
     !(push_first || push_second) || clear || pop == head_valid
   );
 
-  waiting_addresses_distinct : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    (first_address_match & (first_address_match - 1'b1)) == '0
-    && (second_address_match & (second_address_match - 1'b1)) == '0
-  );
+  // no two waiting entries hold one word, so that a push merges into one entry at most; the push addresses
+  // themselves are not read, since they are unknown on idle cycles in four-state simulation
+  for (genvar i = 0; i < DEPTH; i++) begin : g_distinct
+    for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
+      waiting_addresses_distinct : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !(waiting[i] && waiting[j] && entry_address[i] == entry_address[j])
+      );
+    end
+  end
 
   // an entry that left, or leaves at this edge, takes no merge
   for (genvar i = 0; i < DEPTH; i++) begin : g_merge_checks
