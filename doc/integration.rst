@@ -532,10 +532,11 @@ check:
   partition's flow views at the slow corner and leaves up to 0.05 ns ahead
   and about 0.1 ns behind; the outputs' minimum budget in shift mode holds
   with 0.002 ns to spare at ``u_part0``.
-- The ECO cuts a long net that stays slow after widening with a buffer where
-  its route leaves a channel for a strip. It was written for one net of one
-  build (a 6.1 mm BIST status route through the farther channel), and a net
-  whose route ends in a channel is left as it is.
+- The ECO cuts a long net that stays slow after widening with a buffer in the
+  first row beyond an end of its longest wire. It was written on two builds
+  of this release, which had one and five such nets, each a 5 to 6 mm route
+  through a channel other than the nearest one. A net with no row within
+  150 um of those ends is left as it is.
 - The partition's reset tree (``flow/scripts/reset_tree.tcl``) and the ECO's
   delay-cell removal and area price were found on the builds of run
   ``028-update-rate`` and are not proved for another layout.
