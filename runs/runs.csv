@@ -83,3 +83,5 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 029-release,2026-12-26,a037150,icm_part,sign-off (whole and release),0.087,0.000,0.121,3,0,1562111,"release 1.4: SIGNOFF PASS (29 checks with --record at 23c5a30, 30 with --release); final DEF byte-equal at a037150"
 029-release,2026-12-26,a037150,icm_top,sign-off (whole and release),-0.403,-9.332,0.102,5,0,7384971,"release 1.4: SIGNOFF FAIL with --record (26 pass; slack and port skew failed, goals and mutants open) and with --release; flat timing registers met, ports missed"
 030-partition-clocks,2026-12-26,1d71211,icm_top,sign-off (timing and layout groups),0.483,0.000,0.152,0,not run,7384971,"register-only tree and partition branches on a copy of release 1.4's build; flow final +0.331, ECO +0.459; port skew 0.240; one slew miss cut by the ECO"
+031-release,2026-12-26,c9dff42,icm_part,sign-off (whole),0.087,0.000,0.121,3,0,1562111,"release 1.5: SIGNOFF PASS (29 checks); final DEF byte-equal to release 1.4's"
+031-release,2026-12-26,c9dff42,icm_top,sign-off (whole),0.198,0.000,0.149,0,0,7384971,"release 1.5: SIGNOFF OPEN (28 pass; mutants 25 of 30 and the die-area and completion-run goals open); layouts of aaec50e; own checks pass"

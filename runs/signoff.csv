@@ -29,16 +29,16 @@ icm_top,bench_lifo_updates_per_kcycle,3987
 icm_top,bench_mbist_cycles,2830
 icm_top,bench_stall_short_drain_cycles,64
 icm_top,bench_updates_per_kcycle,4000
-icm_top,cell_area_um2,376214
+icm_top,cell_area_um2,367949
 icm_top,core_area_um2,7.38497e+06
 icm_top,die_area_um2,7.38497e+06
 icm_top,excepted_endpoints,1776
 icm_top,exceptions,10
-icm_top,hold_slack_ns,0.101534
+icm_top,hold_slack_ns,0.148992
 icm_top,max_delays_ns,93.334
 icm_top,period_ns,6.667
-icm_top,power_mw,254.358
-icm_top,setup_slack_ns,-0.403421
+icm_top,power_mw,254.391
+icm_top,setup_slack_ns,0.197638
 icm_top,synth_cells,9089
 icm_top,timed_endpoints,31392
-icm_top,wire_length_um,3.00185e+06
+icm_top,wire_length_um,3.01851e+06
