@@ -66,7 +66,7 @@ top slew over the limit (pins)              0                   0
 flat timing, registers setup, hold (ns)     +0.017, +0.098      +0.156, +0.098
 flat timing, ports setup, hold (ns)         -0.043, -0.070      +0.391, +0.161
 SRAM slack from DOUT, into SRAMs (ns)       0.367, 2.757        0.824, 2.757
-free-list SRAM leads, own check (ns)        0.061 at least      0.514 to 0.709
+free-list SRAM leads, own check (ns)        0.061 at the least  0.514 to 0.709
 top flow's final report, setup (ns)         -2.329              +0.329
 static IR drop, partition and top           0.22%, 0.49%        0.22%, 0.60%
 power, partition and top (mW)               55.8, 254.4         55.8, 254.4

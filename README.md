@@ -73,7 +73,7 @@ The known weaknesses of the released layouts, such as the partition's thin setup
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, the Debian package rumur for `make model`, the installed tools named in `tools/README.rst` (which also says which tool runs each step), and the installed sign-off command `signoff`, which judges every level. `build/` may be a link to a cache folder.
 
-The test command, which CI runs (`.ci/run`), is below. CILINE
+The test command, which CI runs (`.ci/run`), is below. At `6885f1f` it passed with an empty HOME in 49 min 53 s, beside the whole sign-off runs of release 1.5; the floorplan check's die-area miss there is listed in `signoff/pending`. Earlier runs in this release failed at `aaec50e` (the four-state bench, on the assertion that `4e91cad` restates) and at `4e91cad` (the bank's unit read, which `6885f1f` mends); later commits change records and documents only.
 
     make ci
 
