@@ -110,6 +110,14 @@ on this machine, and the twelve runs simulate 566,000 cycles, mostly timer
 ticks at the specification's shortest tick period of 2,048 cycles, so about
 44 s would remain. The RTL's assertions take about 18% of the time.
 
+CI
+--
+
+``.ci/run`` with an empty home folder passed at ``6885f1f`` in 49 min 53 s,
+beside the whole runs. Its run at ``aaec50e`` failed at the four-state bench
+and its run at ``4e91cad`` at the bank's unit read, as above and in the
+integration notes.
+
 Not run
 -------
 
