@@ -115,8 +115,9 @@ CI
 
 ``.ci/run`` with an empty home folder passed at ``6885f1f`` in 49 min 53 s,
 beside the whole runs. Its run at ``aaec50e`` failed at the four-state bench
-and its run at ``4e91cad`` at the bank's unit read, as above and in the
-integration notes.
+and its run at ``4e91cad`` at the bank's unit read, whose reader rejects the
+restated assertion; since ``6885f1f`` that read takes the bank without its
+assertions, as synthesis does.
 
 Not run
 -------
