@@ -279,39 +279,45 @@ module icm_link_wq #(
     !(push_first || push_second) || clear || pop == head_valid
   );
 
-  // no two waiting entries hold one word, so that a push merges into one entry at most; the push addresses
-  // themselves are not read, since they are unknown on idle cycles in four-state simulation
-  for (genvar i = 0; i < DEPTH; i++) begin : g_distinct
-    for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
-      waiting_addresses_distinct : assert property (
-        @(posedge clk) disable iff (!rst_n)
-        !(waiting[i] && waiting[j] && entry_address[i] == entry_address[j])
-      );
+  // assertion terms, a bit for each entry
+  // No two waiting entries hold one word, so that a push merges into one entry at most. The push addresses are
+  // not read for it, because they are unknown on idle cycles in four-state simulation. An entry that left, or
+  // leaves at this edge, takes no merge.
+  logic [DEPTH-1:0] waiting_duplicate;
+  logic [DEPTH-1:0] merged_after_leaving;
+  logic [DEPTH-1:0] groups_shrunk;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic left;
+
+      waiting_duplicate[i] = 1'b0;
+      for (int j = i + 1; j < DEPTH; j++)
+        waiting_duplicate[i] = waiting_duplicate[i]
+                               || (waiting[i] && waiting[j] && entry_address[i] == entry_address[j]);
+      left = (stored[i] && entry_age[i] < POINTER_WIDTH'(occupied - pending))
+             || (pop && POINTER_WIDTH'(i) == read_pointer[POINTER_WIDTH-1:0]);
+      merged_after_leaving[i] = left && (first_merges && first_address_match[i]
+                                         || second_merges && second_address_match[i]);
+      groups_shrunk[i] = waiting[i] && (first_hit[i] || second_hit[i])
+                         && (next_groups[i] & entry_groups[i]) != entry_groups[i];
     end
   end
 
-  // an entry that left, or leaves at this edge, takes no merge
-  for (genvar i = 0; i < DEPTH; i++) begin : g_merge_checks
-    logic       left;
-    logic [2:0] groups;
-    logic [2:0] grown;
+  waiting_addresses_distinct : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    waiting_duplicate == '0
+  );
 
-    assign groups = entry_groups[i];
-    assign grown = next_groups[i];
+  merged_entry_not_left : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    merged_after_leaving == '0
+  );
 
-    assign left = (stored[i] && entry_age[i] < POINTER_WIDTH'(occupied - pending))
-                  || (pop && POINTER_WIDTH'(i) == read_pointer[POINTER_WIDTH-1:0]);
-
-    merged_entry_not_left : assert property (
-      @(posedge clk) disable iff (!rst_n)
-      !(first_merges && first_address_match[i] || second_merges && second_address_match[i]) || !left
-    );
-
-    groups_only_grow : assert property (
-      @(posedge clk) disable iff (!rst_n)
-      !waiting[i] || !(first_hit[i] || second_hit[i]) || (grown & groups) == groups
-    );
-  end
+  groups_only_grow : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    groups_shrunk == '0
+  );
 
   // every entry counted at its push lands, so the landing count catches up with it
   landing_within_pushes : assert property (

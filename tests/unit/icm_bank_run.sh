@@ -59,11 +59,9 @@ fi
 record "lint" $status "$out/lint.log"
 
 # synthesis front end
-# The bank is read without its assertions, as synthesis and the mutation run read it. The reader rejects the link
-# write queue's distinct-address assertion, which compares elements of an unpacked array inside a property.
 cat > "$out/read.ys" <<EOF
 read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_slang -D FUNCTIONAL --ignore-assertions ${models[*]:1:3} ${rtl[*]} --top icm_bank
+read_slang -D FUNCTIONAL ${models[*]:1:3} ${rtl[*]} --top icm_bank
 hierarchy -check -top icm_bank
 EOF
 TMPDIR=/tmp yosys -q -l "$out/read.log" -s "$out/read.ys" > /dev/null 2>&1
