@@ -17,6 +17,8 @@ module icm_alloc_slice (
   output logic       bist_fail
 );
 
+  /* verilator inline_module */
+
   localparam int PREFETCH = 3;
   localparam int COUNT_WIDTH = $clog2(PREFETCH + 1);
 

@@ -29,6 +29,8 @@ module icm_arbiter #(
   output logic                  step_grant
 );
 
+  /* verilator inline_module */
+
   localparam int AGE_WIDTH = $clog2(AGE_LIMIT + 1);
 
   logic [REQUESTERS-1:0] grant_above;

@@ -39,6 +39,8 @@ module icm_bank
   output logic [RSP_WIDTH-1:0]               rsp_data
 );
 
+  /* verilator inline_module */
+
   typedef enum logic [1:0] {
     KIND_REQUEST,
     KIND_TICK,

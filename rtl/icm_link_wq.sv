@@ -32,6 +32,8 @@ module icm_link_wq #(
   output logic [2:0]  merged_groups
 );
 
+  /* verilator inline_module */
+
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   // field groups of a link word: [0] next, [1] previous, [2] the rest

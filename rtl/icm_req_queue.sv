@@ -15,6 +15,8 @@ module icm_req_queue
   output logic [1:0]                credit
 );
 
+  /* verilator inline_module */
+
   localparam int ENTRIES = D / 2;
 
 

@@ -13,6 +13,8 @@ module icm_rsp_merge
   input  logic                   rsp_ready
 );
 
+  /* verilator inline_module */
+
   // Issue stops while any response is stored. A response is pushed three
   // edges after its op is issued, so the ops issued in the cycle that sees an
   // empty FIFO and in the three cycles before it can still arrive with

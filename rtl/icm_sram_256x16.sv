@@ -17,6 +17,8 @@ module icm_sram_256x16 (
   output logic [15:0] rdata
 );
 
+  /* verilator inline_module */
+
   logic [15:0] dout;
   logic        read_pending;
 

@@ -17,6 +17,8 @@ module icm_sram_256x32 (
   output logic [31:0] rdata
 );
 
+  /* verilator inline_module */
+
   logic [31:0] dout;
   logic        read_pending;
 

@@ -17,6 +17,8 @@ module icm_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  /* verilator inline_module */
+
   logic [63:0] dout;
   logic        read_pending;
 

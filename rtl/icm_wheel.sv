@@ -57,6 +57,8 @@ module icm_wheel (
   input  logic [7:0] write_target_next_index
 );
 
+  /* verilator inline_module */
+
   localparam int SLOTS = 64;
 
   typedef enum logic [1:0] {
