@@ -73,6 +73,7 @@
       "tb/icm_test_stall.sv",
       "tb/icm_test_headrun.sv",
       "tb/icm_test_lifo.sv",
+      "tb/icm_test_queuefill.sv",
       "tb/icm_tb.sv"
     ],
     "inc": [],
@@ -84,7 +85,7 @@
       "+test=newcomplete",
       "+test=latency",
       "+test=bist",
-      "+test=ordering",
+      "+test=ordering,queuefill",
       "+test=wheel",
       "+test=timer,stall",
       "+test=limits,headrun,lifo",
