@@ -221,8 +221,10 @@ after the read. A write to a word that already has a write waiting in the
 queue joins that entry, so that one SRAM write carries both. A NEW and a
 COMPLETE together need at most four accesses in their two windows. Each bank
 arbiter prefers operations that write no link word while the write queue is
-filling and completions while it is empty, so that the slots which a NEW
-leaves free are used by the writes of a later completion. A run of
+filling and completions otherwise, so that the slots which a NEW leaves free
+are used by the writes of a later completion. The queue counts as filling when
+its pending writes and the writes of the operation one window ahead reach
+five. A run of
 completions in which each takes the head that the one before leaves, or the
 tail of a list, goes at one a window. A head completed right after its
 successor waits a window (rule 3), so other runs of completions can fall to
