@@ -41,9 +41,10 @@ early: part-place top-place part-signoff-views
 	$(SIGNOFF) run signoff/icm_part.toml --early $(part_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/icm_top.toml --early $(top_RESULTS)/3_place.def
 
+# eight cores, so that the bench's runs do not share the machine with every other check at once
 signoff: part-eco part-views top-eco part-signoff-views
-	$(SIGNOFF) run signoff/icm_part.toml --record
-	$(SIGNOFF) run signoff/icm_top.toml --record
+	$(SIGNOFF) run signoff/icm_part.toml --record -j 8
+	$(SIGNOFF) run signoff/icm_top.toml --record -j 8
 	$(MAKE) own-checks
 
 clean:
