@@ -9,8 +9,8 @@ reset and modes, the update rate, the port budgets, the test pins with the scan 
 and the items that are still open.
 
 The design is not signed off. The partition passes the sign-off command. The
-top meets its timing and misses its outline, completion-run and mutant
-goals, and the partition's port budgets are missed at some positions on the
+top meets its timing and its mutant bar and misses its outline and
+completion-run goals, and the partition's port budgets are missed at some positions on the
 routed top (see Open items).
 
 Tables that carry measured figures are written by
@@ -89,17 +89,18 @@ Corners are ``slow`` (1.08 V, 125 C), ``fast`` (1.32 V, -40 C; SRAMs at
   mean clock arrival of the level's registers. ``<level>_flow.sdc`` is the
   one the flow repairs with, all modes at once.
 
-The last runs of the checks named above are those of release 1.3 (run
-``027-release``): ``make signoff`` on a clean clone of commit ``a35bae9`` and
-``signoff run --release`` on both levels. The partition ends SIGNOFF PASS, and
-the top passes every check but its mutant draw and the outline goal, which
-stay open. The project's own checks ran on the same layouts and pass, the port
-budget check with its misses listed as open. A release is made from the
-databases of its own sign-off run, and the manifest names the databases that
-its views came from. The top's sign-off slack on the partition's views
-(+0.461 ns setup, +0.047 ns hold) and flat timing on both netlists (registers
-+0.058 ns setup and +0.056 ns hold, ports +0.472 ns and +0.027 ns) are not
-figures of the same paths, so the views were not compared with flat timing
+The last runs of the checks named above are those of release 1.6 (run
+``032-release``): the whole runs of both levels on a clean clone beside the
+project's checkout, on the layouts of release 1.5, whose own checks (run
+``031-release``) ran on the same databases. The partition ends SIGNOFF PASS,
+and the top passes every check but the outline and completion-run goals,
+which stay open. The own checks pass, the port budget check with its misses
+listed as open. A release is made from the databases of its own sign-off run,
+and the manifest names the databases that its views came from. The top's
+sign-off slack on the partition's views (+0.198 ns setup, +0.149 ns hold) and
+flat timing on both netlists (registers +0.156 ns setup and +0.098 ns hold,
+ports +0.391 ns and +0.161 ns) are not figures of the same paths, so the
+views were not compared with flat timing
 path by path. The top's abstract and Liberty views and the hand-off
 parasitics have not been compared with anything.
 
@@ -527,10 +528,20 @@ check:
 - The partition's reset tree (``flow/scripts/reset_tree.tcl``) and the ECO's
   delay-cell removal and area price were found on the builds of run
   ``028-update-rate`` and are not proved for another layout.
-- The testbench's twelve runs take 65.4 s (partition) and 55.5 s (top)
-  together in the whole runs, above the 40 s that the sign-off command asks
-  for, which makes its gate-level and mutant runs slow. The design alone
-  needs about 44 s on this machine for the 566,000 cycles that they simulate.
+- The testbench's twelve runs take 34.1 s (partition) and 41.8 s (top) of
+  simulator CPU time together in the whole runs, and 32.1 to 38.2 s alone;
+  the top's figure is above the 40 s that the sign-off command asks for,
+  which makes its gate-level and mutant runs slow. The figure rises with the
+  checks that run beside the bench.
+- The testbench's clock has a constant period of 6.667 ns, and a run given
+  another ``+period_ns`` fails, because a delay computed at run time makes
+  the simulator evaluate the design's registers in its active region at about
+  twice the time per cycle.
+- The ``queuefill`` test checks the order in which bank 0 takes a READ and
+  COMPLETEs at the write queue's filling threshold. It rests on the
+  pipeline's timing (pushes three edges after issue, one queue pop in each
+  cycle without a link read, the nominee turn) as well as on the plan's
+  preference, so a change of that timing fails it on a correct design.
 - The testbench's figures depend on the order in which the simulator resumes
   concurrent test processes at one edge, so another simulator can draw other
   traffic. A new clock source in the testbench changed that order in the
@@ -539,11 +550,6 @@ check:
   ``4e91cad``).
 - The bench allows 64 cycles for a freed index to return to its free list,
   against the interface specification's bound of 18.
-- The bank's unit bench reads the RTL for synthesis without its assertions
-  since ``6885f1f``, because that reader rejects the restated assertion
-  (elements of an unpacked array compared inside a property). Both
-  simulators and the sign-off command's design check read it; restating it
-  over a packed vector would let the unit read take the assertions again.
 - The top's reset trunk from the synchronizer also feeds every partition's
   ``rst_n``; a minimum budget on those pins that the top must meet pads the
   trunk and breaks the top's own recovery paths (run ``026-budgets``).

@@ -85,3 +85,5 @@ place-2,2026-12-23,2aa35ad,icm_top,placement,-1.996,-1259.228,-0.468,not run,not
 030-partition-clocks,2026-12-26,1d71211,icm_top,sign-off (timing and layout groups),0.483,0.000,0.152,0,not run,7384971,"register-only tree and partition branches on a copy of release 1.4's build; flow final +0.331, ECO +0.459; port skew 0.240; one slew miss cut by the ECO"
 031-release,2026-12-26,c9dff42,icm_part,sign-off (whole),0.087,0.000,0.121,3,0,1562111,"release 1.5: SIGNOFF PASS (29 checks); final DEF byte-equal to release 1.4's"
 031-release,2026-12-26,c9dff42,icm_top,sign-off (whole),0.198,0.000,0.149,0,0,7384971,"release 1.5: SIGNOFF OPEN (28 pass; mutants 25 of 30 and the die-area and completion-run goals open); layouts of aaec50e; own checks pass"
+032-release,2026-12-26,839126f,icm_part,sign-off (whole),0.087,0.000,0.121,3,0,1562111,"release 1.6: SIGNOFF PASS (29 checks) on the layouts of release 1.5; bench 34.1 s; RTL assertions restated and a simulation hint, netlists byte-equal"
+032-release,2026-12-26,5a6138b,icm_top,sign-off (whole),0.198,0.000,0.149,0,0,7384971,"release 1.6: SIGNOFF OPEN (29 pass; the die-area and completion-run goals open); mutants 26 of 30 with the queuefill test; bench 41.8 s with eight cores (48 s with all cores at 839126f, a run stopped after its mutant draw)"

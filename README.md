@@ -4,27 +4,27 @@ Batticaloa-ICM is the I/O context manager and timeout array of an 8-port 6 Gb/s 
 
 <img src="doc/layout_top.png" width="640" alt="routed top">
 
-The routed top of release 1.5 (run `031-release`), drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip (request station and corridor) and the east strip (eight free-list SRAMs, allocator and egress).
+The routed top of releases 1.5 and 1.6 (run `031-release`), drawn by `flow/scripts/picture.tcl` from its final DEF: four partitions stacked north to south between the west strip (request station and corridor) and the east strip (eight free-list SRAMs, allocator and egress).
 
 ## Status
 
-**Not signed off.** Release 1.5 is commit `c9dff42` (run `031-release`). It carries the RTL of release 1.4 (`3941ce9`, with one assertion restated in `4e91cad`), a top clock tree built for the top's own registers with a branch of its own for each partition (run `030-partition-clocks`), an ECO step that cuts slow crossing nets with a buffer, and testbench runs that kill one more mutant of the top.
+**Not signed off.** Release 1.6 is commit `5a6138b` (run `032-release`). It keeps the layouts of release 1.5 (run `031-release`), whose top has a clock tree built for the top's own registers with a branch of its own for each partition and an ECO step that cuts slow crossing nets with a buffer. Its RTL states the link write queue's assertions over packed vectors and carries a simulation hint, and its testbench has a constant clock period, which halves the simulator's time, and a test that kills one more mutant of the top.
 
-The partition is SIGNOFF PASS (29 checks in the whole run). The top is SIGNOFF OPEN in its whole run: 28 checks pass, its timing among them (setup +0.198 ns, hold +0.149 ns, port skew 0.289 ns), DRC on the merged GDS and LVS included, and its outline goal, completion-run goal and mutant draw (25 of 30 against 26) stay open in `signoff/pending`. The release bars (`signoff run --release`) were not run for this release; they count open items as failed.
+The partition is SIGNOFF PASS (29 checks in the whole run). The top is SIGNOFF OPEN in its whole run: 29 checks pass, its timing (setup +0.198 ns, hold +0.149 ns, port skew 0.289 ns), its mutant draw (26 of 30), DRC on the merged GDS and LVS among them, and its outline and completion-run goals stay open in `signoff/pending`. The release bars (`signoff run --release`) were not run for this release; they count open items as failed.
 
-The RTL is frozen at commit `3941ce9`; `4e91cad` restates one of its assertions, and synthesis gives the same netlists.
+The RTL's logic is frozen at commit `3941ce9`; later commits restate assertions and add a simulation hint, and synthesis gives the same netlists.
 
 ## Exit criteria
 
 | criterion | state | run |
 |---|---|---|
-| SIGNOFF PASS at both levels, flat timing met in every mode | not met: the partition passes; the top meets timing and misses its outline, completion-run and mutant bars; flat timing is met in every mode | `031-release` |
+| SIGNOFF PASS at both levels, flat timing met in every mode | not met: the partition passes; the top meets timing and its mutant bar and misses its outline and completion-run goals; flat timing is met in every mode | `032-release`, flat timing `031-release` |
 | BIST of all 24 SRAMs on the routed netlists within 4,000 cycles, functional SRAM paths at 0.4 ns of slack or more | met: 2,831 cycles, no failing bit; 0.824 ns at the least from a DOUT | `031-release` |
 | hand-off: GDS, budgets, pin order, chain and BIST maps | delivered (`make handoff`, `doc/integration.rst`, `doc/pin_order.rst`), but the partition's port budgets are missed at 7 of 13 figures on the routed top | `031-release` |
 
 ## Targets and results
 
-Figures are from run `031-release` unless the row names another source: the steps of `make signoff` on a clean clone beside the project's checkout, with the locked limits compared, both levels' layouts at `aaec50e` (the partition's final DEF byte-equal to release 1.4's), the whole runs of both levels at `6775748` (partition) and `c9dff42` (top), which differ from `4e91cad` in open-item figures only, and the own checks at `aaec50e` on the same build.
+Figures are from run `032-release` unless the row names another source: the whole runs with `--record` on a clean clone beside the project's checkout, with the locked limits compared, of the partition at `839126f` and of the top at `5a6138b`, both on the layouts of release 1.5 (built at `aaec50e`, final DEFs byte-equal), whose own checks (run `031-release`) stand for this release.
 
 | target | specification | measured |
 |---|---|---|
@@ -32,7 +32,7 @@ Figures are from run `031-release` unless the row names another source: the step
 | hold, slow and fast | met | partition +0.121 ns; top +0.149 ns |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at both levels |
 | clock skew at port registers | 0.5 ns or less | partition 0.185 ns; top 0.289 ns |
-| flat timing, every mode, both corners | met | registers setup +0.156 ns, hold +0.098 ns; ports setup +0.391 ns, hold +0.161 ns (`runs/flat-timing.txt`) |
+| flat timing, every mode, both corners | met | registers setup +0.156 ns, hold +0.098 ns; ports setup +0.391 ns, hold +0.161 ns (`runs/flat-timing.txt`, `031-release`) |
 | updates per 1,000 cycles, workload / NEW and COMPLETE | 3,960 or more | 4,000 / 3,999 (sign-off bench) |
 | NEW and COMPLETE, newest tag completed first | 3,960 or more, 495 a bank | 3,987, worst bank 496 |
 | completions of the newest tags of a list | 150 a bank in 300 cycles | 150 |
@@ -41,7 +41,7 @@ Figures are from run `031-release` unless the row names another source: the step
 | latency, west sample to east response | 11 cycles or fewer | 8 (sign-off bench); 6 to 10 during a bank's longest walk (`make long-bench`) |
 | BIST of all 24 SRAMs | 4,000 cycles or fewer | 2,830 on the RTL, 2,831 on the routed netlists |
 | SRAMs idle during scan shift | both enables low | all 24 (`make scan-check`, `make own-scan-shift`) |
-| functional SRAM path slack | 0.4 ns | 0.824 ns from a DOUT, 2.757 ns into the SRAMs |
+| functional SRAM path slack | 0.4 ns | 0.824 ns from a DOUT, 2.757 ns into the SRAMs (`031-release`) |
 | SRAM clock ahead of its bank's registers | 0.4 to 0.8 ns | partition 0.573 to 0.742 ns; top's free-list SRAMs 0.514 to 0.709 ns (`make own-clock-tree`) |
 | die area | 7 mm2 or less | 7.38 mm2, 4,156.80 x 1,776.60 um (open); partition 1.56 mm2 against 1.6 |
 | channels between partitions | 30 um or less | 7.56 um |
@@ -49,8 +49,8 @@ Figures are from run `031-release` unless the row names another source: the step
 | DRC and LVS | clean, no waiver | pass at both levels, the top on its merged GDS |
 | static IR drop | 1.5% per level | 0.22% (partition), 0.60% (top) |
 | coverage of lines and branches | 90% | 97.6% and 97.8% (partition), 98.0% and 98.2% (top) |
-| mutants caught | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20; top 25 of 30 (open) and 18 of 20 |
-| bench run time, twelve runs | 40 s or less | 65.4 s (partition) and 55.5 s (top) in the whole runs (open) |
+| mutants caught | 85% of 30, 70% of 20 control | partition 27 of 30 and 18 of 20; top 26 of 30 and 18 of 20 |
+| bench run time, twelve runs | 40 s or less | 34.1 s (partition) and 41.8 s (top) in the whole runs (top open); 32.1 to 38.2 s for the design and bench groups alone |
 | partition port budgets, all four positions | every figure | 6 of 13 held; 7 open (`make own-port-budgets`, `doc/integration.rst`) |
 | cells, partition and top | 54,000 and 48,000 at most | 30,390 and 8,679 |
 | power, workload | none set | partition 55.8 mW, top 254.4 mW with its four partitions |
@@ -63,9 +63,8 @@ Open, each with its figures in `signoff/pending` and `doc/integration.rst` (Open
 
 - the completion-run goal, 2,769 updates in 1,000 cycles against 3,960: a removal from the middle of a timer list needs three accesses of the single-port link SRAM, which serves two a window;
 - die area 7.38 mm2 against 7 mm2: the cells and SRAMs alone need 6.98 mm2 at 62%, and the corridor and channels come on top;
-- the top's mutant draw, 25 of 30 caught against 26: the survivors have no test that kills them, and the issue-kind bit at bank 0 (survivor 22) trips only an RTL assertion, which the draw leaves out;
 - the partition's port budgets: 7 of 13 figures missed on the routed top;
-- the bench's run time, 65.4 and 55.5 s against the 40 s that the sign-off command asks for: the design alone needs about 44 s on this machine for the 566,000 cycles that the twelve runs simulate, most of them timer ticks at the shortest tick period (run `031-release`).
+- the bench's run time in the top's whole run, 41.8 s against the 40 s that the sign-off command asks for: the figure is the simulator's CPU time over the twelve runs, which swings with the checks that run beside the bench (34.1 s in the partition's whole run, 32.1 to 38.2 s for the bench alone); the twelve runs simulate 566,000 cycles, most of them timer ticks at the shortest tick period (run `032-release`).
 
 The known weaknesses of the released layouts, such as the partition's thin setup margin (+0.087 ns) and settings found on few builds, are listed in `doc/integration.rst`, Open items.
 
