@@ -89,4 +89,16 @@ Not run
 
 The release bars (``signoff run --release``) were not run at either level,
 and neither were ``make own-checks``, ``make own-checks-damaged`` and
-``make handoff-docs``, whose inputs did not change.
+``make handoff-docs``, whose inputs did not change. The integration notes'
+generated tables were written again by ``checks/integration_tables.py`` from
+the same databases, which changed only their commit and dropped the top's
+mutant row.
+
+After the whole runs, a dry run of make in the clone, whose output was then
+executed as a script, ran the flow's early stages again there with another
+build of OpenROAD: the flow's own intermediate databases of both levels and
+the flow's partition views in that clone were overwritten, and most stages
+stopped on the database's schema revision. The final DEF, GDS and database
+files of both levels, which the whole runs read, kept their dates and MD5
+sums, and the reports of the whole runs were written before. That clone's
+build is not used again; a new build starts from the committed files.
