@@ -82,7 +82,11 @@ on the new RTL and pass.
 CI
 --
 
-CI_RESULT
+``.ci/run`` with an empty home folder passed at ``5a6138b`` in 47 min 33 s,
+while the top's whole run ended beside it. Its clean build gave final DEFs of
+both levels with the release's MD5 prefixes (``ee885396``, ``09f4defe``), and
+its bench checks of both levels (design, bench, coverage and mutant groups,
+eight cores) passed without the note on the 40 s.
 
 Not run
 -------

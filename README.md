@@ -72,7 +72,7 @@ The known weaknesses of the released layouts, such as the partition's thin setup
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, the Debian package rumur for `make model`, the installed tools named in `tools/README.rst` (which also says which tool runs each step), and the installed sign-off command `signoff`, which judges every level. `build/` may be a link to a cache folder.
 
-The test command, which CI runs (`.ci/run`), is below. At `6885f1f` it passed with an empty HOME in 49 min 53 s, beside the whole sign-off runs of release 1.5; the floorplan check's die-area miss there is listed in `signoff/pending`. Earlier runs in this release failed at `aaec50e` (the four-state bench, on the assertion that `4e91cad` restates) and at `4e91cad` (the bank's unit read, which `6885f1f` mends); later commits change records and documents only.
+The test command, which CI runs (`.ci/run`), is below. At `5a6138b` it passed with an empty HOME in 47 min 33 s, and its clean build gave both levels' final DEFs byte-equal to those of the release; the floorplan check's die-area miss there is listed in `signoff/pending`. Later commits change records and documents only.
 
     make ci
 
@@ -87,7 +87,7 @@ A release, from a clone beside the project's checkout, where the sign-off comman
     make own-flat-timing-record
     make handoff-docs
 
-`make signoff` rebuilds both levels, runs the whole sign-off of the partition and then of the top with `--record`, and runs the project's own checks (`make own-checks`). `make handoff` writes the hand-off views into `build/handoff`; `make handoff-docs` rewrites the pin order and the integration notes' tables from the final build, and exits with a failure while the clock tree check fails.
+`make signoff` rebuilds both levels, runs the whole sign-off of the partition and then of the top with `--record` on eight cores, and runs the project's own checks (`make own-checks`). `make handoff` writes the hand-off views into `build/handoff`; `make handoff-docs` rewrites the pin order and the integration notes' tables from the final build, and exits with a failure while the clock tree check fails.
 
 ## Layout of the repository
 
