@@ -11,10 +11,10 @@ testbench and the sign-off recipe:
 - a simulation hint inlines the bank's units and the SRAM wrappers into
   their parents (``24fdde9``);
 - the testbench's clock has a constant half period (``3ba60f7``), which
-  halves the simulator's time per cycle (``runs/bench.rst``, Simulator time
-  of the twelve runs);
-- the ``queuefill`` test kills the top's mutant 22 (``2ae3e1c``,
-  ``runs/bench.rst``, The issue stage's write count);
+  cuts the simulator's time by about a third (Testbench on the RTL,
+  Simulator time of the twelve runs);
+- the ``queuefill`` test kills the top's mutant 22 (``2ae3e1c``; Testbench
+  on the RTL, The issue stage's write count);
 - ``make signoff`` gives each whole run eight cores (``e25d997``).
 
 Synthesis of the new RTL gives netlists of both levels byte-equal to release

@@ -8,7 +8,7 @@ The routed top of releases 1.5 and 1.6 (run `031-release`), drawn by `flow/scrip
 
 ## Status
 
-**Not signed off.** Release 1.6 is commit `5a6138b` (run `032-release`). It keeps the layouts of release 1.5 (run `031-release`), whose top has a clock tree built for the top's own registers with a branch of its own for each partition and an ECO step that cuts slow crossing nets with a buffer. Its RTL states the link write queue's assertions over packed vectors and carries a simulation hint, and its testbench has a constant clock period, which halves the simulator's time, and a test that kills one more mutant of the top.
+**Not signed off.** Release 1.6 is commit `5a6138b` (run `032-release`). It keeps the layouts of release 1.5 (run `031-release`), whose top has a clock tree built for the top's own registers with a branch of its own for each partition and an ECO step that cuts slow crossing nets with a buffer. Its RTL states the link write queue's assertions over packed vectors and carries a simulation hint, and its testbench has a constant clock period, which cuts the simulator's time by about a third, and a test that kills one more mutant of the top.
 
 The partition is SIGNOFF PASS (29 checks in the whole run). The top is SIGNOFF OPEN in its whole run: 29 checks pass, its timing (setup +0.198 ns, hold +0.149 ns, port skew 0.289 ns), its mutant draw (26 of 30), DRC on the merged GDS and LVS among them, and its outline and completion-run goals stay open in `signoff/pending`. The release bars (`signoff run --release`) were not run for this release; they count open items as failed.
 
