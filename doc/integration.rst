@@ -545,8 +545,8 @@ check:
   concurrent test processes at one edge, so another simulator can draw other
   traffic. A new clock source in the testbench changed that order in the
   four-state simulator, whose hazards run then failed an RTL assertion on an
-  unknown push address of an idle cycle (the assertion is restated in
-  ``4e91cad``).
+  unknown push address of an idle cycle; the assertion has read no push
+  address since ``4e91cad``.
 - The bench allows 64 cycles for a freed index to return to its free list,
   against the interface specification's bound of 18.
 - The top's reset trunk from the synchronizer also feeds every partition's
