@@ -17,15 +17,10 @@ class icm_test_queuefill extends icm_test;
 
     // one list in bank 0 of partition 0, newest tag at the head
     for (int n = 0; n < TAGS; n++) begin
-      icm_op op;
       icm_tag t;
-      op = plain_new(0, 0, 0);
-      call(op);
-      t = tag_of(op);
-      if (t == null) begin
-        report.fail($sformatf("%s was not allocated", op.describe()));
+      allocate(0, 0, 0, t, 1);
+      if (t == null)
         return;
-      end
       tags.push_back(t);
     end
 
