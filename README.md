@@ -72,7 +72,7 @@ The known weaknesses of the released layouts, such as the partition's thin setup
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, the Debian package rumur for `make model`, the installed tools named in `tools/README.rst` (which also says which tool runs each step), and the installed sign-off command `signoff`, which judges every level. `build/` may be a link to a cache folder.
 
-The test command, which CI runs (`.ci/run`), is below. At `5a6138b` it passed with an empty HOME in 47 min 33 s, and its clean build gave both levels' final DEFs byte-equal to those of the release; the floorplan check's die-area miss there is listed in `signoff/pending`. Later commits change records and documents only.
+The test command, which CI runs (`.ci/run`), is below. At `5a6138b` it passed with an empty HOME in 47 min 33 s, and its clean build gave both levels' final DEFs byte-equal to those of the release; the floorplan check's die-area miss there is listed in `signoff/pending`. Later commits change records and documents, and one testbench commit (`allocate` serves the `queuefill` test) after which every bench run's log is the same line for line.
 
     make ci
 
